@@ -22,19 +22,20 @@ Number formats
        back, never used), bin index in bits 30:24 (0 to 127), cos in bits
        23:12 and sin in bits 11:0, both signed with 11 fraction bits
    * - rotated bin
-     - ``rI = I*cos - Q*sin`` and ``rQ = I*sin + Q*cos``, exact, 28-bit
-       two's complement
+     - ``rI = I*cos - Q*sin`` and ``rQ = I*sin + Q*cos``, exact, 29-bit
+       two's complement (``rQ`` reaches 2**27 when I = Q = -32768 and
+       cos = sin = -2048)
    * - coherent sum
-     - ``aI`` and ``aQ``, the sums of the four rotated bins, exact, 30-bit
+     - ``aI`` and ``aQ``, the sums of the four rotated bins, exact, 31-bit
        two's complement
    * - reduced sum
-     - ``yI = (aI + 2**15) >> 16`` with an arithmetic shift, that is
-       rounding half up to 15-bit two's complement (range -8192 to 8192);
-       ``yQ`` likewise
+     - ``yI = (aI + 2**14) >> 15`` with an arithmetic shift, that is
+       rounding half up to 16-bit two's complement (range -16384 to
+       16384); ``yQ`` likewise
    * - magnitude
-     - ``mag = min(yI*yI + yQ*yQ, 2**27 - 1)``, 27 bits unsigned. The sum
-       reaches 2**27 only when both parts are at full scale, so it
-       saturates there
+     - ``mag = min(yI*yI + yQ*yQ, 2**27 - 1)``, 27 bits unsigned. A
+       coherent sum above about 0.71 of full scale (``|y|`` over 11,585)
+       saturates
    * - peak
      - per cell, the largest ``mag`` over hypotheses 0 to 255 and its
        hypothesis. A later hypothesis replaces the peak only when its
@@ -249,7 +250,8 @@ decodes by base and mask: a window matches when ``(paddr & mask) == base``.
 
 Any other address completes in its first access cycle with ``prdata`` = 0
 and ``pslverr`` = 0, and a write there has no effect. So does an unused
-word in the register window.
+word in the register window. A write to a read-only register or field is
+ignored without an error.
 
 Registers
 ~~~~~~~~~
@@ -325,7 +327,7 @@ flip-flops. Both clocks must run while either reset is low.
      - What it clears
      - What the other side sees
    * - ``rst_n``
-     - 4 ``clk`` cycles and 20 ns
+     - 4 ``clk`` cycles
      - every core flip-flop on both levels; the window in progress, the
        undelivered results, ``STATUS``, ``BIST_FAIL`` and a BIST run. The
        macros keep their contents
@@ -364,7 +366,9 @@ Memory BIST
 -----------
 
 A run starts on a rising edge of the synchronized ``test_bist_start`` or on
-a write of ``CTRL.BIST_START``. It ends any window as a core reset of the
+a write of ``CTRL.BIST_START``. The pin must stay low for at least three
+``clk`` cycles and then high for at least three, so that the synchronizer
+sees the edge. It ends any window as a core reset of the
 datapath does: the load in progress, the integration and the undelivered
 results are dropped. During the run ``spec_ready`` and ``res_valid`` are
 low, no integration starts and table accesses complete with ``pslverr``.

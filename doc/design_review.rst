@@ -1,0 +1,123 @@
+Design review of lismore-mfi
+============================
+
+The plan of the integrator was reviewed against the requirements before design
+work began, and again when later work changed the architecture. Each row below
+is a case that the plan failed, worked through concretely, with the fix now in
+the *Specification of lismore-mfi* and the *Interface of lismore-mfi*, and the
+testbench run or project script that covers it. Bench runs are the runs of the
+top-level testbench, and the scripts are those of the verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Writing frame 0 and then frame 1 of hypothesis 5 (0x1050, then 0x1054)
+       writes word 5 of table macro 0 twice. With ``A_BM`` tied high the second
+       write stores all 64 bits and frame 0 is lost, and a byte write fails the
+       same way.
+     - high
+     - The table wrapper drives ``A_BM`` from ``paddr[2]`` and ``pstrb``, so
+       each access is one masked write of its own bytes. Only the bank wrapper
+       ties ``A_BM`` high.
+     - bench run ``table_writes``
+   * - R2
+     - After an odd number of accesses, a core reset alone cleared the core's
+       toggles, so the core repeated the last request after release. An APB
+       reset alone made the core see a request that nobody made, and an
+       access that a core reset ended with ``pslverr`` was still carried out
+       after release.
+     - high
+     - The first fix cleared both toggles on either reset. It is superseded by
+       R11, which replaces the toggles with a four-phase handshake.
+     - bench runs ``reset_core``, ``reset_apb`` and ``reset_both``
+   * - R3
+     - With ``res_ready`` low for 10,000 cycles after cell 0 of a window, the
+       next window loads and its integration overwrites the peaks of cells 1
+       to 31 before they are sent. Holding only integration lets the window
+       after that overwrite the banks.
+     - medium
+     - Integration starts only after the previous window's 32nd result is
+       taken, and ``spec_ready`` is low from a window's last beat until its
+       last bank read.
+     - bench run ``backpressure``
+   * - R4
+     - A BIST run started over APB in mid-integration switches the macros to
+       their BIST ports, so the lanes read march data and 32 wrong results
+       leave. Beats sent during the run and table writes are silently lost.
+     - medium
+     - A BIST start ends the window as a datapath reset does. During the run
+       ``spec_ready`` and ``res_valid`` are low, the sequencer is idle and
+       table accesses answer with ``pslverr``. Software writes the table again
+       afterwards.
+     - bench run ``bist_midwindow``
+   * - R5
+     - The partitions released reset three cycles after the top. A beat taken
+       in the first cycle after release reached a partition still in reset,
+       and bin 0 of cell 0 in frame 0 kept stale data.
+     - medium
+     - The top's core logic releases through as many stages as the
+       partitions, so both levels leave reset on the fifth edge after
+       ``rst_n`` rises.
+     - bench run ``reset_core`` (a beat in the first cycle after a reset of
+       minimum length) and the four-state reset simulation
+   * - R6
+     - With three lanes owning 3, 3 and 2 cells, one lane idles 4 of every 12
+       cycles, and integration takes 3,072 cycles instead of about 2,731.
+     - medium
+     - The lanes take the partition's cell-hypotheses in turn in
+       hypothesis-major order, with peaks kept per cell and two record slots.
+     - ``integrate_cycles`` from bench run ``workload`` against its limit
+   * - R7
+     - A macro clock lead of 0.5 ns used most of the 0.7 ns skew target and
+       left 0.2 ns for the flops of both levels, the four partition clock pins
+       and 5% OCV on about 3 ns of unshared clock path.
+     - medium
+     - The lead is capped at 0.3 ns, the top and the partition get 0.2 ns
+       each, and the rest of the macro input hold is met with about one delay
+       cell per driven input.
+     - scripts ``clock_budget`` and ``hold_area`` on the routed design of both
+       levels
+   * - R8
+     - In BIST all 18 macros are accessed every cycle (about 97 mW of macro
+       power against about 39 mW in integration), but IR drop was analysed
+       with the functional workload only.
+     - medium
+     - Static IR drop is also analysed with BIST activity on both levels
+       against the same 1.5% share, and the Metal5 straps over the macros are
+       sized for the worse case.
+     - script ``ir_bist`` on each level
+   * - R9
+     - Two bank rows and a 400 um channel need 1,072.9 um, which left 13.5 um
+       on each side of a 1,100 um outline, less than the platform's core
+       margin. 1,400 x 1,100 um also gave 52.6% and not 54% utilization.
+     - low
+     - A channel of about 360 um, a core of about 1,390 x 1,090 um, and a
+       stated minimum core height of 1,067.92 um.
+     - script ``check_floorplan`` in CI
+   * - R10
+     - A BIST start in mid-window, or a core reset alone, left the Doppler
+       engine sending the rest of a window that the block counted as a new
+       one. With no window marker on the port the stream stayed misaligned
+       for good.
+     - high
+     - The first beat of every window carries ``spec_first``. Beats before a
+       marker are dropped and set ``STATUS.SPEC_RESYNC``, and a marker in
+       mid-window abandons the partial window.
+     - bench runs ``bist_midwindow`` and ``resync``
+   * - R11
+     - Each reset asynchronously cleared crossing flops in the other, running
+       domain. A clear that reached a synchronizer's output before the toggle
+       itself could invent or replay a request.
+     - high
+     - A four-phase level handshake in which each reset clears only its own
+       domain, and the other side sees the level fall through its
+       synchronizer. The minimum reset lengths cover the return to idle.
+     - bench runs ``reset_core``, ``reset_apb`` and ``reset_both``, and the
+       ``crossings`` check of the sign-off command

@@ -1,0 +1,583 @@
+Specification of lismore-mfi
+============================
+
+The multi-frame integrator (MFI) sits between the Doppler engine and the
+detector of a long-range automotive radar processor. For a window of 32 range
+cells it takes the spectra of four chirp frames, 128 bins each, and searches
+256 velocity hypotheses per cell. For each cell and hypothesis it reads one bin
+from each frame, rotates it by that frame's phase for the hypothesis, adds the
+four rotated bins coherently and keeps the largest magnitude of the sum and its
+hypothesis. The block is built in IHP SG13G2 at 100 MHz as one top level,
+``mfi_top``, around four placements of one hardened partition, ``mfi_part``,
+with memory BIST and scan.
+
+The ports, the registers, the number formats and the cycle timing at every
+port are given in the *Interface of lismore-mfi*, which is the reference for
+everything seen from outside. This page gives the design behind it: the data
+flow, the units, the memories, the clocks and modes, the floorplan and the
+budgets. Every figure on this page is planned or derived. None has been
+measured yet.
+
+Data flow
+---------
+
+A window goes through three phases.
+
+Load
+   The Doppler engine sends 8,192 beats of 64 bits. A beat holds two samples
+   of the same frame, bin and cell index ``k``, one for cell ``k`` and one for
+   cell ``16 + k``. The low half always goes to the lower row of partitions and
+   the high half to the upper row, so each partition writes at most one word a
+   cycle into its frame banks. Cells 0 to 7 live in partition 0, 8 to 15 in
+   partition 1, 16 to 23 in partition 2 and 24 to 31 in partition 3. Frame
+   ``f`` of a cell is held in bank ``f`` of its partition, at address
+   (cell mod 8) x 128 + bin.
+
+Integration
+   The lockstep sequencer reads the hypothesis table once per hypothesis and
+   broadcasts the record (bin index and rotor for each of the four frames) to
+   all four partitions at once. Each partition evaluates its 2,048
+   cell-hypotheses with ``LANES`` rotate-and-accumulate lanes and keeps a peak
+   per cell.
+
+Drain
+   The result merge reads the 32 peaks out of the partitions in cell order and
+   sends them on the results port. Drain overlaps the next window's load.
+
+The banks are single-port and hold exactly one window, so the next window can
+load only after the last bank read of the current one. Integration of a loaded
+window starts only after the previous window's 32nd result has been accepted,
+so a long stall on ``res_ready`` never lets a peak be overwritten before it is
+sent. While integration waits, ``spec_ready`` stays low and the loaded window
+stays in the banks.
+
+Beat order
+~~~~~~~~~~
+
+Beat ``n`` of a window carries frame ``f = n / 2048``, cell index
+``k = (n / 128) mod 16`` and bin ``b = n mod 128`` (integer division). Take
+beat 5,000 as an example. It carries frame 2 (5,000 / 2,048), cell index 7
+(5,000 / 128 = 39, and 39 mod 16 = 7) and bin 8 (5,000 - 39 x 128). Its low
+half is bin 8 of cell 7, frame 2, and goes to partition 0, bank 2, address
+7 x 128 + 8 = 904. Its high half is bin 8 of cell 23, frame 2, and goes to
+partition 2, bank 2, at the same address 904.
+
+The first beat of a window carries the marker ``spec_first``. After a core
+reset or a memory BIST run, the input distributor drops beats until the next
+marker and sets ``STATUS.SPEC_RESYNC``. A marker that arrives in the middle of
+a window abandons the partial window, starts a new one and sets
+``SPEC_RESYNC`` too. Without the marker, a reset of the core alone or a
+BIST run started in mid-window would leave the stream misaligned for good,
+because a beat does not otherwise say where it belongs.
+
+Partition schedule
+~~~~~~~~~~~~~~~~~~
+
+The 2,048 cell-hypotheses of a partition form one sequence in
+hypothesis-major order, item ``i = 8h + c`` for hypothesis ``h`` and local cell
+``c``. With ``L`` lanes, group ``g`` holds items ``gL`` to ``gL + L - 1`` and
+lane ``l`` takes item ``gL + l``. In step ``t`` (0 to 3) of a group, lane ``l``
+reads frame ``(t + l) mod 4`` of its item's cell, so no two lanes read the same
+bank in the same cycle and no lane ever idles. A lane multiplies the sample by
+the rotor, adds the four rotated bins exactly, reduces the sum and squares it,
+as the *Interface of lismore-mfi* gives in its section "Number formats".
+
+As an example with two lanes, take partition 1 (cells 8 to 15), local cell 5
+(cell 13) and hypothesis 3. The item is 8 x 3 + 5 = 29, which is group 14,
+lane 1. Counting from the cycle in which ``hyp_first`` is at the partition's
+pins, the lane's four addresses are at the bank pins in cycles 58 to 61
+(2 + 4 x 14 + t) and read frames 1, 2, 3 and 0, each at address
+5 x 128 + ``bin(3, f)``. In the same four cycles lane 0 works on item 28
+(local cell 4, hypothesis 3) and reads frames 0, 1, 2 and 3, always one bank
+away from lane 1. The record of hypothesis 3 was sent to the pins in cycle
+4 x floor(24 / 2) - 2 = 46, inside the window of cycles 32 to 48 that the
+interface allows, and sits in record slot 1 (3 mod 2).
+
+The partition holds two record slots because with three lanes a group can
+straddle two hypotheses. A cell's items are eight items apart and reach the
+peak stage in issue order, so each cell sees its hypotheses in increasing order
+and the peak update has no read-after-write hazard. A later hypothesis replaces the peak only when its
+magnitude is strictly larger.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Level
+     - Unit
+     - Function
+   * - ``mfi_top``
+     - input distributor
+     - Skid buffer on the spectra port, beat counter, ``spec_first``
+       handling, and one load word for a lower and one for an upper partition
+       per beat, with frame and bank address.
+   * -
+     - hypothesis table
+     - Two 256x64 macros. Macro 0 holds frames 0 and 1, macro 1 frames 2 and
+       3, at address ``h``, with the even frame in the low half. Written and
+       read over APB.
+   * -
+     - lockstep sequencer
+     - Starts integration, reads the table and broadcasts one hypothesis
+       record to all partitions with equal latency.
+   * -
+     - result merge
+     - Reads each partition's peaks in cell order into a small buffer and
+       drives the results port.
+   * -
+     - registers
+     - APB slave on ``pclk``, decode by base and mask, and the crossing to the
+       core domain.
+   * -
+     - MBIST controller
+     - March sequencer, command broadcast to the partitions, its own collar
+       for the table macros, fail map and pass flag.
+   * -
+     - reset tree
+     - Reset synchronizers of both domains and the registered core reset for
+       the partitions.
+   * - ``mfi_part``
+     - frame banks
+     - Four 1024x32 macros, one frame of eight cells each, with load, read and
+       BIST access.
+   * -
+     - lanes
+     - ``LANES`` rotate-and-accumulate lanes (planned 2, range in
+       "Throughput"), each with a complex multiply by the rotor, the
+       four-frame sum, the reduction and the squared magnitude.
+   * -
+     - schedule
+     - Record slots, group counter and the bank address registers.
+   * -
+     - peak tracking
+     - Largest magnitude and its hypothesis per cell, read out by the result
+       merge.
+   * -
+     - BIST collar
+     - Registers the broadcast command, drives the banks' BIST ports, compares
+       the read data after the capture flop and keeps a sticky fail flag per
+       bank.
+
+The sizes are estimates until trial synthesis: about 18,000 cells for a
+partition and 11,000 for the top, so about 83,000 cells in all. The lane count
+moves the partition's size the most, and integration time is in inverse
+proportion to it.
+
+Every partition input is registered inside the partition and driven by a
+register in the top, and every partition output comes from a register. One
+budget set of half the period on each side, less the uncertainty, therefore
+holds for all four instances. The hypothesis record reaches every bank's
+address pins at most 4 cycles after the table's clock edge, through the table
+capture register, the hub register, the partition input register and the bank
+address register. The path has the same number of stages to all four
+partitions, so they stay in lockstep.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Wrapper
+     - Where
+   * - ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
+     - 16
+     - 416.64 x 336.46
+     - ``mfi_sram_1024x32``
+     - four per partition
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 2
+     - 784.48 x 118.78
+     - ``mfi_sram_256x64``
+     - spine of the top
+
+Every macro is used through its wrapper. Both wrappers tie ``A_DLY`` to 1 as
+the kit requires, tie ``A_BIST_BM`` to all ones, and connect ``A_CLK`` and
+``A_BIST_CLK`` to the same core clock. The bank wrapper also ties ``A_BM`` to
+all ones, because a bank word is always written whole. The table wrapper
+passes ``A_BM`` through, because a table word holds two frames. An APB write
+drives the mask from the addressed half (``paddr[2]``) and ``pstrb``, so one
+macro write stores only the selected bytes of one frame and keeps the rest of
+the word.
+
+All signal pins are on the macro's bottom edge on Metal2, and the macro blocks
+Metal1 to Metal4 over its whole area. At the slow corner a 1024x32 read takes
+7.25 to 7.39 ns from ``A_CLK`` to ``A_DOUT``, which leaves little more than
+2 ns of the 10 ns period after the 0.3 ns uncertainty and the capture flop's
+setup. ``A_DOUT``
+therefore drives its capture flop directly, and the flop is placed at the pins.
+A mux-D scan flop may serve as the capture flop, and nothing else but buffers
+may sit between ``A_DOUT`` and its D pin. The same flop captures functional
+and BIST reads, and the BIST compare comes after it.
+
+Input hold at the macro is about 0.9 ns at the slow corner and 0.34 ns at the
+fast corner. The macros are clocked up to 0.3 ns ahead of the flops that drive
+them, which helps both that hold and the read path. It costs the same 0.3 ns on
+the setup of the macro inputs, which come straight from registers at the pins.
+The rest of the input hold is met with delay cells (see "Clock and power
+budgets").
+
+Throughput
+----------
+
+A lane reads one bin per cycle, one frame after the other, so it finishes a
+cell-hypothesis in 4 cycles. With ``LANES`` lanes a partition finishes
+``LANES`` cell-hypotheses every 4 cycles, and the four partitions together
+finish ``LANES`` per cycle. A window holds 32 x 256 = 8,192 cell-hypotheses,
+which is 2,048 per partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 22 18
+
+   * - Figure
+     - Definition
+     - Planned
+     - Limit
+   * - ``load_cycles``
+     - first to last accepted beat of one window, inclusive, with
+       ``spec_valid`` held high
+     - 8,192
+     - at most 8,192
+   * - ``integrate_cycles``
+     - cycle after the last beat of a window to the first ``res_valid`` of
+       that window, with the previous window drained
+     - about 4,125 with 2 lanes
+     - at most 4,200
+   * - ``bist_cycles``
+     - start of a memory BIST run to its done flag
+     - about 15,400
+     - at most 20,000
+
+The figures are derived as follows.
+
+* Load takes one beat a cycle, because ``spec_ready`` stays high from the
+  first beat to the last. That gives 8,192 cycles.
+* Integration takes ``G = ceil(2048 / L)`` groups of 4 cycles in each
+  partition. The first address is at the bank pins 2 cycles after
+  ``hyp_first``, and the last peak is final ``PART_LATENCY`` cycles after the
+  last address. So the peaks are final in cycle
+  ``PEAK_READY = 2 + 4G + PART_LATENCY``, counted from ``hyp_first`` at the
+  partition's pins (both constants are in ``mfi_pkg``). With 2 lanes,
+  ``G = 1,024`` and 4 x 1,024 = 4,096 cycles, which with the package's present
+  ``PART_LATENCY`` of 16 gives ``PEAK_READY`` = 4,114. The top adds about ten
+  cycles, from the last beat to ``hyp_first`` at the partition pins and from
+  the peak read to ``res_valid``, so about 4,125 cycles are planned.
+* With 3 lanes, ``G`` = 683 and integration takes 2,732 cycles plus the same
+  depth. With 1 lane it takes 8,192 cycles plus the depth, which would miss
+  the limit of 4,200 cycles, so the lane count must be 2 or 3.
+* A BIST run applies 15 operations to each of 1,024 addresses, one a cycle,
+  which is 15,360 cycles. The start synchronizer, the idle cycles around
+  ``bist_en`` and the 5-cycle fail latency of the partitions add about 40
+  cycles.
+
+With windows back to back, the banks are busy with the next load for 8,192
+cycles and with the integration reads for about 4,100 cycles, so a window
+takes about 12,300 cycles, or 123 us at 100 MHz. The top-level testbench prints
+each figure as a line ``FIGURE name value``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Reaches
+   * - core
+     - ``clk``
+     - 10 ns (func, mbist), 40 ns (shift)
+     - every flop and macro on both levels
+   * - APB
+     - ``pclk``
+     - 20 ns (func, mbist), 40 ns (shift)
+     - the APB slave and its side of the crossing
+
+The core clock is set by the 1,024-word banks, which just make 100 MHz at the
+slow corner (1.08 V, 125 C). ``pclk`` runs at 50 MHz and is asynchronous to
+``clk`` in the functional and BIST modes. Setup uncertainty is 0.3 ns on
+``clk`` and 0.6 ns on ``pclk``, and hold uncertainty 50 ps on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Set by
+     - What is timed
+   * - ``func``
+     - ``test_mode`` = 0, ``test_scan_en`` = 0
+     - normal operation
+   * - ``shift``
+     - ``test_mode`` = 1, ``test_scan_en`` = 1
+     - scan shift at 25 MHz. The tester drives ``clk`` and ``pclk`` in phase,
+       so the two are timed together.
+   * - ``mbist``
+     - ``test_mode`` = 0, ``test_scan_en`` = 0, BIST running
+     - the march at 100 MHz through the macros' own BIST ports
+
+Every clock-domain crossing is in ``mfi_top``. An APB access to ``CTRL``,
+``STATUS``, ``BIST_FAIL`` or the table crosses to ``clk`` by a four-phase level
+handshake. The APB side holds address, data, strobes and direction in
+registers that change only while both the request and the synchronized
+acknowledge are low, and then raises the request. The core performs the access
+once and raises the acknowledge with the read data held. The APB side ends the
+access and lowers the request, and the core lowers the acknowledge. Every
+synchronizer is an ``mfi_sync``. ``test_bist_start`` is synchronized into the
+core, and a synchronized flag tells the APB side whether the core is out of
+reset. The partitions have one clock and no crossing.
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both assert
+asynchronously and release through an ``mfi_reset_sync`` in their own domain,
+and each clears only its own domain's flops. A reset of one side alone is
+safe because the other side sees only a level fall through its synchronizer,
+never a cleared flop. After its own reset the core acts on a request only once
+it has seen the request low, so a request that was open across a core reset is
+never carried out after it. While the core is in reset, the APB side completes
+an access to a core resource at once with ``pslverr`` and drops its request.
+The minimum reset lengths in the interface's section "Resets" cover the
+synchronizers, the registered copy for the partitions and the return of the
+crossing to idle on the side that was not reset.
+
+The top registers its synchronized core reset once more for the partitions,
+which release it through their own synchronizer. The top's own core logic
+waits through the same number of stages, so both levels leave reset on the same
+edge, the fifth after ``rst_n`` rises (``RESET_STAGES`` = 2 on each level plus
+the registered copy). A beat offered in the first cycle after the release is
+therefore written correctly in all four partitions. No port accepts a transfer
+while the logic behind it is in reset. In ``test_mode`` the reset
+synchronizers are bypassed, so the tester controls every reset directly and
+scan shift never resets a flop.
+
+Memory BIST
+-----------
+
+The controller in ``mfi_top`` runs March C- with solid data and then a
+five-operation march with checkerboard data over addresses 0 to 1023, one
+operation a cycle, on all 18 macros at once. The elements are listed in the
+interface's section "Memory BIST". The table macros take only the operations
+with address bits 9:8 zero. The command is broadcast from registers to the
+four partitions, whose collars drive the banks' own BIST ports, and the top's
+collar drives the two table macros the same way. Every collar compares its own
+macros' read data after the capture flop, so only a 4-bit sticky fail map
+returns from each partition and no test logic enters the read path.
+
+The controller raises ``bist_en`` two cycles before the first operation and
+drops it two cycles after the last, with no operation in between, as the
+macros require. It samples the partitions' fail flags after their 5-cycle
+latency. At the end it sets the done and pass flags on ``test_bist_done`` and
+``test_bist_pass`` and in ``STATUS``, with the 18-bit fail map in
+``BIST_FAIL``.
+
+A run starts on a rising edge of ``test_bist_start`` or on a write of
+``CTRL.BIST_START``. It ends any window as a core reset of the datapath does,
+and during the run ``spec_ready`` and ``res_valid`` are low, the sequencer
+does not start and table accesses complete with ``pslverr``. The macros hold
+march data afterwards, so software writes the table again, and the spectra
+port waits for the next ``spec_first``.
+
+Scan
+----
+
+Scan uses mux-D flops, inserted in the netlist by OpenROAD before the power
+grid is built and stitched by location after global placement. Each partition
+instance has two chains and the top has two, ten in all. Chains 0 and 1 are the
+top's own, and chains ``2p + 2`` and ``2p + 3`` those of partition ``p``. On
+each level the longest chain is at most 20% longer than the shortest. The
+scan ports are declared in the RTL, with the outputs tied low there, so that
+the partition's RTL and its LEF agree.
+
+``test_mode`` is static in scan and bypasses the reset synchronizers.
+``test_scan_en`` drives the test enable of every clock gate
+(``mfi_clock_gate``), so the gated registers shift with the rest. No chain
+ends on the first stage of a synchronizer. The macros are not in the chains,
+and the only test logic near a macro read path is the scan mux of the capture
+flop.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition's core is sized from its area at 54% starting utilization,
+where utilization is cells and macros over the core:
+
+* banks: 4 x 416.64 x 336.46 = 560,731 um2
+* cells, estimated: 250,000 um2
+* core area: (560,731 + 250,000) / 0.54 = 1,501,353 um2
+* at 1.27:1: 1,381 um wide and 1,087 um high
+
+We round this to a core of 1,390 x 1,090 um (1.27:1, 1,515,100 um2), which
+gives 53.5%. The outline is fixed at RTL freeze from the measured cell area.
+
+The four banks form a 2 x 2 block on the partition's outer side, away from the
+die's center. The upper pair is in R0, so their pin edges face down, and the
+lower pair is flipped (MX), so that all four pin edges face one central
+channel of about 360 um between the rows. The read paths into the lanes, the
+load data and the BIST traffic all meet beside these pin edges, so the channel
+is where the capture flops, the collar and the front of the lanes sit. The
+logic fills the channel and the inner third of the partition. The bank block
+keeps a margin of at least 17.5 um (the platform's core margin) from the core
+edge on its three outer sides, so that the strips there hold full rows with
+taps.
+
+The minimum core height follows from the bank stack:
+
+* two bank rows: 2 x 336.46 = 672.92 um
+* central channel: 360 um
+* two margins: 2 x 17.5 = 35 um
+* minimum core height: 1,067.92 um
+
+The 1,090 um core leaves 22 um above that, which goes to the two strips (about
+28.5 um each). At RTL freeze the height may shrink by that much before the
+channel must narrow. Across, with the same 28.5 um margin on the outer side,
+the bank block takes 28.5 + 2 x 416.64 = 862 um,
+which leaves an inner column of about 528 um for the lanes, the peak tracking
+and the ports.
+
+The ports sit on the spine-facing edge near the inner corner, in data-flow
+order: load, hypothesis broadcast, peak readout, BIST and scan. For partition
+0, in the lower-left corner of the die, the banks are on the west side, the
+spine-facing edge is the north edge and the inner corner is the north-east
+one. The partition's outline adds a 10 um ring around the core for pin access,
+which makes it 1,410 x 1,110 um.
+
+The partition routes signals on Metal1 to Metal5. Its power grid has the
+standard-cell rails on Metal1, Metal5 straps over the banks that cross the
+macros' supply pins on Metal4, and TopMetal1 straps, which are the partition's
+supply pins.
+
+Top
+~~~
+
+::
+
+                            APB (north)
+        +------------------+      +------------------+
+        |  partition 2     |      |  partition 3     |
+        |  MX              |      |  R180            |
+        +------------------+      +------------------+
+   spec | table 0 |       hub (center)      | table 1 | res
+        +------------------+      +------------------+
+        |  partition 0     |      |  partition 1     |
+        |  R0              |      |  MY              |
+        +------------------+      +------------------+
+                          test pins (south)
+
+Partitions 0 and 1 form the lower row and 2 and 3 the upper row, either side of
+a horizontal spine. The upper row is mirrored (MX) so that its ports face the
+spine, and the east column is mirrored about the vertical axis (MY, and R180
+for partition 3), so that all four port corners meet at the die's center. The
+hub of the spine (sequencer, broadcast registers, registers, MBIST controller
+and result merge) sits there, at the same distance from every partition's
+ports. The table macros lie along the spine at its west and east ends, with
+their pin edges toward the spine's center line.
+
+The spine is 220 um high, which is the table macro's 118.78 um plus about 100
+um for its pin access and the spine's east-west buses. The channels between the
+partition columns are 60 um, the most that the floorplan allows. With a 20 um
+core margin at each die edge, the top comes out as:
+
+* width: 2 x 1,410 + 60 + 2 x 20 = 2,920 um
+* height: 2 x 1,110 + 220 + 2 x 20 = 2,480 um
+
+That is 1.18:1. The spectra enter at the spine's west end and are registered
+there, the results leave from a register at its east end, and ``clk`` and
+``rst_n`` enter on the west edge in the spine. APB comes down the upper channel
+from the north edge and the test pins come up the lower channel from the south
+edge. The top routes signals on Metal1 to Metal5 and carries power on
+TopMetal1 outside the partitions and on TopMetal2 over everything, with Metal5
+straps over the table macros. TopMetal2 joins the partitions' TopMetal1 supply
+pins.
+
+Clock and power budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Top
+     - Partition
+     - Target
+   * - insertion delay, slow corner
+     - ``clk`` port to the partition's clock pin, at most 2.4 ns
+     - partition clock pin to every sink, at most 2.2 ns
+     - at most 5.1 ns to every flop and macro clock pin
+   * - skew
+     - 0.2 ns, including the match between the four partition clock pins
+     - 0.2 ns
+     - within 0.7 ns over both levels, of which up to 0.3 ns is the macro
+       lead
+   * - static IR drop
+     - 1.5%
+     - 1.5%
+     - 3% per rail
+
+The Doppler engine and the detector are balanced to an insertion delay of 5.1
+ns from the ``clk`` port, so every sink on both levels must be reached within
+it. The top's tree runs from the west edge along the spine to the die's
+center, about 1,460 um, and then to the four partition clock pins at the inner
+corners, which we budget at 2.4 ns. The partition's tree covers 1,390 x 1,090
+um with four macros, which we budget at 2.2 ns. The two add up to 4.6 ns. The
+remaining 0.5 ns covers the 5% late derate on that path (0.23 ns) and the
+difference between the partition's abstract and flat extraction. The top's own
+flops are balanced to the partitions' sinks, not to their clock pins.
+
+The skew budget is split three ways. The top gets 0.2 ns for its own flops and
+the four partition clock pins, the partition gets 0.2 ns, and up to 0.3 ns is
+the planned lead of the macro clocks. Two trees in series reach 18 macro clock
+pins under one 5.1 ns cap, so hold between the spine and the partitions can't
+be bought with more insertion delay. It must come from the skew budget and
+from delay cells.
+
+Hold buffers must stay under 10% of cell area. The macro inputs are the main
+risk. A bank has 91 driven inputs (45 functional and 46 BIST), so a partition
+has 364. At about one ``sg13g2_dlygate4sd3_1`` (16.3 um2) per input that is
+about 5,900 um2, 2.4% of the estimated cell area. Hold is measured from the
+first clock tree on.
+
+Static IR drop is limited to 3% per rail, split as 1.5% to each level because
+a partition's drop adds to the top's drop at its supply pins. It is analysed
+with the functional workload and also with memory BIST activity, because in
+BIST all 18 macros are accessed every cycle. From the typical Liberty of the
+1024x32 macro (48.3 pJ a read, 58.9 pJ a write) the macro power is:
+
+* BIST: 7 reads and 8 writes per 15 operations, 54.0 pJ on average, 18 macros
+  at 100 MHz, about 97 mW. This counts the table macros as accessed every
+  cycle, which overstates them slightly.
+* integration with 2 lanes: 8 bank reads a cycle at 48.3 pJ, about 39 mW. The
+  table read once per 16 cycles adds less than 1 mW.
+
+The Metal5 straps over the macros are sized for the worse of the two.
+
+Implementation
+--------------
+
+The flow is our own small Tcl library on Yosys and OpenROAD, driven by make.
+Each block has a setup, floorplan, clock and ECO file, and each stage saves a
+database that make rebuilds only when the stage's inputs change. The partition
+is synthesized flat and taken through floorplan, placement, clock tree,
+routing and finishing on its own. The top is synthesized with the partition as
+a black box, and its floorplan, placement and routing use the partition's
+abstract (LEF and Liberty).
+
+The floorplan scripts find the macros by master name and place them, the
+ports and the power grid as described above. Scan flops are swapped in before
+the power grid is built, and the chains are stitched by location after global
+placement. The clock file of each level builds its tree against the budgets of
+this page and sets the macro lead.
+
+Sign-off is the installed ``signoff`` command, configured in signoff/ for
+``mfi_part`` and ``mfi_top``, and our own scripts measure what it does not. The
+verification plan lists both. The hand-off views (GDS, LEF, Liberty, netlist,
+SPEF and SDC) are written by make from the final databases, as the integration
+notes describe.

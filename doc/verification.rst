@@ -1,0 +1,238 @@
+Verification plan of lismore-mfi
+================================
+
+Every result word of the integrator is a fixed function of the hypothesis
+table and the 8,192 beats of a window, with exact products and sums and one
+defined rounding. A bit-exact model can therefore predict every word that
+leaves the block, and the testbench compares against it word for word. The
+rest of the behaviour (flow control, the APB crossing, resets, memory BIST)
+is checked by the testbench from the *Interface of lismore-mfi*. Timing,
+layout and the physical targets are checked by the ``signoff`` command and by
+a few scripts of our own.
+
+No run of the testbench, the flow or the sign-off command has been made at
+the time of writing, so every figure in the specification is still planned.
+
+Reference model
+---------------
+
+``model/mfi_model.py`` is written from the interface's sections "Number
+formats", "Spectra", "Results" and "Hypothesis table", in Python with the
+standard library only. It covers the table entry fields, the beat order, the
+rotation, the coherent sum, the reduction with rounding, the magnitude with
+saturation, and the peak with its tie rule. Given a case it prints or checks
+the 32 result words::
+
+   python3 model/mfi_model.py tests/cases/window_a --check
+
+``model/gen_cases.py`` writes the cases into ``tests/cases/`` from fixed
+seeds, so running it again changes nothing. Each case is a table
+(``NAME.table.hex``), the beats of one window (``NAME.beats.hex``) and the
+expected results (``NAME.expect.hex``), all plain hex for ``$readmemh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Content
+   * - ``window_a``
+     - a noise floor with a few strong targets at chosen cells and
+       hypotheses, and a table computed from a Doppler model
+   * - ``window_b``
+     - the same kind of window with another seed and another table, for
+       windows back to back
+   * - ``extremes``
+     - full-scale samples and rotors that saturate ``mag``, the negative full
+       scales -32768 and -2048, equal magnitudes at different hypotheses, and
+       all-zero cells
+   * - ``masked_writes``
+     - a list of APB table writes (``NAME.writes.hex``) with both frames of
+       one macro word written separately and byte writes with partial
+       ``pstrb``, whose final table state and results are given
+
+``python3 model/mfi_model.py --selftest`` works a few small examples by hand
+(sample, rotor, products, sum, rounding, square), checks the saturation, the
+tie rule and the beat order, and regenerates every case to compare it with
+the committed files.
+
+Testbench
+---------
+
+The testbench (``tb/mfi_tb.sv``, module ``mfi_tb``) is self-checking and is
+written from the specification, independently of the RTL. It drives
+``mfi_top`` as the Doppler engine, the detector and an APB master, and reads
+the model's cases with ``$readmemh``. The design descriptions are
+``designs/mfi_top.json`` and ``designs/mfi_part.json``. The partition has no
+bench of its own and is tested where it stands, in all four instances.
+
+Every run checks these rules in every cycle:
+
+* The data on both valid/ready ports is stable while valid is high and
+  ready is low.
+* Results leave in cell order and equal the model's words.
+* ``pready`` and ``pslverr`` behave as the interface's section "APB" gives.
+* No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 57 25
+
+   * - Run
+     - What it does
+     - Covers
+   * - ``workload``
+     - Windows ``window_a`` and ``window_b`` back to back, ``spec_valid`` and
+       ``res_ready`` held high. Prints ``FIGURE load_cycles`` and
+       ``FIGURE integrate_cycles`` and gives the activity for power.
+     - throughput, R6
+   * - ``bist``
+     - A BIST run from ``test_bist_start`` and one from ``CTRL.BIST_START``,
+       with done and pass checked on the pins and in ``STATUS`` and
+       ``BIST_FAIL``. Prints ``FIGURE bist_cycles``. Then the table is
+       written again and a window checked.
+     - memory BIST
+   * - ``table_writes``
+     - The ``masked_writes`` case, read back over APB, then its window
+       against the model.
+     - R1
+   * - ``backpressure``
+     - ``res_ready`` held low for more than 8,192 cycles while the next window
+       is sent, with random gaps on both ports. Both windows checked.
+     - R3
+   * - ``bist_midwindow``
+     - BIST started over APB in mid-load and in mid-integration. During the
+       run ``spec_ready`` and ``res_valid`` stay low and table accesses answer
+       with ``pslverr``. The source sends the rest of the interrupted window,
+       which must be dropped, then a new table and a full window.
+     - R4, R10
+   * - ``resync``
+     - A core reset alone in mid-load with the source going on, and a
+       ``spec_first`` in mid-window. ``STATUS.SPEC_RESYNC`` is checked and
+       cleared, and the ``extremes`` window follows.
+     - R10, number formats
+   * - ``reset_core``
+     - ``rst_n`` alone at its minimum length, in mid-traffic, after an odd
+       number of accesses and in each cycle of a crossing. An APB access and
+       a beat in the first cycle after the release. Registers and table are
+       checked afterwards, and no request may be repeated or invented.
+     - R2, R5, R11
+   * - ``reset_apb``
+     - ``presetn`` alone at its minimum length, in mid-access and in each
+       cycle of a crossing, with an access in the first cycle after it.
+     - R2, R11
+   * - ``reset_both``
+     - Both resets together and overlapping, at their minimum lengths, from a
+       random start state (``+seed``).
+     - R2, R11
+   * - ``apb_map``
+     - ``ID``, unused words of the register window and unmapped addresses,
+       which complete at once and read zero, and the ``STATUS`` write-1-to-clear
+       bit.
+     - APB decode
+
+The three figures are held to the specification's limits by the goals of the
+top's limits file (8,192, 4,200 and 20,000 cycles). The testbench can't
+override parameters, so it runs only the lane count that ``mfi_pkg`` sets.
+
+Project scripts
+---------------
+
+Our own scripts cover what the sign-off command does not measure. Each exits
+non-zero with a line per miss, and a script that can't run fails. Each must
+be seen to fail once on a bad input before it is relied on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Script
+     - What it checks
+     - Where it runs
+   * - ``check_floorplan``
+     - Utilization near 54% at the floorplan, aspect ratio, macro halos and
+       orientation, pin sides, routing layers, and chain balance within 20%
+       once the chains are stitched.
+     - CI, on the placed database of each level
+   * - ``scan_shift``
+     - A pattern shifted through each of the ten chains on the final netlists,
+       with every chain's length equal to the chain map.
+     - ``make signoff``
+   * - ``reset_xprop``
+     - A short four-state simulation in Icarus in which no control output
+       (``spec_ready``, ``res_valid``, ``pready``, ``pslverr``,
+       ``test_bist_done``, ``test_bist_pass``, and ``pk_valid`` and
+       ``bist_fail`` of each partition) is unknown after reset.
+     - CI
+   * - ``flat_timing``
+     - Setup and hold over both levels from each level's final netlist and
+       SPEF, in every mode at the slow and fast corners with 5% OCV.
+     - ``make signoff``
+   * - ``clock_budget``
+     - Insertion delay at most 5.1 ns to every flop and macro clock pin, skew
+       within 0.7 ns over both levels, each level's share, and a macro lead of
+       at most 0.3 ns, from the flat session.
+     - ``make signoff``
+   * - ``hold_area``
+     - Hold buffers under 10% of cell area on each level.
+     - ``make signoff``
+   * - ``broadcast_latency``
+     - At most 4 register stages from each table macro's read data to every
+       bank's address pins, equal in all four partitions.
+     - ``make signoff``
+   * - ``bist_netlist``
+     - A BIST run on the assembled netlist (the top with its four partitions)
+       that passes within 20,000 cycles, and a run with a stuck bit in one
+       bank model that fails with that bank's bit in ``BIST_FAIL``.
+     - ``make signoff``
+   * - ``ir_bist``
+     - Static IR drop of each level with the activity of a BIST run, against
+       1.5% per rail.
+     - ``make signoff``
+
+Sign-off
+--------
+
+Sign-off is the installed ``signoff`` command, with one configuration per
+level, ``signoff/mfi_part.toml`` and ``signoff/mfi_top.toml``, each of which
+includes the locked limits of its level. It checks the testbench on the RTL
+and on the netlists, coverage and mutants, equivalence, crossings, timing in
+every mode at the slow and fast corners with extracted parasitics, the
+electrical rules, the layout, the power grid and static IR drop, DRC and LVS.
+The partition is run first, because the top's ``levels`` check needs its
+passing run, which it finds under ``build/signoff/mfi_part``::
+
+   signoff run signoff/mfi_part.toml
+   signoff run signoff/mfi_top.toml
+
+CI runs on every landing:
+
+* ``signoff run signoff/NAME.toml --only lock,design,bench`` on both levels,
+  with mutants from the first landing whose testbench passes and coverage
+  from RTL freeze on.
+* ``make ci-flow``, which takes ``mfi_part`` through global placement and
+  fails on an unconstrained endpoint, a constraint that matches nothing, an
+  illegal macro or an unconnected supply.
+* ``signoff run signoff/NAME.toml --early`` on each level's placed database,
+  or on its synthesized netlist where CI does not place it.
+* The scripts ``check_floorplan`` and ``reset_xprop``.
+
+``make signoff`` rebuilds both levels from a clean checkout to GDS, runs the
+command on each and then the scripts above. The design is signed off when one
+such run gives SIGNOFF PASS on both levels and every script passes. Until
+then each miss stands in ``signoff/pending`` with its figure, a script's miss
+under the script's name.
+
+Not covered
+-----------
+
+* Lane counts other than the one in ``mfi_pkg`` are not run at the top level.
+* Metastability is not simulated. The crossings are held to their structure
+  by the sign-off command and exercised by the reset runs at many phases.
+* Gate-level simulation has no delays. Timing rests on static analysis.
+* Scan is checked for shift only. No capture patterns or fault coverage are
+  produced.
+* The macros are simulated with the kit's behavioural model, so BIST is shown
+  to run and to report a planted fault, not to find real defects.
+* Dynamic IR drop and the chip's own grid are not analysed.
+* The macro power figures rest on the macros' typical Liberty data and are
+  estimates until the power check runs on the workload's activity.
