@@ -331,10 +331,13 @@ flip-flops. Both clocks must run while either reset is low.
      - every core flip-flop on both levels; the window in progress, the
        undelivered results, ``STATUS``, ``BIST_FAIL`` and a BIST run. The
        macros keep their contents
-     - an APB access to a core register or the table that is open, or that
-       starts while the core is in reset, completes at once with
-       ``pslverr`` = 1 and ``prdata`` = 0. A table write in such an access
-       has been done whole or not at all. ``ID`` and unmapped addresses
+     - an APB access to a core register or the table that is open when
+       ``rst_n`` falls completes within four ``pclk`` cycles, normally if
+       the core had already carried it out and otherwise with ``pslverr`` =
+       1 and ``prdata`` = 0. An access that starts after the core has been
+       in reset for four ``pclk`` cycles completes in its first access
+       cycle with ``pslverr`` = 1. A table write in such an access has been
+       done whole or not at all. ``ID`` and unmapped addresses
        answer as usual
    * - ``presetn``
      - 4 ``pclk`` cycles
@@ -346,8 +349,9 @@ flip-flops. Both clocks must run while either reset is low.
 While ``rst_n`` is low, ``spec_ready``, ``res_valid``, ``test_bist_done``
 and ``test_bist_pass`` are 0. While ``presetn`` is low, ``pready`` and
 ``pslverr`` are 0. Both levels of the core leave reset on the same
-``clk`` edge, the fifth after ``rst_n`` rises, so a beat offered in the
-first cycle after the release is taken correctly. In scan (``test_mode`` =
+``clk`` edge, the fifth after ``rst_n`` rises. ``spec_ready`` rises on the
+sixth edge, so a beat offered from the first cycle after the release is
+taken on the seventh edge and stored correctly. In scan (``test_mode`` =
 1) the reset synchronizers are bypassed and ``rst_n`` acts directly.
 
 APB crossing

@@ -12,7 +12,7 @@ package mfi_pkg;
 
   // Cycles from the last group's last bank address to the last peak update,
   // owned by the partition's pipeline
-  localparam int PART_LATENCY = 16;
+  localparam int PART_LATENCY = 7;
 
   // First cycle, counted from hyp_first at the partition pins, in which
   // every peak is final

@@ -1,0 +1,112 @@
+// One rotate-and-accumulate lane.
+// The lane registers its sample from the capture register of the bank it
+// read, multiplies it by the rotor that was issued with the address, and sums the
+// four frames of an item exactly. The sum is then rounded to 16 bits and
+// squared. Both multiplies are split into halves that are added in the next
+// stage, to keep every stage within the clock period.
+module mfi_part_lane #(
+  parameter int LANE = 0
+) (
+  input  logic             clk,
+  input  logic [23:0]      rotor_issue,
+  input  logic [3:0][31:0] capture,
+  input  logic [1:0]       sample_step,
+  input  logic             accumulate_first,
+  output logic [26:0]      mag
+);
+
+  // Rotor follows the address to the sample register
+  logic [3:0][23:0] rotor_pipe;
+
+  always_ff @(posedge clk) begin
+    rotor_pipe <= {rotor_pipe[2:0], rotor_issue};
+  end
+
+  // Sample select
+  // The banks sit across the channel from the lanes, so the selected word
+  // gets a register of its own before the multiplies.
+  logic [1:0]  frame;
+  logic [31:0] sample;
+
+  assign frame = sample_step + 2'(LANE);
+
+  always_ff @(posedge clk) begin
+    sample <= capture[frame];
+  end
+
+  // Rotate, in high and low rotor halves
+  logic signed [15:0] sample_i;
+  logic signed [15:0] sample_q;
+  logic signed [5:0]  cos_high;
+  logic signed [5:0]  sin_high;
+  logic signed [6:0]  cos_low;
+  logic signed [6:0]  sin_low;
+
+  assign sample_i = sample[15:0];
+  assign sample_q = sample[31:16];
+  assign cos_high = rotor_pipe[3][23:18];
+  assign cos_low = {1'b0, rotor_pipe[3][17:12]};
+  assign sin_high = rotor_pipe[3][11:6];
+  assign sin_low = {1'b0, rotor_pipe[3][5:0]};
+
+  logic signed [22:0] real_high;
+  logic signed [22:0] real_low;
+  logic signed [22:0] imag_high;
+  logic signed [22:0] imag_low;
+
+  always_ff @(posedge clk) begin
+    real_high <= 23'(sample_i) * 23'(cos_high) - 23'(sample_q) * 23'(sin_high);
+    real_low <= 23'(sample_i) * 23'(cos_low) - 23'(sample_q) * 23'(sin_low);
+    imag_high <= 23'(sample_i) * 23'(sin_high) + 23'(sample_q) * 23'(cos_high);
+    imag_low <= 23'(sample_i) * 23'(sin_low) + 23'(sample_q) * 23'(cos_low);
+  end
+
+  // Accumulate four frames
+  // The first frame starts from 2**14, which is the rounding offset of the
+  // reduced sum, so the 16-bit result is a plain slice of the accumulator.
+  logic signed [30:0] sum_i;
+  logic signed [30:0] sum_q;
+  logic signed [30:0] base_i;
+  logic signed [30:0] base_q;
+
+  assign base_i = accumulate_first ? 31'sd16384 : sum_i;
+  assign base_q = accumulate_first ? 31'sd16384 : sum_q;
+
+  always_ff @(posedge clk) begin
+    sum_i <= base_i + (31'(real_high) <<< 6) + 31'(real_low);
+    sum_q <= base_q + (31'(imag_high) <<< 6) + 31'(imag_low);
+  end
+
+  // Square, in high and low halves of the reduced sum
+  logic signed [8:0] y_i_high;
+  logic signed [8:0] y_q_high;
+  logic signed [8:0] y_i_low;
+  logic signed [8:0] y_q_low;
+
+  assign y_i_high = sum_i[30:22];
+  assign y_q_high = sum_q[30:22];
+  assign y_i_low = {2'b00, sum_i[21:15]};
+  assign y_q_low = {2'b00, sum_q[21:15]};
+
+  logic signed [16:0] square_high;
+  logic signed [16:0] square_cross;
+  logic signed [16:0] square_low;
+
+  always_ff @(posedge clk) begin
+    square_high <= 17'(y_i_high) * 17'(y_i_high) + 17'(y_q_high) * 17'(y_q_high);
+    square_cross <= 17'(y_i_high) * 17'(y_i_low) + 17'(y_q_high) * 17'(y_q_low);
+    square_low <= 17'(y_i_low) * 17'(y_i_low) + 17'(y_q_low) * 17'(y_q_low);
+  end
+
+  // Magnitude with saturation
+  // The sum of squares reaches 2**28 at full scale, so anything from 2**27
+  // up reads as the largest 27-bit value.
+  logic [29:0] total;
+
+  assign total = 30'((30'(square_high) <<< 14) + (30'(square_cross) <<< 8) + 30'(square_low));
+
+  always_ff @(posedge clk) begin
+    mag <= total[26:0] | {27{|total[29:27]}};
+  end
+
+endmodule
