@@ -562,7 +562,11 @@ BIST through the partition
 A command at the pins in cycle n is applied to the banks' BIST pins in cycle
 n + 1, the read data is captured at the end of cycle n + 2, and a mismatch
 sets the bank's fail flag so that ``bist_fail`` shows it in cycle n + 5.
-``bist_en`` changes only with ``bist_op`` = 0 in the two cycles before and
-the two after the change, as the macros require. While ``bist_en`` is high
-or in the cycle it is at the pins, the functional ports of the banks are
-idle.
+The banks' ``A_BIST_EN`` follows ``bist_en`` two cycles later, one cycle
+behind the other BIST pins, so that a functional read issued just before
+``bist_en`` arrives is clear of the change. The macros take no operation in
+the cycle before and the cycle after an ``A_BIST_EN`` change, so the top
+raises ``bist_en`` three cycles before the first operation and drops it three
+cycles after the last. From the cycle ``bist_en`` is at the pins until
+``A_BIST_EN`` has fallen, the functional ports of the banks are idle and a
+load word is dropped, so the top offers none in that time.

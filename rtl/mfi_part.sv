@@ -69,9 +69,10 @@ module mfi_part
   logic        bank_bist_ren;
   logic [9:0]  bank_bist_addr;
   logic [31:0] bank_bist_din;
+  logic        bist_busy;
   logic        bist_block;
 
-  assign bist_block = bist_en || bank_bist_en;
+  assign bist_block = bist_en || bist_busy;
 
   // Schedule
   logic [3:0][30:0]        hyp_fields;
@@ -169,6 +170,7 @@ module mfi_part
     .bist_clear(bist_clear),
     .capture(capture),
     .bank_bist_en(bank_bist_en),
+    .bist_busy(bist_busy),
     .bank_bist_men(bank_bist_men),
     .bank_bist_wen(bank_bist_wen),
     .bank_bist_ren(bank_bist_ren),

@@ -13,6 +13,7 @@ module mfi_part_collar (
   input  logic             bist_clear,
   input  logic [3:0][31:0] capture,
   output logic             bank_bist_en,
+  output logic             bist_busy,
   output logic             bank_bist_men,
   output logic             bank_bist_wen,
   output logic             bank_bist_ren,
@@ -22,21 +23,29 @@ module mfi_part_collar (
 );
 
   // Command registers
+  // A_BIST_EN follows bist_en one cycle behind the command registers. A
+  // functional read issued just before bist_en arrives is then two cycles
+  // clear of the A_BIST_EN change, which the macro requires.
+  logic       command_en;
   logic [1:0] operation;
   logic [1:0] pattern;
   logic       clear;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      command_en <= 1'b0;
       bank_bist_en <= 1'b0;
       operation <= 2'd0;
       clear <= 1'b0;
     end else begin
-      bank_bist_en <= bist_en;
+      command_en <= bist_en;
+      bank_bist_en <= command_en;
       operation <= bist_op;
       clear <= bist_clear;
     end
   end
+
+  assign bist_busy = command_en || bank_bist_en;
 
   always_ff @(posedge clk) begin
     bank_bist_addr <= bist_addr;
@@ -64,7 +73,7 @@ module mfi_part_collar (
     if (!reset_n) begin
       check_pipe <= 2'd0;
     end else begin
-      check_pipe <= {check_pipe[0], bank_bist_en && bank_bist_ren};
+      check_pipe <= {check_pipe[0], command_en && bank_bist_ren};
     end
   end
 

@@ -3,8 +3,8 @@
 // A run applies March C- with solid data and then a five-operation march
 // with checkerboard data, one operation a cycle over addresses 0 to 1023,
 // as a registered command broadcast to the partitions and the table collar.
-// bist_en rises two cycles before the first operation and falls two cycles
-// after the last, and the fail flags are sampled once the last read's
+// bist_en rises three cycles before the first operation and falls three
+// cycles after the last, and the fail flags are sampled once the last read's
 // result has reached them. While a run is active the datapath is flushed.
 module mfi_top_mbist (
   input  logic        clk,
@@ -137,7 +137,7 @@ module mfi_top_mbist (
   end
 
   assign element_end = (!two_ops || second_q) && (down ? (addr_q == 10'd0) : (&addr_q));
-  assign emit = (state_q == MARCH) || ((state_q == LEAD) && (count_q == 3'd1));
+  assign emit = (state_q == MARCH) || ((state_q == LEAD) && (count_q == 3'd2));
 
   // Sequence
   always_ff @(posedge clk or negedge rst_n) begin
