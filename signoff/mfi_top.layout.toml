@@ -9,4 +9,4 @@ gds = "build/mfi_top/final.gds"
 name = "mfi_part"
 lef = "build/mfi_part/abstract.lef"
 gds = "build/mfi_part/final.gds"
-lib = { slow = "build/mfi_part/mfi_part_slow.lib" }
+lib = { slow = "build/mfi_part/mfi_part_slow.lib", typical = "build/mfi_part/mfi_part_typical.lib", fast = "build/mfi_part/mfi_part_fast.lib" }

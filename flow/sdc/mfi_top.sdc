@@ -78,9 +78,18 @@ set_output_delay {*}$pclk_outside -min 0.0 $apb_outputs
 # Test pins get 40% of the core period in every mode, which is 16 ns at
 # shift. test_bist_start is asynchronous and bounded with the resets below.
 set test_budget [expr {0.4 * $clk_period}]
-set test_inputs [get_ports {test_mode test_scan_en test_scan_in*}]
+set test_inputs [get_ports {test_scan_in*}]
 set_input_delay {*}$clk_outside -max $test_budget $test_inputs
 set_input_delay {*}$clk_outside -min 0.2 $test_inputs
+
+# Scan mode and shift enable change only at shift, where they get the 16 ns
+# budget. Outside shift they are held by case analysis, except in the flow,
+# which times them at the 10 ns clock with 1 ns: that leaves 8.7 ns against
+# the 23.7 ns left at shift, so what the flow repairs also meets shift.
+set control_budget [expr {$shift ? 0.4 * $clk_period : 1.0}]
+set test_controls [get_ports {test_mode test_scan_en}]
+set_input_delay {*}$clk_outside -max $control_budget $test_controls
+set_input_delay {*}$clk_outside -min 0.2 $test_controls
 set test_outputs [get_ports {test_scan_out* test_bist_done test_bist_pass}]
 set_output_delay {*}$clk_outside -max $test_budget $test_outputs
 set_output_delay {*}$clk_outside -min 0.0 $test_outputs

@@ -1,0 +1,140 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+BUILD := build
+FLOW := flow
+THREADS := 6
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export TMPDIR := /tmp
+
+BLOCKS := mfi_part mfi_top
+STAGES := synth floorplan place_global place
+
+# Design files from designs/NAME.json
+design_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["$(2)"]))')
+rtl_files = $(filter-out $(partition_rtl_$(1)),$(call design_field,$(1),files))
+
+# The top reads the partition as a black box, by the Liberty view of the
+# placed partition, so the partition's own RTL stays out
+partition_rtl_mfi_top = rtl/mfi_part%.sv rtl/mfi_sram_1024x32.sv
+
+# Synthesis settings of each block
+CLOCK_PERIOD_PS := 10000
+SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+BANK_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+TABLE_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+macro_libs_mfi_part := $(BANK_LIB)
+macro_libs_mfi_top := $(TABLE_LIB) $(BUILD)/mfi_part/mfi_part_slow.lib
+
+# Views of the placed partition, read by the top
+views_mfi_top := $(BUILD)/mfi_part/abstract.lef $(foreach corner,slow typical fast,$(BUILD)/mfi_part/mfi_part_$(corner).lib)
+
+# Scripts that each stage reads
+LIB := $(FLOW)/lib
+block_files = $(FLOW)/$(1)/setup.tcl $(FLOW)/$(1)/floorplan.tcl $(FLOW)/$(1)/clock.tcl $(FLOW)/sdc/$(1).sdc
+stage_files_floorplan := $(LIB)/common.tcl $(LIB)/scan.tcl $(LIB)/floorplan.tcl $(LIB)/picture.tcl
+stage_files_place_global := $(LIB)/common.tcl $(LIB)/scan.tcl $(LIB)/place_global.tcl $(LIB)/picture.tcl
+stage_files_place := $(LIB)/common.tcl $(LIB)/place.tcl $(LIB)/picture.tcl
+stage_files_abstract := $(LIB)/common.tcl $(LIB)/abstract.tcl
+previous_floorplan := synth
+previous_place_global := floorplan
+previous_place := place_global
+previous_abstract := place
+
+# A stage reruns only when the content of its inputs changes. Each stamp
+# holds a hash of the inputs and of the previous stage's stamp, and is
+# rewritten only when that hash changes, so file dates do not matter.
+define write_stamp
+	@mkdir -p $(dir $(1))
+	@{ echo '$(2)'; cat $(3); } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(BUILD)/%/synth.stamp: FORCE
+	$(call write_stamp,$@,$(CLOCK_PERIOD_PS) $(SLOW_LIB) $(macro_libs_$*),$(FLOW)/yosys/synth.tcl $(call rtl_files,$*) $(filter %.stamp,$^))
+
+$(BUILD)/mfi_top/synth.stamp: $(BUILD)/mfi_part/abstract.stamp
+$(BUILD)/mfi_top/synth.v: $(views_mfi_top)
+
+define stage_stamp
+$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(previous_$(2)).stamp FORCE
+	$$(call write_stamp,$$@,$(THREADS),$$(filter-out FORCE,$$^) $(stage_files_$(2)) $(call block_files,$(1)))
+endef
+$(foreach block,$(BLOCKS),$(foreach stage,floorplan place_global place,$(eval $(call stage_stamp,$(block),$(stage)))))
+$(eval $(call stage_stamp,mfi_part,abstract))
+
+# Synthesis
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
+	@mkdir -p $(BUILD)/$*/reports $(BUILD)/$*/logs
+	DESIGN=$* OUT_DIR=$(BUILD)/$* REPORT_DIR=$(BUILD)/$*/reports \
+	SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(macro_libs_$*)" \
+	CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) RTL_FILES="$(call rtl_files,$*)" \
+	yosys -q -l $(BUILD)/$*/logs/synth.log -c $(FLOW)/yosys/synth.tcl
+	@grep -E "^ +[0-9]+ .*cells$$" $(BUILD)/$*/reports/synth_stat.rpt | head -1 | sed 's/^/Synthesis: /'
+	@grep -E "^ +[0-9]+ .*cells$$" $(BUILD)/$*/reports/synth_stat_logic.rpt | head -1 | sed 's/^/Synthesis without buffers and ties: /'
+
+# OpenROAD stages
+openroad_stage = $(3) BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
+	SDC_FILE=$(FLOW)/sdc/$(1).sdc \
+	openroad -no_init -no_splash -threads $(THREADS) -exit $(LIB)/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2)$(4).log
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp $(BUILD)/%/synth.v
+	$(call openroad_stage,$*,floorplan)
+
+$(BUILD)/%/place_global.odb: $(BUILD)/%/place_global.stamp $(BUILD)/%/floorplan.odb
+	$(call openroad_stage,$*,place_global)
+
+$(BUILD)/%/place.odb: $(BUILD)/%/place.stamp $(BUILD)/%/place_global.odb
+	$(call openroad_stage,$*,place)
+
+# Partition views for the top
+$(views_mfi_top) &: $(BUILD)/mfi_part/abstract.stamp $(BUILD)/mfi_part/place.odb
+	$(call openroad_stage,mfi_part,abstract,CORNER=slow,_slow)
+	$(call openroad_stage,mfi_part,abstract,CORNER=typical,_typical)
+	$(call openroad_stage,mfi_part,abstract,CORNER=fast,_fast)
+
+# Targets per stage and block, for example make place-mfi_part
+$(foreach block,$(BLOCKS),$(foreach stage,floorplan place_global place,$(eval $(stage)-$(block): $(BUILD)/$(block)/$(stage).odb)))
+$(foreach block,$(BLOCKS),$(eval synth-$(block): $(BUILD)/$(block)/synth.v))
+$(foreach block,$(BLOCKS),$(eval $(block): place-$(block)))
+abstract-mfi_part: $(BUILD)/mfi_part/abstract.lef
+
+# Floorplan and scan targets on the placed database
+check_floorplan = DATABASE=$(2) BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW) THREADS=$(THREADS) SDC_FILE=$(FLOW)/sdc/$(1).sdc \
+	openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
+$(foreach block,$(BLOCKS),$(eval check-$(block): $(BUILD)/$(block)/place.odb ; $$(call check_floorplan,$(block),$$<)))
+
+# Continuous integration: synthesis and global placement of the partition,
+# then the floorplan and scan checks on that database
+ci-flow: $(BUILD)/mfi_part/place_global.odb
+	$(call check_floorplan,mfi_part,$<)
+
+.PHONY: ci-flow abstract-mfi_part $(BLOCKS) $(foreach block,$(BLOCKS),$(foreach stage,$(STAGES),$(stage)-$(block)) check-$(block))
+
+# Sign-off checks that need no layout, by level
+SIGNOFF_OUT := $(BUILD)/signoff
+CI_CHECKS := lock,design,bench,coverage,mutants
+
+ci-model:
+	python3 model/mfi_model.py --selftest
+
+ci-signoff-%:
+	signoff run signoff/$*.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_$*
+
+# Constraints and taps of each level before routing: the partition on its
+# globally placed database, the top on its synthesized netlist
+ci-early-mfi_part: $(BUILD)/mfi_part/place_global.odb
+	signoff run signoff/mfi_part.toml --early $< --out $(SIGNOFF_OUT)/early_mfi_part
+
+ci-early-mfi_top: $(BUILD)/mfi_top/synth.v
+	signoff run signoff/mfi_top.toml --early $< --out $(SIGNOFF_OUT)/early_mfi_top
+
+# The README's test command
+ci: ci-model ci-signoff-mfi_part ci-signoff-mfi_top ci-flow ci-early-mfi_part ci-early-mfi_top
+
+.PHONY: ci ci-model ci-signoff-mfi_part ci-signoff-mfi_top ci-early-mfi_part ci-early-mfi_top

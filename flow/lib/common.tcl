@@ -1,0 +1,299 @@
+# Shared setup and procedures of the stage scripts
+set block $::env(BLOCK)
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+file mkdir $report_dir
+
+# Runs repeat exactly only with a fixed thread count
+set_thread_count $::env(THREADS)
+
+# Slow corner for everything up to placement; the views of a placed block
+# are written in one session for each corner
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set cell_corner [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set macro_corner [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set cell_lib $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+
+# Block settings: macro views, constraints, layers, scan
+source $::env(FLOW_DIR)/$block/setup.tcl
+
+proc read_libraries {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+  read_liberty $::cell_lib
+  foreach lib $::macro_libs {
+    read_liberty $lib
+  }
+}
+
+# SDC with every unmatched name as an error. OpenSTA only warns when a
+# get_* query matches nothing, which would leave the constraint out silently.
+proc read_constraints {} {
+  rename ::sta::sta_warn ::sta::sta_warn_plain
+  proc ::sta::sta_warn {id msg} {
+    if {[regexp {not found|no matches|matches nothing} $msg]} {
+      ::sta::sta_warn_plain $id $msg
+      error "constraint matches nothing: $msg"
+    }
+    ::sta::sta_warn_plain $id $msg
+  }
+  set code [catch {read_sdc $::sdc_file} result]
+  rename ::sta::sta_warn {}
+  rename ::sta::sta_warn_plain ::sta::sta_warn
+  if {$code} {
+    puts "Error: [regsub {^Error: } $result {}]"
+    exit 1
+  }
+
+  # On-chip variation, 5% early and late
+  set_timing_derate -early 0.95 -cell_delay -net_delay
+  set_timing_derate -late 1.05 -cell_delay -net_delay
+
+  source $::platform_dir/setRC.tcl
+}
+
+proc load_stage {stage} {
+  read_libraries
+  read_db $::build_dir/$stage.odb
+  read_constraints
+}
+
+# Layers and tracks
+proc set_layers {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+proc set_routing {} {
+  set_routing_layers -signal $::signal_layers -clock $::signal_layers
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
+}
+
+# Macros by master, in name order
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
+}
+
+# Lower-left corner in um, on the manufacturing grid
+proc place_fixed {inst x y orientation} {
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  $inst setOrient $orientation
+  $inst setLocation [expr {$grid * round([ord::microns_to_dbu $x] / double($grid))}] \
+    [expr {$grid * round([ord::microns_to_dbu $y] / double($grid))}]
+  $inst setPlacementStatus FIRM
+}
+
+# Ports matching the patterns, in the given order and by bit, placed in a
+# row from (x, y) in steps of (step_x, step_y) um. Layers take turns, so the
+# pitch on each layer is the step times their number.
+proc place_port_row {patterns x y step_x step_y layers} {
+  set index 0
+  foreach pattern $patterns {
+    foreach port [lsort -dictionary [lmap item [get_ports $pattern] {get_full_name $item}]] {
+      set layer [lindex $layers [expr {$index % [llength $layers]}]]
+      set size [expr {$step_x != 0 ? {0.2 2.0} : {2.0 0.2}}]
+      place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size \
+        -force_to_die_boundary
+      set x [expr {$x + $step_x}]
+      set y [expr {$y + $step_y}]
+      incr index
+    }
+  }
+  return [list $x $y]
+}
+
+# Design rules that must stop the flow
+proc fail {message} {
+  puts "Error: $message"
+  incr ::rule_failures
+}
+
+# Unstitched scan inputs (SCD, SCE) are left out until the chains exist
+proc check_unconstrained {} {
+  set rpt $::report_dir/check_setup.rpt
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops \
+    -generated_clocks > $rpt
+  set file [open $rpt]
+  set lines [split [read $file] "\n"]
+  close $file
+  set misses [lsearch -all -inline -regexp $lines {^  \S}]
+  if {!$::scan_stitched} {
+    set misses [lsearch -all -inline -not -regexp $misses {/(SCD|SCE)$}]
+  }
+
+  # check_setup also lists endpoints bounded only by set_max_delay (the
+  # asynchronous inputs into synchronizers): those are constrained
+  set misses [lmap line $misses {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [string trim $line]]]
+    if {$pin ne {} && [llength [find_timing_paths -to $pin -path_delay max]]} {
+      continue
+    }
+    set line
+  }]
+  if {[llength $misses]} {
+    foreach line [lrange $misses 0 19] {
+      puts "Error: unconstrained or unclocked: [string trim $line]"
+    }
+    fail "[llength $misses] items from check_setup, see $rpt"
+  }
+}
+set scan_stitched 0
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isFixed]} {
+      fail "macro $name is not fixed"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid || [$box xMax] % $grid || [$box yMax] % $grid} {
+      fail "macro $name is off the manufacturing grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      fail "macro $name lies outside the core"
+    }
+    set expected [macro_orientation $inst]
+    if {[$inst getOrient] ne $expected} {
+      fail "macro $name is [$inst getOrient], expected $expected"
+    }
+  }
+  foreach first $macros {
+    foreach second $macros {
+      if {[$first getName] >= [$second getName]} {
+        continue
+      }
+      set a [$first getBBox]
+      set b [$second getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        fail "macros [$first getName] and [$second getName] overlap"
+      }
+    }
+  }
+  return [llength $macros]
+}
+
+# The orientation that turns a macro's pin edge towards the block's center,
+# for a macro at this position
+proc macro_orientation {inst} {
+  set box [$inst getBBox]
+  set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set core [[ord::get_db_block] getCoreArea]
+  set above [expr {2 * $center_y > [$core yMin] + [$core yMax]}]
+  set east [expr {2 * $center_x > [$core xMin] + [$core xMax]}]
+  switch [dict get $::macro_facing [[$inst getMaster] getName]] {
+    vertical {
+      return [expr {$above ? "R0" : "MX"}]
+    }
+    corner {
+      return [lindex {R0 MY MX R180} [expr {2 * $above + $east}]]
+    }
+  }
+}
+
+# Before legal placement the rails can only be checked as a grid
+proc check_supplies {{legal 1}} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        if {$open < 20} {
+          puts "Error: [$inst getName]/[[$iterm getMTerm] getName] is on no $type net"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    fail "$open supply pins are on no supply net"
+  }
+  foreach net {VDD VSS} {
+    set options [expr {$legal ? {} : {-floorplanning}}]
+    if {[catch {check_power_grid -net $net {*}$options} result]} {
+      fail "power grid of $net: $result"
+    }
+  }
+}
+
+# Cells and macros over the core
+proc block_utilization {} {
+  set block [ord::get_db_block]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set core [$block getCoreArea]
+  return [expr {$area / ([$core dx] * double([$core dy]))}]
+}
+
+proc stop_on_failures {stage} {
+  if {$::rule_failures} {
+    write_db $::build_dir/$stage.failed.odb
+    puts "Error: $stage failed $::rule_failures design rules"
+    exit 1
+  }
+}
+set rule_failures 0
+
+# Reports of a stage
+proc report_stage {stage} {
+  set prefix $::report_dir/$stage
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout input_pins} -digits 3 > $prefix.timing.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 3 > $prefix.hold.rpt
+
+  # Register to register alone, since the free test inputs lead the list above
+  report_checks -path_delay max -from [all_registers -clock_pins] -group_path_count 5 \
+    -endpoint_path_count 1 -format full_clock_expanded -digits 3 > $prefix.register_paths.rpt
+
+  set file [open $prefix.summary.rpt w]
+  puts $file "wns_ns [format %.3f [sta::worst_slack -max]]"
+  puts $file "tns_ns [format %.3f [sta::total_negative_slack -max]]"
+  puts $file "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
+  puts $file "utilization_pct [format %.1f [expr {100 * [block_utilization]}]]"
+  close $file
+  tee -quiet -file $prefix.cells.rpt {report_cell_usage}
+  puts "[string totitle $stage]: [exec cat $prefix.summary.rpt]"
+}
+
+proc write_stage {stage} {
+  write_db $::build_dir/$stage.odb
+}
+
+source $::env(FLOW_DIR)/lib/picture.tcl

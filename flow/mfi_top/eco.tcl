@@ -1,0 +1,1 @@
+# Changes to the frozen top database, applied in order by the ECO stage

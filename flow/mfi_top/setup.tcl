@@ -1,0 +1,44 @@
+# Top level mfi_top
+set design mfi_top
+
+# Hypothesis table macros and the placed partition
+set table_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set partition_master mfi_part
+set partition_dir [file dirname $::build_dir]/mfi_part
+set macro_lefs [list \
+  $kit_dir/sg13g2_sram/lef/$table_master.lef \
+  $partition_dir/abstract.lef]
+set macro_libs [list \
+  $kit_dir/sg13g2_sram/lib/${table_master}_$macro_corner.lib \
+  $partition_dir/mfi_part_$corner.lib]
+set macro_facing [dict create $table_master vertical $partition_master corner]
+
+set sdc_file $::env(SDC_FILE)
+
+# Floorplan targets
+set aspect_range {1.1 1.3}
+set macro_halo 10.08
+
+# Port edges; span along the edge as fractions of its length
+set port_sides {
+  {{clk rst_n spec_*} west 0.40 0.60}
+  {res_* east 0.40 0.60}
+  {{pclk presetn psel penable pwrite paddr* pwdata* pstrb* prdata* pready pslverr} north 0.45 0.55}
+  {test_* south 0.45 0.55}
+}
+
+# Layers
+set signal_layers Metal2-Metal5
+set supply_layers {Metal1 Metal4 Metal5 TopMetal1 TopMetal2}
+set supply_pin_layer TopMetal2
+
+# Scan: chains 0 and 1 are the top's own
+set scan_chains 2
+set scan_in_ports {test_scan_in[0] test_scan_in[1]}
+set scan_out_ports {test_scan_out[0] test_scan_out[1]}
+set scan_enable_port test_scan_en
+
+# Placement. The partitions count as used area, so repair may fill the
+# spine and channels almost to the core's whole area.
+set place_density 0.55
+set max_utilization 99
