@@ -2,8 +2,9 @@
 // The lane registers its sample from the capture register of the bank it
 // read, multiplies it by the rotor that was issued with the address, and sums the
 // four frames of an item exactly. The sum is then rounded to 16 bits and
-// squared. Both multiplies are split into halves that are added in the next
-// stage, to keep every stage within the clock period.
+// squared. Both multiplies are split into halves of the rotor or of the sum,
+// whose products are registered and added in the next stage, to keep every
+// stage within the clock period.
 module mfi_part_lane #(
   parameter int LANE = 0
 ) (
@@ -49,16 +50,27 @@ module mfi_part_lane #(
   assign sin_high = rotor_pipe[3][11:6];
   assign sin_low = {1'b0, rotor_pipe[3][5:0]};
 
-  logic signed [22:0] real_high;
-  logic signed [22:0] real_low;
-  logic signed [22:0] imag_high;
-  logic signed [22:0] imag_low;
+  // Each product is registered on its own, and the accumulator adds the
+  // four of each part, because a product and a sum in one stage left no
+  // margin at the slow corner.
+  logic signed [21:0] i_cos_high;
+  logic signed [21:0] i_cos_low;
+  logic signed [21:0] i_sin_high;
+  logic signed [21:0] i_sin_low;
+  logic signed [21:0] q_cos_high;
+  logic signed [21:0] q_cos_low;
+  logic signed [21:0] q_sin_high;
+  logic signed [21:0] q_sin_low;
 
   always_ff @(posedge clk) begin
-    real_high <= 23'(sample_i) * 23'(cos_high) - 23'(sample_q) * 23'(sin_high);
-    real_low <= 23'(sample_i) * 23'(cos_low) - 23'(sample_q) * 23'(sin_low);
-    imag_high <= 23'(sample_i) * 23'(sin_high) + 23'(sample_q) * 23'(cos_high);
-    imag_low <= 23'(sample_i) * 23'(sin_low) + 23'(sample_q) * 23'(cos_low);
+    i_cos_high <= 22'(sample_i) * 22'(cos_high);
+    i_cos_low <= 22'(sample_i) * 22'(cos_low);
+    i_sin_high <= 22'(sample_i) * 22'(sin_high);
+    i_sin_low <= 22'(sample_i) * 22'(sin_low);
+    q_cos_high <= 22'(sample_q) * 22'(cos_high);
+    q_cos_low <= 22'(sample_q) * 22'(cos_low);
+    q_sin_high <= 22'(sample_q) * 22'(sin_high);
+    q_sin_low <= 22'(sample_q) * 22'(sin_low);
   end
 
   // Accumulate four frames
@@ -73,8 +85,8 @@ module mfi_part_lane #(
   assign base_q = accumulate_first ? 31'sd16384 : sum_q;
 
   always_ff @(posedge clk) begin
-    sum_i <= base_i + (31'(real_high) <<< 6) + 31'(real_low);
-    sum_q <= base_q + (31'(imag_high) <<< 6) + 31'(imag_low);
+    sum_i <= base_i + ((31'(i_cos_high) - 31'(q_sin_high)) <<< 6) + 31'(i_cos_low) - 31'(q_sin_low);
+    sum_q <= base_q + ((31'(i_sin_high) + 31'(q_cos_high)) <<< 6) + 31'(i_sin_low) + 31'(q_cos_low);
   end
 
   // Square, in high and low halves of the reduced sum
