@@ -123,8 +123,11 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 ci-model:
 	python3 model/mfi_model.py --selftest
 
-ci-signoff-%:
-	signoff run signoff/$*.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_$*
+ci-signoff-mfi_part:
+	signoff run signoff/mfi_part.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_mfi_part
+
+ci-signoff-mfi_top:
+	signoff run signoff/mfi_top.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_mfi_top
 
 # Constraints and taps of each level before routing: the partition on its
 # globally placed database, the top on its synthesized netlist
