@@ -1,0 +1,82 @@
+Runs
+====
+
+One line per flow run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derates and the SDC's uncertainty; before the clock
+tree the clocks are ideal and hold is not repaired yet, so the hold column
+only shows what the tree stage will have to fix. Area is standard-cell area
+after the stage, without macros or partitions. Overflow and DRC wait for
+routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 1
+     - 7d80013
+     - mfi_part
+     - detailed placement
+     - +0.043
+     - 0
+     - -0.438
+     - not routed
+     - not routed
+     - not kept
+   * - 1
+     - 7d80013
+     - mfi_top
+     - detailed placement
+     - -1.725
+     - -6.740
+     - -0.425
+     - not routed
+     - not routed
+     - not kept
+   * - 2
+     - 7d80013
+     - mfi_top
+     - detailed placement
+     - +0.044
+     - 0
+     - -0.444
+     - not routed
+     - not routed
+     - not kept
+   * - 3
+     - b651e23
+     - mfi_part
+     - detailed placement
+     - +0.251
+     - 0
+     - -0.438
+     - not routed
+     - not routed
+     - 310,180
+   * - 3
+     - b651e23
+     - mfi_top
+     - detailed placement
+     - +0.019
+     - 0
+     - -0.633
+     - not routed
+     - not routed
+     - 116,620
+
+Records:
+
+* ``first_placement.rst``: runs 1 and 2, the trial synthesis, the lane
+  count and the first placement of both levels.
+* ``lane_products.rst``: run 3, the lane's product stage and Booth encoding.
+
+Pictures of the placed levels from run 3: ``mfi_part_place.png`` and
+``mfi_top_place.png``.
