@@ -6,7 +6,8 @@ work began, and again when later work changed the architecture. Each row below
 is a case that the plan failed, worked through concretely, with the fix now in
 the *Specification of lismore-mfi* and the *Interface of lismore-mfi*, and the
 testbench run or project script that covers it. Bench runs are the runs of the
-top-level testbench, and the scripts are those of the verification plan.
+top-level testbench, which all pass on the RTL. The scripts are those of the
+verification plan, which says which of them are written.
 
 .. list-table::
    :header-rows: 1
@@ -64,16 +65,19 @@ top-level testbench, and the scripts are those of the verification plan.
      - medium
      - The top's core logic releases through as many stages as the
        partitions, so both levels leave reset on the fifth edge after
-       ``rst_n`` rises.
+       ``rst_n`` rises. ``spec_ready`` rises on the sixth and the first beat
+       is taken on the seventh.
      - bench run ``reset_core`` (a beat in the first cycle after a reset of
-       minimum length) and the four-state reset simulation
+       minimum length), and the four-state reset simulation once it is
+       written
    * - R6
      - With three lanes owning 3, 3 and 2 cells, one lane idles 4 of every 12
        cycles, and integration takes 3,072 cycles instead of about 2,731.
      - medium
      - The lanes take the partition's cell-hypotheses in turn in
        hypothesis-major order, with peaks kept per cell and two record slots.
-     - ``integrate_cycles`` from bench run ``workload`` against its limit
+     - ``integrate_cycles`` from bench run ``workload``: 4,115 cycles with 2
+       lanes, against 4,200
    * - R7
      - A macro clock lead of 0.5 ns used most of the 0.7 ns skew target and
        left 0.2 ns for the flops of both levels, the four partition clock pins
@@ -82,8 +86,8 @@ top-level testbench, and the scripts are those of the verification plan.
      - The lead is capped at 0.3 ns, the top and the partition get 0.2 ns
        each, and the rest of the macro input hold is met with about one delay
        cell per driven input.
-     - scripts ``clock_budget`` and ``hold_area`` on the routed design of both
-       levels
+     - the insertion delay, skew and hold-buffer scripts on the routed design
+       of both levels. Not written yet, and no clock tree is built yet
    * - R8
      - In BIST all 18 macros are accessed every cycle (about 97 mW of macro
        power against about 39 mW in integration), but IR drop was analysed
@@ -92,15 +96,19 @@ top-level testbench, and the scripts are those of the verification plan.
      - Static IR drop is also analysed with BIST activity on both levels
        against the same 1.5% share, and the Metal5 straps over the macros are
        sized for the worse case.
-     - script ``ir_bist`` on each level
+     - an IR-drop script with BIST activity on each level. Not written yet,
+       and no IR analysis has run
    * - R9
      - Two bank rows and a 400 um channel need 1,072.9 um, which left 13.5 um
        on each side of a 1,100 um outline, less than the platform's core
        margin. 1,400 x 1,100 um also gave 52.6% and not 54% utilization.
      - low
-     - A channel of about 360 um, a core of about 1,390 x 1,090 um, and a
-       stated minimum core height of 1,067.92 um.
-     - script ``check_floorplan`` in CI
+     - The core is sized at 54% and rounded to rows, and the banks sit flush
+       with its top and bottom edges. As built the core is 1,383.4 x
+       1,084.9 um with a 412 um channel, and the floorplan script stops when
+       the channel would fall below 360 um.
+     - script ``check_floorplan`` in CI (``make ci-flow``): 56.2% at the
+       floorplan
    * - R10
      - A BIST start in mid-window, or a core reset alone, left the Doppler
        engine sending the rest of a window that the block counted as a new
@@ -121,3 +129,16 @@ top-level testbench, and the scripts are those of the verification plan.
        synchronizer. The minimum reset lengths cover the return to idle.
      - bench runs ``reset_core``, ``reset_apb`` and ``reset_both``, and the
        ``crossings`` check of the sign-off command
+   * - R12
+     - The collar switched ``A_BIST_EN`` in the cycle after ``bist_en``
+       reached the partition pins. A lane read issued just before
+       ``bist_en`` arrived was then on the bank pins in the cycle next to
+       the ``A_BIST_EN`` change, which the macro forbids.
+     - medium
+     - ``A_BIST_EN`` follows ``bist_en`` two cycles later, one cycle behind
+       the other BIST pins, and the controller raises ``bist_en`` three
+       cycles before the first operation and drops it three cycles after the
+       last.
+     - bench runs ``bist`` and ``bist_midwindow`` for the sequence. The
+       kit's macro model does not check the rule, so no simulation shows the
+       fault itself

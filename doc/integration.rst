@@ -1,7 +1,7 @@
 Integration notes for lismore-mfi
 =================================
 
-``mfi_top`` is a hard block of about 2,920 x 2,480 um that takes the spectra
+``mfi_top`` is a hard block of 2,920.0 x 2,483.5 um that takes the spectra
 of four chirp frames for a window of 32 range cells from the Doppler engine,
 searches 256 velocity hypotheses per cell, and sends the detector one result
 per cell: the largest coherent magnitude and its hypothesis. Software sets up
@@ -45,9 +45,10 @@ Clocks and resets
      - 50 MHz (25 MHz in scan shift)
      - APB only
    * - ``rst_n``
-     - at least 4 ``clk`` cycles and 20 ns
-     - asserts asynchronously; the core leaves reset on the fifth ``clk``
-       edge after ``rst_n`` rises
+     - at least 4 ``clk`` cycles
+     - asserts asynchronously. The core leaves reset on the fifth ``clk``
+       edge after ``rst_n`` rises, ``spec_ready`` rises on the sixth and
+       the first beat is taken on the seventh
    * - ``presetn``
      - at least 4 ``pclk`` cycles
      - asserts asynchronously and releases on ``pclk``
@@ -55,8 +56,11 @@ Clocks and resets
 Each reset clears only its own domain, and either may be applied alone at any
 time. A core reset drops the window in progress, the undelivered results,
 ``STATUS``, ``BIST_FAIL`` and a BIST run, and keeps the contents of the table.
-An APB access to a core register or to the table that is open during a core
-reset, or starts during one, completes at once with ``pslverr``. An APB reset
+An APB access to a core register or to the table that is open when ``rst_n``
+falls completes within four ``pclk`` cycles, normally if the core had already
+carried it out and otherwise with ``pslverr``. One that starts after the core
+has been in reset for four ``pclk`` cycles completes in its first access cycle
+with ``pslverr``. An APB reset
 leaves the core running, and the core carries out at most the one access that
 had already crossed. In ``test_mode`` the reset synchronizers are bypassed and
 the resets act directly.
@@ -146,7 +150,8 @@ The results port is valid/ready on ``clk``. The 32 results of a window leave in
 cell order, 0 to 31, and the detector may hold ``res_ready`` low for any time.
 No result is lost while it does, because the next integration waits until the
 32nd result has been taken. The first result of a window comes at most 4,200
-cycles after the window's last beat, when the previous window has drained.
+cycles after the window's last beat, when the previous window has drained
+(4,115 cycles in the testbench's ``workload`` run).
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +166,9 @@ cycles after the window's last beat, when the previous window has drained.
      - ``mag``, squared magnitude of the reduced coherent sum, saturated at
        2**27 - 1
 
-On equal magnitudes the earlier hypothesis is reported. ``res_valid`` is low
+The coherent sum is reduced to 16 bits by ``(a + 2**14) >> 15``, so a sum
+above about 0.71 of full scale (``|y|`` over 11,585) saturates ``mag``. On
+equal magnitudes the earlier hypothesis is reported. ``res_valid`` is low
 while ``rst_n`` is low and during a BIST run.
 
 Software sequence
@@ -179,14 +186,14 @@ Bring-up
 
 Memory BIST
    Write 1 to ``CTRL.BIST_START`` and poll ``STATUS`` until ``BIST_DONE``
-   (bit 1) is set, which takes at most 16,000 ``clk`` cycles. ``BIST_PASS``
+   (bit 1) is set, which takes at most 16,000 ``clk`` cycles (15,371 in the
+   testbench's ``bist`` run). ``BIST_PASS``
    (bit 2) is set if no macro failed, and ``BIST_FAIL`` gives the failing
    macros: bit ``4p + f`` for bank ``f`` of partition ``p``, bit 16 and 17 for
    the two table macros. A tester can do the same with a rising edge on
    ``test_bist_start`` and watch ``test_bist_done`` and ``test_bist_pass``.
-   The interface gives no minimum pulse on ``test_bist_start``. A level held
-   for at least three ``clk`` cycles, after at least three low, is always seen
-   by its two-stage synchronizer.
+   The pin must be low for at least three ``clk`` cycles and then high for at
+   least three, so that its synchronizer sees the edge.
 
 Table
    Write the 1,024 entries (256 hypotheses, four frames) while no window is
@@ -216,9 +223,11 @@ Power and floorplan
    :header-rows: 1
 
    * - Item
-     - Planned value
+     - Value
    * - outline
-     - about 2,920 x 2,480 um, fixed at RTL freeze from the measured cell area
+     - 2,920.0 x 2,483.5 um as placed in run 3 of the run table. The
+       partition's outline (1,403.5 x 1,105.0 um) will be fixed at RTL freeze from
+       the measured cell area, and the top follows from it
    * - pin edges
      - spectra west, results east, APB north, test pins south, ``clk`` and
        ``rst_n`` west in the spine
@@ -234,19 +243,27 @@ Power and floorplan
    * - macro power, estimated
      - about 39 mW during integration and about 97 mW during memory BIST,
        from the macros' typical Liberty data
-   * - size, estimated
-     - about 83,000 cells and 18 SRAM macros
+   * - size
+     - 18 SRAM macros and 70,037 cells after synthesis (16,744 in each
+       partition and 3,061 in the top, without buffers and ties). After
+       placement the standard-cell area is 310,180 um2 per partition and
+       116,620 um2 in the top (run 3)
 
-The logic's share of the power is not yet known, because the block has not
-been synthesized. BIST is the block's worst case for supply current, since all
+The logic's share of the power is not yet known, because no power analysis
+has been run. BIST is the block's worst case for supply current, since all
 18 macros are accessed every cycle.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the final databases into
-``build/views/``. ``make signoff`` rebuilds both levels from a clean checkout
-and runs sign-off first.
+The flow ends at detailed placement today, so none of these views is built
+yet. The plan is a ``make views`` target that builds every view below from the
+final databases into ``build/views/``, and a ``make signoff`` target that
+rebuilds both levels from a clean checkout and runs sign-off first. What is
+built now is the partition's abstract (``make abstract-mfi_part``): a LEF and
+Liberty views at the slow, typical and fast corners, written from the placed
+partition with ideal clocks, which the top reads. Timing on them is an
+estimate.
 
 .. list-table::
    :header-rows: 1

@@ -15,8 +15,11 @@ The ports, the registers, the number formats and the cycle timing at every
 port are given in the *Interface of lismore-mfi*, which is the reference for
 everything seen from outside. This page gives the design behind it: the data
 flow, the units, the memories, the clocks and modes, the floorplan and the
-budgets. Every figure on this page is planned or derived. None has been
-measured yet.
+budgets. A figure on this page is planned or derived unless it names the run
+that measured it. Bench runs are those of the top-level testbench, and the
+flow runs are numbered as in the run table (*Runs*). The flow has reached
+detailed placement on both levels, so every figure of the clock tree,
+routing, IR drop and flat timing is still planned.
 
 Data flow
 ---------
@@ -95,9 +98,51 @@ interface allows, and sits in record slot 1 (3 mod 2).
 
 The partition holds two record slots because with three lanes a group can
 straddle two hypotheses. A cell's items are eight items apart and reach the
-peak stage in issue order, so each cell sees its hypotheses in increasing order
-and the peak update has no read-after-write hazard. A later hypothesis replaces the peak only when its
-magnitude is strictly larger.
+peak stage in issue order, so each cell sees its hypotheses in increasing
+order and the peak update has no read-after-write hazard. A later hypothesis
+replaces the peak only when its magnitude is strictly larger.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+After the macro's read, an item passes seven register stages on its way to
+the peak:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Contents
+   * - capture
+     - ``A_DOUT`` of each bank, in the flop at the macro pins
+   * - sample
+     - the word of the frame that the lane reads in this step, selected from
+       the four capture registers. The banks sit across the channel from the
+       lanes, so the selected word gets a register of its own
+   * - products
+     - the eight products of I and Q with the signed high and unsigned low
+       6-bit halves of cos and sin, each registered on its own
+   * - accumulator
+     - ``aI`` and ``aQ``, 31 bits, adding the eight products of each frame
+       to the running sum
+   * - squares
+     - the high, cross and low parts of ``yI*yI + yQ*yQ``, with the reduced
+       sum split into bits 30:22 and 21:15 of the accumulator
+   * - magnitude
+     - the parts added and saturated to 27 bits
+   * - peak
+     - the cell's peak and its hypothesis, in the peak tracking
+
+The rotated bins are 29-bit and the coherent sums 31-bit, both exact. The
+accumulator starts each item from 2**14, the rounding offset of
+``(a + 2**14) >> 15``, so the 16-bit reduced sum is a plain slice of bits
+30:15. A coherent sum above about 0.71 of full scale (``|y|`` over 11,585)
+saturates the 27-bit magnitude. In run 1 a whole product and the subtraction
+of the other product sat in one stage and left +0.05 ns after repair, which
+is why the products are registered one by one. The depth is
+``PART_LATENCY`` = 7 in ``mfi_pkg``. With the last address on the bank pins
+in cycle n, the last peak is final from cycle n + 8, that is
+``PEAK_READY``.
 
 Units
 -----
@@ -145,9 +190,9 @@ Units
        BIST access.
    * -
      - lanes
-     - ``LANES`` rotate-and-accumulate lanes (planned 2, range in
-       "Throughput"), each with a complex multiply by the rotor, the
-       four-frame sum, the reduction and the squared magnitude.
+     - ``LANES`` rotate-and-accumulate lanes (2, set in ``mfi_pkg``), each
+       with a complex multiply by the rotor, the four-frame sum, the
+       reduction and the squared magnitude.
    * -
      - schedule
      - Record slots, group counter and the bank address registers.
@@ -161,10 +206,40 @@ Units
        the read data after the capture flop and keeps a sticky fail flag per
        bank.
 
-The sizes are estimates until trial synthesis: about 18,000 cells for a
-partition and 11,000 for the top, so about 83,000 cells in all. The lane count
-moves the partition's size the most, and integration time is in inverse
-proportion to it.
+The plan estimated 18,000 cells for a partition and 11,000 for the top. The
+lane count moves the partition's size the most, so the partition was
+synthesized at full size for one, two and three lanes before the flow was
+written (*First synthesis and placement*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells
+     - Flops
+     - Cell area (um2)
+   * - 1
+     - 9,329
+     - 1,294
+     - about 149,700
+   * - 2
+     - 17,597
+     - 1,646
+     - about 250,900
+   * - 3
+     - 25,636
+     - 1,998
+     - about 346,400
+
+One lane misses the integration limit (see "Throughput"), and two come
+nearest the estimate, so ``LANES`` is 2. With the registered products and
+Booth encoding the flow's synthesis (run 3) gives 16,744 cells for the
+partition and 3,061 for the top, without buffers and ties. The top is far
+below its estimate of 11,000 cells. It holds only the distributor, the
+sequencer, the merge, the registers and the BIST controller (about 1,300
+flops), and the estimate had no unit behind the difference, so the top has
+been neither padded nor cut. After placement in run 3 the standard-cell area
+is 310,180 um2 in the partition and 116,620 um2 in the top.
 
 Every partition input is registered inside the partition and driven by a
 register in the top, and every partition output comes from a register. One
@@ -238,21 +313,21 @@ which is 2,048 per partition.
 
    * - Figure
      - Definition
-     - Planned
+     - Measured (bench run)
      - Limit
    * - ``load_cycles``
      - first to last accepted beat of one window, inclusive, with
        ``spec_valid`` held high
-     - 8,192
+     - 8,192 (``workload``)
      - at most 8,192
    * - ``integrate_cycles``
      - cycle after the last beat of a window to the first ``res_valid`` of
        that window, with the previous window drained
-     - about 4,125 with 2 lanes
+     - 4,115 with 2 lanes (``workload``)
      - at most 4,200
    * - ``bist_cycles``
      - start of a memory BIST run to its done flag
-     - about 15,400
+     - 15,371 (``bist``)
      - at most 20,000
 
 The figures are derived as follows.
@@ -265,17 +340,17 @@ The figures are derived as follows.
   last address. So the peaks are final in cycle
   ``PEAK_READY = 2 + 4G + PART_LATENCY``, counted from ``hyp_first`` at the
   partition's pins (both constants are in ``mfi_pkg``). With 2 lanes,
-  ``G = 1,024`` and 4 x 1,024 = 4,096 cycles, which with the package's present
-  ``PART_LATENCY`` of 16 gives ``PEAK_READY`` = 4,114. The top adds about ten
-  cycles, from the last beat to ``hyp_first`` at the partition pins and from
-  the peak read to ``res_valid``, so about 4,125 cycles are planned.
+  ``G = 1,024`` and 4 x 1,024 = 4,096 cycles, which with ``PART_LATENCY`` = 7
+  gives ``PEAK_READY`` = 4,105. The top adds 10 cycles, from the last beat to
+  ``hyp_first`` at the partition pins and from the peak read to
+  ``res_valid``, which makes the 4,115 cycles of the ``workload`` run.
 * With 3 lanes, ``G`` = 683 and integration takes 2,732 cycles plus the same
   depth. With 1 lane it takes 8,192 cycles plus the depth, which would miss
   the limit of 4,200 cycles, so the lane count must be 2 or 3.
 * A BIST run applies 15 operations to each of 1,024 addresses, one a cycle,
-  which is 15,360 cycles. The start synchronizer, the idle cycles around
-  ``bist_en`` and the 5-cycle fail latency of the partitions add about 40
-  cycles.
+  which is 15,360 cycles. The start synchronizer, the three lead cycles of
+  ``bist_en`` and the 5-cycle fail latency of the partitions add 11 cycles
+  in the ``bist`` run, which measures 15,371.
 
 With windows back to back, the banks are busy with the next load for 8,192
 cycles and with the integration reads for about 4,100 cycles, so a window
@@ -340,8 +415,11 @@ and each clears only its own domain's flops. A reset of one side alone is
 safe because the other side sees only a level fall through its synchronizer,
 never a cleared flop. After its own reset the core acts on a request only once
 it has seen the request low, so a request that was open across a core reset is
-never carried out after it. While the core is in reset, the APB side completes
-an access to a core resource at once with ``pslverr`` and drops its request.
+never carried out after it. An access that is open when ``rst_n`` falls
+completes within four ``pclk`` cycles, normally if the core had already
+carried it out and otherwise with ``pslverr``. An access that starts after
+the core has been in reset for four ``pclk`` cycles completes in its first
+access cycle with ``pslverr``.
 The minimum reset lengths in the interface's section "Resets" cover the
 synchronizers, the registered copy for the partitions and the return of the
 crossing to idle on the side that was not reset.
@@ -350,8 +428,9 @@ The top registers its synchronized core reset once more for the partitions,
 which release it through their own synchronizer. The top's own core logic
 waits through the same number of stages, so both levels leave reset on the same
 edge, the fifth after ``rst_n`` rises (``RESET_STAGES`` = 2 on each level plus
-the registered copy). A beat offered in the first cycle after the release is
-therefore written correctly in all four partitions. No port accepts a transfer
+the registered copy). ``spec_ready`` rises on the sixth edge, so a beat offered
+from the first cycle after the release is taken on the seventh and written
+correctly in all four partitions. No port accepts a transfer
 while the logic behind it is in reset. In ``test_mode`` the reset
 synchronizers are bypassed, so the tester controls every reset directly and
 scan shift never resets a flop.
@@ -369,12 +448,16 @@ collar drives the two table macros the same way. Every collar compares its own
 macros' read data after the capture flop, so only a 4-bit sticky fail map
 returns from each partition and no test logic enters the read path.
 
-The controller raises ``bist_en`` two cycles before the first operation and
-drops it two cycles after the last, with no operation in between, as the
-macros require. It samples the partitions' fail flags after their 5-cycle
-latency. At the end it sets the done and pass flags on ``test_bist_done`` and
-``test_bist_pass`` and in ``STATUS``, with the 18-bit fail map in
-``BIST_FAIL``.
+The macros take no operation in the cycle before and the cycle after a
+change of ``A_BIST_EN``. The collar therefore drives ``A_BIST_EN`` two cycles
+after ``bist_en`` reaches the partition pins, one cycle behind the other BIST
+pins, so a lane read issued just before ``bist_en`` arrives is clear of the
+change. The controller raises ``bist_en`` three cycles before the first
+operation and drops it three cycles after the last. It samples the
+partitions' fail flags after their 5-cycle latency. At the end it sets the
+done and pass flags on ``test_bist_done`` and ``test_bist_pass`` and in
+``STATUS``, with the 18-bit fail map in ``BIST_FAIL``. A run takes 15,371
+cycles in the testbench's ``bist`` run.
 
 A run starts on a rising edge of ``test_bist_start`` or on a write of
 ``CTRL.BIST_START``. It ends any window as a core reset of the datapath does,
@@ -408,47 +491,46 @@ Partition
 ~~~~~~~~~
 
 The partition's core is sized from its area at 54% starting utilization,
-where utilization is cells and macros over the core:
+where utilization is cells and macros over the core. The floorplan script
+computes it from the bank area and a cell area of 250,000 um2, the estimate
+that the measured cell area replaces at RTL freeze:
 
 * banks: 4 x 416.64 x 336.46 = 560,731 um2
-* cells, estimated: 250,000 um2
 * core area: (560,731 + 250,000) / 0.54 = 1,501,353 um2
-* at 1.27:1: 1,381 um wide and 1,087 um high
+* at 1.275:1, rounded to whole sites (0.48 um) and rows (3.78 um): 1,383.4 um
+  wide and 1,084.9 um high
 
-We round this to a core of 1,390 x 1,090 um (1.27:1, 1,515,100 um2), which
-gives 53.5%. The outline is fixed at RTL freeze from the measured cell area.
+A 10.08 um ring around the core for pin access makes the partition
+1,403.5 x 1,105.0 um. Utilization is 56.2% at the floorplan, with the scan
+flops in, and 58.2% after detailed placement (run 3).
 
 The four banks form a 2 x 2 block on the partition's outer side, away from the
-die's center. The upper pair is in R0, so their pin edges face down, and the
-lower pair is flipped (MX), so that all four pin edges face one central
-channel of about 360 um between the rows. The read paths into the lanes, the
-load data and the BIST traffic all meet beside these pin edges, so the channel
-is where the capture flops, the collar and the front of the lanes sit. The
-logic fills the channel and the inner third of the partition. The bank block
-keeps a margin of at least 17.5 um (the platform's core margin) from the core
-edge on its three outer sides, so that the strips there hold full rows with
-taps.
+die's center, flush with the west, top and bottom edges of the core. The upper
+pair is in R0, so their pin edges face down, and the lower pair is flipped
+(MX), so that all four pin edges face one central channel between the rows.
+The read paths into the lanes, the load data and the BIST traffic all meet
+beside these pin edges, so the channel is where the capture flops, the collar
+and the front of the lanes sit. The logic fills the channel and the inner
+column of the partition. The banks keep a 10.08 um halo, and no row is placed
+under a bank or its halo.
 
-The minimum core height follows from the bank stack:
+The channel is what the core height leaves after the two bank rows:
 
+* core height: 1,084.9 um
 * two bank rows: 2 x 336.46 = 672.92 um
-* central channel: 360 um
-* two margins: 2 x 17.5 = 35 um
-* minimum core height: 1,067.92 um
+* central channel: 412 um
 
-The 1,090 um core leaves 22 um above that, which goes to the two strips (about
-28.5 um each). At RTL freeze the height may shrink by that much before the
-channel must narrow. Across, with the same 28.5 um margin on the outer side,
-the bank block takes 28.5 + 2 x 416.64 = 862 um,
-which leaves an inner column of about 528 um for the lanes, the peak tracking
-and the ports.
+The floorplan script stops with an error when the channel would be narrower
+than 360 um, so the core may lose up to 52 um of height at RTL freeze before
+the banks must move. Across, the bank block takes 2 x 416.64 + 10.08 =
+843.4 um, which leaves an inner column of 540 um for the lanes, the peak
+tracking and the ports.
 
-The ports sit on the spine-facing edge near the inner corner, in data-flow
-order: load, hypothesis broadcast, peak readout, BIST and scan. For partition
-0, in the lower-left corner of the die, the banks are on the west side, the
-spine-facing edge is the north edge and the inner corner is the north-east
-one. The partition's outline adds a 10 um ring around the core for pin access,
-which makes it 1,410 x 1,110 um.
+The ports sit on the spine-facing edge near the inner corner, on Metal4, in
+data-flow order: clock and reset, load, hypothesis broadcast, peak readout,
+BIST and scan. For partition 0, in the lower-left corner of the die, the banks
+are on the west side, the spine-facing edge is the north edge and the inner
+corner is the north-east one.
 
 The partition routes signals on Metal1 to Metal5. Its power grid has the
 standard-cell rails on Metal1, Metal5 straps over the banks that cross the
@@ -481,13 +563,15 @@ and result merge) sits there, at the same distance from every partition's
 ports. The table macros lie along the spine at its west and east ends, with
 their pin edges toward the spine's center line.
 
-The spine is 220 um high, which is the table macro's 118.78 um plus about 100
-um for its pin access and the spine's east-west buses. The channels between the
-partition columns are 60 um, the most that the floorplan allows. With a 20 um
-core margin at each die edge, the top comes out as:
+The spine is planned at 220 um, which is the table macro's 118.78 um plus
+about 100 um for its pin access and the spine's east-west buses. The script
+rounds the core to whole rows and gives the spine what the rounding adds,
+which makes it 220.5 um. The channels between the partition columns are
+60 um, the most that the floorplan allows. With a 26.46 um core margin at
+each die edge, the top comes out as:
 
-* width: 2 x 1,410 + 60 + 2 x 20 = 2,920 um
-* height: 2 x 1,110 + 220 + 2 x 20 = 2,480 um
+* width: 2 x 1,403.52 + 60 + 2 x 26.46 = 2,920.0 um
+* height: 2 x 1,105.02 + 220.5 + 2 x 26.46 = 2,483.5 um
 
 That is 1.18:1. The spectra enter at the spine's west end and are registered
 there, the results leave from a register at its east end, and ``clk`` and
@@ -526,7 +610,7 @@ The Doppler engine and the detector are balanced to an insertion delay of 5.1
 ns from the ``clk`` port, so every sink on both levels must be reached within
 it. The top's tree runs from the west edge along the spine to the die's
 center, about 1,460 um, and then to the four partition clock pins at the inner
-corners, which we budget at 2.4 ns. The partition's tree covers 1,390 x 1,090
+corners, which we budget at 2.4 ns. The partition's tree covers 1,383 x 1,085
 um with four macros, which we budget at 2.2 ns. The two add up to 4.6 ns. The
 remaining 0.5 ns covers the 5% late derate on that path (0.23 ns) and the
 difference between the partition's abstract and flat extraction. The top's own
@@ -542,8 +626,11 @@ from delay cells.
 Hold buffers must stay under 10% of cell area. The macro inputs are the main
 risk. A bank has 91 driven inputs (45 functional and 46 BIST), so a partition
 has 364. At about one ``sg13g2_dlygate4sd3_1`` (16.3 um2) per input that is
-about 5,900 um2, 2.4% of the estimated cell area. Hold is measured from the
-first clock tree on.
+about 5,900 um2, 1.9% of the partition's placed cell area in run 3. Hold is
+measured from the first clock tree on. Before the tree, with ideal clocks,
+run 3 shows a worst hold slack of -0.438 ns in the partition and -0.633 ns at
+the top, mostly the macros' input hold. No clock tree has been built yet, so
+insertion delay, skew and the hold-buffer area are still unmeasured.
 
 Static IR drop is limited to 3% per rail, split as 1.5% to each level because
 a partition's drop adds to the top's drop at its supply pins. It is analysed
@@ -557,27 +644,49 @@ BIST all 18 macros are accessed every cycle. From the typical Liberty of the
 * integration with 2 lanes: 8 bank reads a cycle at 48.3 pJ, about 39 mW. The
   table read once per 16 cycles adds less than 1 mW.
 
-The Metal5 straps over the macros are sized for the worse of the two.
+The Metal5 straps over the macros are sized for the worse of the two. These
+are estimates from the Liberty data. No power or IR-drop analysis has been
+run yet.
 
 Implementation
 --------------
 
 The flow is our own small Tcl library on Yosys and OpenROAD, driven by make.
 Each block has a setup, floorplan, clock and ECO file, and each stage saves a
-database that make rebuilds only when the stage's inputs change. The partition
-is synthesized flat and taken through floorplan, placement, clock tree,
-routing and finishing on its own. The top is synthesized with the partition as
-a black box, and its floorplan, placement and routing use the partition's
-abstract (LEF and Liberty).
+database that make rebuilds only when the stage's inputs change. The stages
+that run today are synthesis, floorplan, global placement and detailed
+placement. Clock tree, routing and finishing are planned and not run yet. The
+partition is synthesized flat, with Booth encoding of the multipliers, which
+gave +0.251 ns against +0.123 ns for the plain array after placement in
+run 3. The top is synthesized with the partition as a black box, and its
+floorplan and placement use the partition's abstract (LEF, and Liberty at the
+slow, typical and fast corners), written from the placed partition with ideal
+clocks. The top's timing is therefore an estimate until flat timing runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, run 3
+     - Setup WNS after placement (ns)
+     - Hold WNS before the tree (ns)
+   * - ``mfi_part``
+     - +0.251
+     - -0.438
+   * - ``mfi_top``
+     - +0.019
+     - -0.633
+
+Timing is at the slow corner with 5% derates and the constraints'
+uncertainty.
 
 The floorplan scripts find the macros by master name and place them, the
 ports and the power grid as described above. Scan flops are swapped in before
 the power grid is built, and the chains are stitched by location after global
-placement. The clock file of each level builds its tree against the budgets of
-this page and sets the macro lead.
+placement. The clock file of each level is to build its tree against the
+budgets of this page and set the macro lead.
 
 Sign-off is the installed ``signoff`` command, configured in signoff/ for
 ``mfi_part`` and ``mfi_top``, and our own scripts measure what it does not. The
-verification plan lists both. The hand-off views (GDS, LEF, Liberty, netlist,
-SPEF and SDC) are written by make from the final databases, as the integration
-notes describe.
+verification plan lists both, and says which of our scripts exist. The
+hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are to be written by
+make from the final databases, as the integration notes describe.

@@ -10,8 +10,10 @@ is checked by the testbench from the *Interface of lismore-mfi*. Timing,
 layout and the physical targets are checked by the ``signoff`` command and by
 a few scripts of our own.
 
-No run of the testbench, the flow or the sign-off command has been made at
-the time of writing, so every figure in the specification is still planned.
+All ten runs of the testbench pass on the RTL (``signoff run --only bench``
+on both levels), and they give the measured figures of the specification.
+The flow reaches detailed placement on both levels, so the checks that need a
+clock tree, routing or a layout have not run yet.
 
 Reference model
 ---------------
@@ -39,8 +41,8 @@ expected results (``NAME.expect.hex``), all plain hex for ``$readmemh``.
      - a noise floor with a few strong targets at chosen cells and
        hypotheses, and a table computed from a Doppler model
    * - ``window_b``
-     - the same kind of window with another seed and another table, for
-       windows back to back
+     - the same kind of window with another seed and another table, used by
+       the reset, back-pressure and BIST runs
    * - ``extremes``
      - full-scale samples and rotors that saturate ``mag``, the negative full
        scales -32768 and -2048, equal magnitudes at different hypotheses, and
@@ -65,7 +67,10 @@ the model's cases with ``$readmemh``. The design descriptions are
 ``designs/mfi_top.json`` and ``designs/mfi_part.json``. The partition has no
 bench of its own and is tested where it stands, in all four instances.
 
-Every run checks these rules in every cycle:
+Cells are independent, so a window with its cells rotated by some number
+of places gives the same peaks, rotated. The testbench uses this to make
+distinct windows from one case and one table. Every run checks these rules
+in every cycle:
 
 * The data on both valid/ready ports is stable while valid is high and
   ready is low.
@@ -81,15 +86,21 @@ Every run checks these rules in every cycle:
      - What it does
      - Covers
    * - ``workload``
-     - Windows ``window_a`` and ``window_b`` back to back, ``spec_valid`` and
-       ``res_ready`` held high. Prints ``FIGURE load_cycles`` and
-       ``FIGURE integrate_cycles`` and gives the activity for power.
+     - ``window_a`` three times back to back, with its cells rotated by 0,
+       21 and 10 places, ``spec_valid`` and ``res_ready`` held high. Every
+       window must load in 8,192 cycles. The figures come from the second
+       window, which loads while the first drains: ``FIGURE load_cycles``
+       8,192 and ``FIGURE integrate_cycles`` 4,115. Gives the activity for
+       power.
      - throughput, R6
    * - ``bist``
-     - A BIST run from ``test_bist_start`` and one from ``CTRL.BIST_START``,
-       with done and pass checked on the pins and in ``STATUS`` and
-       ``BIST_FAIL``. Prints ``FIGURE bist_cycles``. Then the table is
-       written again and a window checked.
+     - A BIST run from ``test_bist_start`` with a stray beat offered, and
+       one from ``CTRL.BIST_START`` in mid-load, with done and pass checked
+       on the pins and in ``STATUS`` and ``BIST_FAIL`` and the march data
+       read back from the table. Prints ``FIGURE bist_cycles`` (15,371 for
+       the first run). Then the table is written again and the ``extremes``
+       window checked, and a core reset must clear the done and pass pins,
+       ``STATUS`` and ``BIST_FAIL``.
      - memory BIST
    * - ``table_writes``
      - The ``masked_writes`` case, read back over APB, then its window
@@ -130,9 +141,22 @@ Every run checks these rules in every cycle:
        bit.
      - APB decode
 
+The last seven runs take the seeds 2 to 8 (``+seed``), which set the
+random gaps, the reset points and the phase between ``clk`` and ``pclk``.
 The three figures are held to the specification's limits by the goals of the
 top's limits file (8,192, 4,200 and 20,000 cycles). The testbench can't
 override parameters, so it runs only the lane count that ``mfi_pkg`` sets.
+
+Mutants
+-------
+
+Mutants were drawn by ``signoff run --only mutants`` at commit b651e23 and
+are recorded in *Surviving mutants*. The top passes its bars with six
+survivors. The partition, tested through the top's bench, passes its control
+draw with two survivors and catches 25 of 30 in its general draw, against a
+bar of 26. Each survivor changes no port under legal inputs, and the record
+gives the reason for each. The partition's general draw stands in
+``signoff/pending`` with that reason.
 
 Project scripts
 ---------------
@@ -141,53 +165,61 @@ Our own scripts cover what the sign-off command does not measure. Each exits
 non-zero with a line per miss, and a script that can't run fails. Each must
 be seen to fail once on a bad input before it is relied on.
 
+Only ``scripts/check_floorplan.tcl`` exists today. It reads a placed database
+of one level and checks utilization within 3 points of the floorplan target,
+the aspect ratio, that every macro is fixed, on the grid, inside the core and
+oriented as the floorplan states, that no row enters a macro halo, the port
+edges, the signal and supply layers, and, once the chains are stitched, that
+the longest chain is at most 20% above the shortest. CI runs it on the
+globally placed partition (``make ci-flow``), and ``make check-mfi_part`` or
+``make check-mfi_top`` runs it on the placed database of either level.
+
+The rest are planned:
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 55 25
+   :widths: 25 55 20
 
    * - Script
-     - What it checks
-     - Where it runs
-   * - ``check_floorplan``
-     - Utilization near 54% at the floorplan, aspect ratio, macro halos and
-       orientation, pin sides, routing layers, and chain balance within 20%
-       once the chains are stitched.
-     - CI, on the placed database of each level
-   * - ``scan_shift``
-     - A pattern shifted through each of the ten chains on the final netlists,
-       with every chain's length equal to the chain map.
-     - ``make signoff``
-   * - ``reset_xprop``
-     - A short four-state simulation in Icarus in which no control output
+     - What it is to check
+     - State
+   * - four-state reset simulation
+     - A short simulation in Icarus in which no control output
        (``spec_ready``, ``res_valid``, ``pready``, ``pslverr``,
        ``test_bist_done``, ``test_bist_pass``, and ``pk_valid`` and
        ``bist_fail`` of each partition) is unknown after reset.
-     - CI
-   * - ``flat_timing``
-     - Setup and hold over both levels from each level's final netlist and
-       SPEF, in every mode at the slow and fast corners with 5% OCV.
-     - ``make signoff``
-   * - ``clock_budget``
-     - Insertion delay at most 5.1 ns to every flop and macro clock pin, skew
-       within 0.7 ns over both levels, each level's share, and a macro lead of
-       at most 0.3 ns, from the flat session.
-     - ``make signoff``
-   * - ``hold_area``
-     - Hold buffers under 10% of cell area on each level.
-     - ``make signoff``
-   * - ``broadcast_latency``
-     - At most 4 register stages from each table macro's read data to every
-       bank's address pins, equal in all four partitions.
-     - ``make signoff``
-   * - ``bist_netlist``
+     - being written
+   * - scan shift simulation
+     - A pattern shifted through each of the ten chains on the final
+       netlists, with every chain's length equal to the chain map.
+     - being written
+   * - BIST on the netlist
      - A BIST run on the assembled netlist (the top with its four partitions)
        that passes within 20,000 cycles, and a run with a stuck bit in one
        bank model that fails with that bank's bit in ``BIST_FAIL``.
-     - ``make signoff``
-   * - ``ir_bist``
+     - being written
+   * - flat timing
+     - Setup and hold over both levels from each level's final netlist and
+       SPEF, in every mode at the slow and fast corners with 5% OCV.
+     - not written
+   * - insertion delay and skew
+     - At most 5.1 ns to every flop and macro clock pin, skew within 0.7 ns
+       over both levels, each level's share, and a macro lead of at most
+       0.3 ns.
+     - not written
+   * - hold-buffer area
+     - Hold buffers under 10% of cell area on each level.
+     - not written
+   * - broadcast latency
+     - At most 4 register stages from each table macro's read data to every
+       bank's address pins, equal in all four partitions.
+     - not written
+   * - IR drop with BIST activity
      - Static IR drop of each level with the activity of a BIST run, against
        1.5% per rail.
-     - ``make signoff``
+     - not written
+
+None of the planned scripts runs in CI.
 
 Sign-off
 --------
@@ -204,23 +236,25 @@ passing run, which it finds under ``build/signoff/mfi_part``::
    signoff run signoff/mfi_part.toml
    signoff run signoff/mfi_top.toml
 
-CI runs on every landing:
+CI runs ``make ci`` on every landing, which is:
 
-* ``signoff run signoff/NAME.toml --only lock,design,bench`` on both levels,
-  with mutants from the first landing whose testbench passes and coverage
-  from RTL freeze on.
-* ``make ci-flow``, which takes ``mfi_part`` through global placement and
-  fails on an unconstrained endpoint, a constraint that matches nothing, an
-  illegal macro or an unconnected supply.
-* ``signoff run signoff/NAME.toml --early`` on each level's placed database,
-  or on its synthesized netlist where CI does not place it.
-* The scripts ``check_floorplan`` and ``reset_xprop``.
+* ``make ci-model``: the model's self-test.
+* ``make ci-signoff-mfi_part`` and ``make ci-signoff-mfi_top``:
+  ``signoff run --only lock,design,bench,coverage,mutants`` on each level.
+* ``make ci-flow``: synthesis and global placement of ``mfi_part``, which
+  fail on an unconstrained endpoint, a constraint that matches nothing, an
+  illegal macro or an unconnected supply, and then ``check_floorplan`` on
+  that database.
+* ``make ci-early-mfi_part`` and ``make ci-early-mfi_top``:
+  ``signoff run --early`` on the globally placed partition and on the top's
+  synthesized netlist.
 
-``make signoff`` rebuilds both levels from a clean checkout to GDS, runs the
-command on each and then the scripts above. The design is signed off when one
-such run gives SIGNOFF PASS on both levels and every script passes. Until
-then each miss stands in ``signoff/pending`` with its figure, a script's miss
-under the script's name.
+A ``make signoff`` target is planned that rebuilds both levels from a clean
+checkout to GDS, runs the command on each and then the scripts above. It does
+not exist yet, because the flow ends at detailed placement. The design is
+signed off when one such run gives SIGNOFF PASS on both levels and every
+script passes. Until then each miss stands in ``signoff/pending`` with its
+figure, a script's miss under the script's name.
 
 Not covered
 -----------
@@ -236,3 +270,5 @@ Not covered
 * Dynamic IR drop and the chip's own grid are not analysed.
 * The macro power figures rest on the macros' typical Liberty data and are
   estimates until the power check runs on the workload's activity.
+* The kit's macro model does not check the rule against operations next to
+  an ``A_BIST_EN`` change, so a fault there shows in no simulation.

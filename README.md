@@ -30,7 +30,7 @@ b651e23 (runs 3 in `runs/runs.rst`, and the bench at that commit).
 | Static IR drop | at most 3% per rail, 1.5% per level | not measured yet | |
 | BIST on the assembled netlist | pass on pin and APB | RTL only so far | bench run `bist` |
 | Scan chains | 2 per partition, 2 at the top, within 20% | 912 and 913 (mfi_part), 646 and 646 (mfi_top) | run 3 |
-| Partition starting utilization | 54% | 56.2% at the floorplan (core 1,383 x 1,081 um) | run 3 |
+| Partition starting utilization | 54% | 56.2% at the floorplan (core 1,383 x 1,085 um) | run 3 |
 | Synthesized cells (without buffers and ties) | mfi_part 36,000 and mfi_top 22,000 planned, 1.5 times allowed | 16,744 and 3,061 | run 3 |
 
 ## Status
