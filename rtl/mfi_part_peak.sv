@@ -22,14 +22,14 @@ module mfi_part_peak
   logic [CELLS-1:0][7:0]  peak_hyp;
   logic [CELLS-1:0][26:0] peak_mag;
 
-  // Compare per lane
-  logic [LANES-1:0][11:0] lane_item;
-  logic [LANES-1:0]       lane_update;
+  // Compare per lane, with lane l's item at bit 12l
+  logic [12*LANES-1:0] lane_item;
+  logic [LANES-1:0]    lane_update;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    assign lane_item[l] = finish_item + 12'(l);
-    assign lane_update[l] = finish && !lane_item[l][11]
-                            && (lane_item[l][10:3] == 8'd0 || lane_mag[l] > peak_mag[lane_item[l][2:0]]);
+    assign lane_item[12*l +: 12] = finish_item + 12'(l);
+    assign lane_update[l] = finish && !lane_item[12*l + 11]
+                            && (lane_item[12*l + 3 +: 8] == 8'd0 || lane_mag[l] > peak_mag[lane_item[12*l +: 3]]);
   end
 
   // Write per cell
@@ -41,16 +41,16 @@ module mfi_part_peak
   always_comb begin
     for (int c = 0; c < CELLS; c++) begin
       cell_write[c] = 1'b0;
-      cell_hyp[c] = lane_item[0][10:3];
+      cell_hyp[c] = lane_item[10:3];
       cell_mag[c] = lane_mag[0];
       for (int l = 1; l < LANES; l++) begin
-        if (lane_item[l][2:0] == 3'(c)) begin
-          cell_hyp[c] = lane_item[l][10:3];
+        if (lane_item[12*l +: 3] == 3'(c)) begin
+          cell_hyp[c] = lane_item[12*l + 3 +: 8];
           cell_mag[c] = lane_mag[l];
         end
       end
       for (int l = 0; l < LANES; l++) begin
-        if (lane_item[l][2:0] == 3'(c) && lane_update[l]) begin
+        if (lane_item[12*l +: 3] == 3'(c) && lane_update[l]) begin
           cell_write[c] = 1'b1;
         end
       end

@@ -24,10 +24,10 @@ module mfi_part_schedule
   output logic [11:0]             finish_item
 );
 
-  // Record slots
-  logic [1:0]            slot_load;
-  logic [1:0]            slot_clk;
-  logic [1:0][3:0][30:0] slot;
+  // Record slots, entry f of slot s at bit 124s + 31f
+  logic [1:0]   slot_load;
+  logic [1:0]   slot_clk;
+  logic [247:0] slot;
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
     assign slot_load[s] = hyp_valid && (hyp_slot == 1'(s));
@@ -45,7 +45,7 @@ module mfi_part_schedule
       fields <= hyp_fields;
     end
 
-    assign slot[s] = fields;
+    assign slot[124*s +: 124] = fields;
   end
 
   // Group state
@@ -88,18 +88,18 @@ module mfi_part_schedule
     end
   end
 
-  // Lane issue
-  logic [LANES-1:0][11:0] lane_item;
+  // Lane issue, lane l's item at bit 12l
+  logic [12*LANES-1:0]    lane_item;
   logic [LANES-1:0][1:0]  lane_frame;
   logic [LANES-1:0]       lane_active;
   logic [LANES-1:0]       lane_slot;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    assign lane_item[l] = issue_item + 12'(l);
+    assign lane_item[12*l +: 12] = issue_item + 12'(l);
     assign lane_frame[l] = issue_step + 2'(l);
-    assign lane_active[l] = issue_running && !lane_item[l][11];
-    assign lane_slot[l] = lane_item[l][3];
-    assign lane_rotor[l] = slot[lane_slot[l]][lane_frame[l]][23:0];
+    assign lane_active[l] = issue_running && !lane_item[12*l + 11];
+    assign lane_slot[l] = lane_item[12*l + 3];
+    assign lane_rotor[l] = slot[124*lane_slot[l] + 31*lane_frame[l] +: 24];
   end
 
   // Bank f always holds frame f, so its bin comes from entry f of the
@@ -111,7 +111,7 @@ module mfi_part_schedule
       for (int l = 0; l < LANES; l++) begin
         if (lane_frame[l] == 2'(f)) begin
           read_enable[f] = lane_active[l];
-          read_addr[f] = {lane_item[l][2:0], slot[lane_slot[l]][f][30:24]};
+          read_addr[f] = {lane_item[12*l +: 3], slot[124*lane_slot[l] + 31*f + 24 +: 7]};
         end
       end
     end

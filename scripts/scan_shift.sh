@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+# Scan shift through every chain of the placed netlists, in Icarus
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/checks/scan_shift
+mkdir -p "$out"
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+export TMPDIR=/tmp
+
+fail() {
+  echo "scan_shift: FAIL: $*"
+  exit 1
+}
+
+for tool in openroad yosys iverilog vvp; do
+  command -v "$tool" >/dev/null || fail "$tool not found"
+done
+
+# Databases of the stage in STAGE, by default the placed ones
+stage=${STAGE:-place}
+for block in mfi_part mfi_top; do
+  for file in build/$block/$stage.odb build/$block/reports/scan_chains.rpt; do
+    [ -s "$file" ] || fail "$file missing"
+  done
+done
+
+# Netlists
+for block in mfi_part mfi_top; do
+  echo "read_db build/$block/$stage.odb" >"$out/$block.tcl"
+  echo "write_verilog $out/$block.v" >>"$out/$block.tcl"
+  openroad -no_init -no_splash -exit "$out/$block.tcl" >"$out/$block.netlist.log" 2>&1 \
+    || fail "netlist of $block not written, see $out/$block.netlist.log"
+done
+
+# Cell models from the Liberty, plus the clock gate, which Yosys skips.
+# These models update Q by nonblocking assignment, so a flop behind a
+# deeper clock branch still samples the old data without any delay.
+yosys -q -l "$out/cells.log" -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $out/cells.v" \
+  >/dev/null 2>&1 || fail "cell models not written, see $out/cells.log"
+cat >"$out/clock_gate.v" <<'EOF'
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input GATE, CLK, SCE;
+  reg enable;
+  always @(CLK or GATE or SCE)
+    if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+EOF
+
+# Chain lengths: the top's chains 0 and 1, then partition p's chains 0 and
+# 1 as chains 2p + 2 and 2p + 3
+lengths=()
+for chain in 0 1; do
+  length=$(awk -v c=$chain '$1 == "chain" && $2 == c {print $4}' build/mfi_top/reports/scan_chains.rpt)
+  [ -n "$length" ] || fail "no chain $chain in build/mfi_top/reports/scan_chains.rpt"
+  lengths+=("+length$chain=$length")
+done
+for partition in 0 1 2 3; do
+  for chain in 0 1; do
+    length=$(awk -v c=$chain '$1 == "chain" && $2 == c {print $4}' build/mfi_part/reports/scan_chains.rpt)
+    [ -n "$length" ] || fail "no chain $chain in build/mfi_part/reports/scan_chains.rpt"
+    lengths+=("+length$((2 * partition + 2 + chain))=$length")
+  done
+done
+
+# Compile with the kit's SRAM models, and shift
+sram=$kit/sg13g2_sram/verilog
+iverilog -g2012 -DFUNCTIONAL -o "$out/sim.vvp" -s scan_shift_tb \
+  "$out/cells.v" "$out/clock_gate.v" "$out/mfi_part.v" "$out/mfi_top.v" \
+  "$sram/RM_IHPSG13_1P_1024x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  tests/scan_shift_tb.sv >"$out/compile.log" 2>&1 \
+  || { head -20 "$out/compile.log"; fail "compilation failed, see $out/compile.log"; }
+
+# Arguments go to the simulation ahead of the lengths, so +length<c>=N
+# overrides one
+status=0
+timeout 900 vvp -n "$out/sim.vvp" "$@" "${lengths[@]}" >"$out/sim.log" 2>&1 || status=$?
+grep -vE "finish called" "$out/sim.log" | head -60 || true
+[ "$status" -eq 0 ] || fail "simulation exited with status $status, see $out/sim.log"
+grep -q "^PASS scan_shift" "$out/sim.log" || fail "see $out/sim.log"
+echo "scan_shift: PASS"
