@@ -2,8 +2,11 @@ Surviving mutants
 =================
 
 Mutants were drawn by ``signoff run --only mutants`` at commit b651e23 with
-the testbench of this commit, four threads. The top passes its bars, with
-six survivors. The partition, which is tested through the top's bench,
+the testbench of commit 67f66ee, four threads. The top passed its bars there,
+with six survivors. The partition's record slots were then flattened for
+Icarus (commit ed07fae), which moved the draw: the top's general draw now
+catches 25 of 30, its fifth survivor being mutant 26 below, and both general
+draws stand in ``signoff/pending``. The partition, which is tested through the top's bench,
 catches 25 of 30 in the general draw against a bar of 26, and passes the
 control draw with two survivors. One survivor of the first draw (the top's
 BIST done flag without reset) was answered with a check in the ``bist``
@@ -39,8 +42,14 @@ Top (``signoff/mfi_top.toml``)
        window and its results, and hypothesis 0 of the next window rewrites
        every peak. Only the macro's rule on operations next to an A_BIST_EN
        change would show it, and the kit's model doesn't check that rule.
-   * - 91, a bank enable stuck at 1
+   * - 91 (93 in the second draw), a bank enable stuck at 1
      - An enabled macro with neither read nor write enable does nothing.
+   * - 26 (second draw), bit 8 of the bit offset ``124*lane_slot[l] + 31*f + 24``
+       into a record slot inverted
+     - The offset never exceeds 241, so bit 8 is always 0, and the part
+       select into the 248-bit slot uses only the offset's low eight bits in
+       simulation. The workload run with this mutant gives every result
+       right. No input can show it, but the prover did not close it in time.
 
 Partition (``signoff/mfi_part.toml``)
 -------------------------------------
