@@ -5,19 +5,20 @@ SHELL := /bin/bash
 
 BUILD := build
 FLOW := flow
-THREADS := 6
+THREADS := 8
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export TMPDIR := /tmp
 
 BLOCKS := mfi_part mfi_top
-STAGES := synth floorplan place_global place
+STAGES := synth floorplan place_global place cts groute route finish
+ODB_STAGES := floorplan place_global place cts groute route
 
 # Design files from designs/NAME.json
 design_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["$(2)"]))')
 rtl_files = $(filter-out $(partition_rtl_$(1)),$(call design_field,$(1),files))
 
 # The top reads the partition as a black box, by the Liberty view of the
-# placed partition, so the partition's own RTL stays out
+# finished partition, so the partition's own RTL stays out
 partition_rtl_mfi_top = rtl/mfi_part%.sv rtl/mfi_sram_1024x32.sv
 
 # Synthesis settings of each block
@@ -28,8 +29,9 @@ TABLE_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_1
 macro_libs_mfi_part := $(BANK_LIB)
 macro_libs_mfi_top := $(TABLE_LIB) $(BUILD)/mfi_part/mfi_part_slow.lib
 
-# Views of the placed partition, read by the top
-views_mfi_top := $(BUILD)/mfi_part/abstract.lef $(foreach corner,slow typical fast,$(BUILD)/mfi_part/mfi_part_$(corner).lib)
+# Views of the finished partition, read by the top
+CORNERS := slow typical fast
+views_mfi_top := $(BUILD)/mfi_part/abstract.lef $(foreach corner,$(CORNERS),$(BUILD)/mfi_part/mfi_part_$(corner).lib)
 
 # Scripts that each stage reads
 LIB := $(FLOW)/lib
@@ -37,11 +39,21 @@ block_files = $(FLOW)/$(1)/setup.tcl $(FLOW)/$(1)/floorplan.tcl $(FLOW)/$(1)/clo
 stage_files_floorplan := $(LIB)/common.tcl $(LIB)/scan.tcl $(LIB)/floorplan.tcl $(LIB)/picture.tcl
 stage_files_place_global := $(LIB)/common.tcl $(LIB)/scan.tcl $(LIB)/place_global.tcl $(LIB)/picture.tcl
 stage_files_place := $(LIB)/common.tcl $(LIB)/place.tcl $(LIB)/picture.tcl
+stage_files_cts := $(LIB)/common.tcl $(LIB)/cts.tcl $(LIB)/picture.tcl
+stage_files_groute := $(LIB)/common.tcl $(LIB)/groute.tcl $(LIB)/picture.tcl
+stage_files_route := $(LIB)/common.tcl $(LIB)/route.tcl $(LIB)/picture.tcl
+stage_files_finish := $(LIB)/common.tcl $(LIB)/finish.tcl $(LIB)/picture.tcl
+stage_files_gds := $(LIB)/stream.py
 stage_files_abstract := $(LIB)/common.tcl $(LIB)/abstract.tcl
 previous_floorplan := synth
 previous_place_global := floorplan
 previous_place := place_global
-previous_abstract := place
+previous_cts := place
+previous_groute := cts
+previous_route := groute
+previous_finish := route
+previous_gds := finish
+previous_abstract := finish
 
 # A stage reruns only when the content of its inputs changes. Each stamp
 # holds a hash of the inputs and of the previous stage's stamp, and is
@@ -65,8 +77,11 @@ define stage_stamp
 $(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(previous_$(2)).stamp FORCE
 	$$(call write_stamp,$$@,$(THREADS),$$(filter-out FORCE,$$^) $(stage_files_$(2)) $(call block_files,$(1)))
 endef
-$(foreach block,$(BLOCKS),$(foreach stage,floorplan place_global place,$(eval $(call stage_stamp,$(block),$(stage)))))
+$(foreach block,$(BLOCKS),$(foreach stage,$(ODB_STAGES) finish gds,$(eval $(call stage_stamp,$(block),$(stage)))))
 $(eval $(call stage_stamp,mfi_part,abstract))
+
+# The top's layout holds the partition's
+$(BUILD)/mfi_top/gds.stamp: $(BUILD)/mfi_part/gds.stamp
 
 # Synthesis
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
@@ -92,29 +107,63 @@ $(BUILD)/%/place_global.odb: $(BUILD)/%/place_global.stamp $(BUILD)/%/floorplan.
 $(BUILD)/%/place.odb: $(BUILD)/%/place.stamp $(BUILD)/%/place_global.odb
 	$(call openroad_stage,$*,place)
 
-# Partition views for the top
-$(views_mfi_top) &: $(BUILD)/mfi_part/abstract.stamp $(BUILD)/mfi_part/place.odb
-	$(call openroad_stage,mfi_part,abstract,CORNER=slow,_slow)
-	$(call openroad_stage,mfi_part,abstract,CORNER=typical,_typical)
-	$(call openroad_stage,mfi_part,abstract,CORNER=fast,_fast)
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp $(BUILD)/%/place.odb
+	$(call openroad_stage,$*,cts)
+
+$(BUILD)/%/groute.odb: $(BUILD)/%/groute.stamp $(BUILD)/%/cts.odb
+	$(call openroad_stage,$*,groute)
+
+$(BUILD)/%/route.odb: $(BUILD)/%/route.stamp $(BUILD)/%/groute.odb
+	$(call openroad_stage,$*,route)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/finish.stamp $(BUILD)/%/route.odb
+	$(call openroad_stage,$*,finish)
+
+# GDS streamed by KLayout from the final DEF
+SRAM_DIR := $(KIT)/sg13g2_sram
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+lefs_mfi_part := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(SRAM_DIR)/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef
+lefs_mfi_top := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(BUILD)/mfi_part/abstract.lef
+gds_mfi_part := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_1024x32_c2_bm_bist.gds
+gds_mfi_top := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+	$(BUILD)/mfi_part/final.gds
+
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp $(BUILD)/%/final.odb
+	klayout -zz -r $(LIB)/stream.py -rd design=$* -rd def_file=$(BUILD)/$*/final.def \
+		-rd lef_files="$(lefs_$*)" -rd gds_files="$(gds_$*)" \
+		-rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+		-rd out_file=$@ 2>&1 | tee $(BUILD)/$*/logs/gds.log
+
+$(BUILD)/mfi_top/final.gds: $(BUILD)/mfi_part/final.gds
+
+# Partition views for the top, one OpenROAD session for each corner
+$(views_mfi_top) &: $(BUILD)/mfi_part/abstract.stamp $(BUILD)/mfi_part/final.odb
+	for corner in $(CORNERS); do \
+	  $(call openroad_stage,mfi_part,abstract,CORNER=$$corner,_$$corner); \
+	done
 
 # Targets per stage and block, for example make place-mfi_part
-$(foreach block,$(BLOCKS),$(foreach stage,floorplan place_global place,$(eval $(stage)-$(block): $(BUILD)/$(block)/$(stage).odb)))
+$(foreach block,$(BLOCKS),$(foreach stage,$(ODB_STAGES),$(eval $(stage)-$(block): $(BUILD)/$(block)/$(stage).odb)))
 $(foreach block,$(BLOCKS),$(eval synth-$(block): $(BUILD)/$(block)/synth.v))
-$(foreach block,$(BLOCKS),$(eval $(block): place-$(block)))
-abstract-mfi_part: $(BUILD)/mfi_part/abstract.lef
+$(foreach block,$(BLOCKS),$(eval finish-$(block): $(BUILD)/$(block)/final.odb))
+$(foreach block,$(BLOCKS),$(eval gds-$(block): $(BUILD)/$(block)/final.gds))
+$(foreach block,$(BLOCKS),$(eval $(block): gds-$(block)))
+abstract-mfi_part: $(views_mfi_top)
 
 # Floorplan and scan targets on the placed database
 check_floorplan = DATABASE=$(2) BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW) THREADS=$(THREADS) SDC_FILE=$(FLOW)/sdc/$(1).sdc \
 	openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
 $(foreach block,$(BLOCKS),$(eval check-$(block): $(BUILD)/$(block)/place.odb ; $$(call check_floorplan,$(block),$$<)))
+$(foreach block,$(BLOCKS),$(eval check-final-$(block): $(BUILD)/$(block)/final.odb ; $$(call check_floorplan,$(block),$$<)))
 
 # Continuous integration: synthesis and global placement of the partition,
 # then the floorplan and scan checks on that database
 ci-flow: $(BUILD)/mfi_part/place_global.odb
 	$(call check_floorplan,mfi_part,$<)
 
-.PHONY: ci-flow abstract-mfi_part $(BLOCKS) $(foreach block,$(BLOCKS),$(foreach stage,$(STAGES),$(stage)-$(block)) check-$(block))
+.PHONY: ci-flow abstract-mfi_part $(BLOCKS) $(foreach block,$(BLOCKS),$(foreach stage,$(STAGES) gds,$(stage)-$(block)) check-$(block) check-final-$(block))
 
 # Sign-off checks that need no layout, by level
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -141,3 +190,29 @@ ci-early-mfi_top: $(BUILD)/mfi_top/synth.v
 ci: ci-model ci-signoff-mfi_part ci-signoff-mfi_top ci-flow ci-early-mfi_part ci-early-mfi_top
 
 .PHONY: ci ci-model ci-signoff-mfi_part ci-signoff-mfi_top ci-early-mfi_part ci-early-mfi_top
+
+# Whole sign-off of both levels, the partition first, since the top's check
+# of levels reads the partition's verdict. The top runs even when the
+# partition fails, and the target fails if either level does.
+signoff: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds $(views_mfi_top)
+	status=0; \
+	for block in $(BLOCKS); do \
+	  signoff run signoff/$$block.toml --out $(SIGNOFF_OUT)/$$block 2>&1 \
+	    | tee $(BUILD)/$$block/logs/signoff.log || status=1; \
+	done; \
+	exit $$status
+
+# Hand-off views of both levels
+VIEWS := $(BUILD)/views
+views: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds $(views_mfi_top)
+	@mkdir -p $(VIEWS)
+	cp $(filter %.lib,$(views_mfi_top)) $(VIEWS)/
+	cp $(BUILD)/mfi_part/abstract.lef $(VIEWS)/mfi_part.lef
+	for block in $(BLOCKS); do \
+	  cp $(BUILD)/$$block/final.gds $(VIEWS)/$$block.gds; \
+	  cp $(BUILD)/$$block/final.v $(VIEWS)/$$block.v; \
+	  cp $(BUILD)/$$block/final.spef $(VIEWS)/$$block.spef; \
+	  cp $(FLOW)/sdc/$$block*.sdc $(VIEWS)/; \
+	done
+
+.PHONY: signoff views

@@ -141,13 +141,20 @@ foreach net [$block_db getNets] {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $signal_max_level} {
-        miss "layers: net [$net getName] has wires on [$layer getName]"
-        break
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode ni [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+        $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      continue
+    }
+    set layer [$decoder getLayer]
+    if {[$layer getRoutingLevel] > $signal_max_level} {
+      miss "layers: net [$net getName] has wires on [$layer getName]"
+      break
     }
   }
 }

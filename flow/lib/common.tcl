@@ -9,17 +9,28 @@ file mkdir $report_dir
 # Runs repeat exactly only with a fixed thread count
 set_thread_count $::env(THREADS)
 
-# Slow corner for everything up to placement; the views of a placed block
-# are written in one session for each corner
+# Slow corner alone up to placement. From the clock tree on, a stage loads
+# the slow and fast corners together. The views of a block are written in
+# one session for each corner.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set cell_corner [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set macro_corner [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+set corners [list $corner]
+set corner_names {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typical {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
-set cell_lib $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+proc cell_lib {corner} {
+  return $::kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[lindex [dict get $::corner_names $corner] 0].lib
+}
+proc macro_corner {corner} {
+  return [lindex [dict get $::corner_names $corner] 1]
+}
 
-# Block settings: macro views, constraints, layers, scan
+# Block settings: macro views, constraints, layers, scan, clock tree
 source $::env(FLOW_DIR)/$block/setup.tcl
+source $::env(FLOW_DIR)/$block/clock.tcl
 
 proc read_libraries {} {
   read_lef $::tech_lef
@@ -27,9 +38,19 @@ proc read_libraries {} {
   foreach lef $::macro_lefs {
     read_lef $lef
   }
-  read_liberty $::cell_lib
-  foreach lib $::macro_libs {
-    read_liberty $lib
+  if {[llength $::corners] == 1} {
+    read_liberty [cell_lib $::corners]
+    foreach lib [macro_libs $::corners] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    read_liberty -corner $corner [cell_lib $corner]
+    foreach lib [macro_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -52,12 +73,19 @@ proc read_constraints {} {
     exit 1
   }
 
+  # Liberty's fanout limit, which the kit's files leave to the SDC
+  set_max_fanout 8 [current_design]
+
   # On-chip variation, 5% early and late
   set_timing_derate -early 0.95 -cell_delay -net_delay
   set_timing_derate -late 1.05 -cell_delay -net_delay
 
   source $::platform_dir/setRC.tcl
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
+set clock_tree_built 0
 
 proc load_stage {stage} {
   read_libraries
@@ -271,6 +299,75 @@ proc stop_on_failures {stage} {
 }
 set rule_failures 0
 
+# Extracted parasitics, written as SPEF and read back for every corner
+proc extract_rc {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  if {[llength $::corners] == 1} {
+    read_spef $spef
+  } else {
+    foreach corner $::corners {
+      read_spef -corner $corner $spef
+    }
+  }
+}
+
+# Standard cells only, in um2; the cells whose names match the pattern
+proc cell_area {{pattern *}} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
+      continue
+    }
+    if {[string match $pattern [$inst getName]]} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr {$area / $dbu / $dbu}]
+}
+
+# Late clock arrival at the slow corner on every sink's rising edge of the
+# core clock: flops, SRAMs and partitions apart, since the SRAMs are clocked
+# ahead on purpose and a partition's pin leads its own flops
+proc clock_arrivals {} {
+  set flops {}
+  set macros {}
+  set partitions {}
+  foreach pin [all_registers -rise_clock [get_clocks clk] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} {
+      continue
+    }
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {[$master getName] in $::sram_masters} {
+      lappend macros $arrival
+    } elseif {[$master isBlock]} {
+      lappend partitions $arrival
+    } else {
+      lappend flops $arrival
+    }
+  }
+  return [list $flops $macros $partitions]
+}
+
+proc spread {values} {
+  if {![llength $values]} {
+    return {0.0 0.0 0.0}
+  }
+  set sum [tcl::mathop::+ {*}$values]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+    [expr {$sum / [llength $values]}]]
+}
+
+# Worst slack at one corner, negative or not
+proc worst_slack {corner side} {
+  set paths [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack -group_path_count 1]
+  return [get_property [lindex $paths 0] slack]
+}
+
 # Reports of a stage
 proc report_stage {stage} {
   set prefix $::report_dir/$stage
@@ -283,10 +380,37 @@ proc report_stage {stage} {
     -endpoint_path_count 1 -format full_clock_expanded -digits 3 > $prefix.register_paths.rpt
 
   set file [open $prefix.summary.rpt w]
-  puts $file "wns_ns [format %.3f [sta::worst_slack -max]]"
-  puts $file "tns_ns [format %.3f [sta::total_negative_slack -max]]"
-  puts $file "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
+  if {[llength $::corners] > 1} {
+    puts $file "wns_ns [format %.3f [worst_slack slow max]]"
+    puts $file "tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]]"
+    puts $file "hold_wns_ns [format %.3f [worst_slack fast min]]"
+    puts $file "hold_tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene fast] min]]]"
+    puts $file "hold_slow_wns_ns [format %.3f [worst_slack slow min]]"
+  } else {
+    puts $file "wns_ns [format %.3f [sta::worst_slack -max]]"
+    puts $file "tns_ns [format %.3f [sta::total_negative_slack -max]]"
+    puts $file "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
+  }
   puts $file "utilization_pct [format %.1f [expr {100 * [block_utilization]}]]"
+  puts $file "cell_area_um2 [format %.0f [cell_area]]"
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    puts $file "hold_buffer_area_um2 [format %.0f [cell_area hold*]]"
+    lassign [clock_arrivals] flops macros partitions
+    lassign [spread $flops] first last mean
+    lassign [spread $macros] macro_first macro_last macro_mean
+    puts $file "insertion_ns [format %.3f [expr {max($last, $macro_last)}]]"
+    puts $file "flop_skew_ns [format %.3f [expr {$last - $first}]]"
+    puts $file "flop_mean_ns [format %.3f $mean]"
+    if {[llength $macros]} {
+      puts $file "macro_arrival_ns [format {%.3f %.3f} $macro_first $macro_last]"
+      puts $file "macro_lead_ns [format %.3f [expr {$mean - $macro_mean}]]"
+    }
+    if {[llength $partitions]} {
+      lassign [spread $partitions] partition_first partition_last
+      puts $file "partition_pin_ns [format {%.3f %.3f} $partition_first $partition_last]"
+      puts $file "partition_pin_skew_ns [format %.3f [expr {$partition_last - $partition_first}]]"
+    }
+  }
   close $file
   tee -quiet -file $prefix.cells.rpt {report_cell_usage}
   puts "[string totitle $stage]: [exec cat $prefix.summary.rpt]"

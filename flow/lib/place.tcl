@@ -6,6 +6,8 @@ load_stage place_global
 set_routing
 estimate_parasitics -placement
 
+# A buffer at every signal port, so that no port meets logic directly
+buffer_ports -inputs -outputs
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 estimate_parasitics -placement

@@ -44,6 +44,10 @@ proc output_net {inst} {
   return $net
 }
 
+proc flop_clocks {inst} {
+  return [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_full_name $clock}]
+}
+
 # Chains by location: the flops are ordered in a serpentine over bands of
 # rows, then cut into equal lengths, so each chain covers one region.
 proc stitch_scan_chains {} {
@@ -75,9 +79,11 @@ proc stitch_scan_chains {} {
     set last [expr {($chain + 1) * $count / $chains - 1}]
     set members [lrange $ordered $first $last]
 
-    # Move a synchronizer's first stage away from the chain's end
+    # The chain ends on a flop of the scan clock that is no synchronizer's
+    # first stage, because scan_out is timed against that clock
     set end [expr {[llength $members] - 1}]
-    while {$end > 0 && [regexp $::sync_first_stage [[lindex $members $end] getName]]} {
+    while {$end > 0 && ([regexp $::sync_first_stage [[lindex $members $end] getName]]
+        || $::scan_clock ni [flop_clocks [lindex $members $end]])} {
       incr end -1
     }
     set tail [lindex $members $end]

@@ -11,6 +11,14 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
 
-# The banks are clocked up to 0.3 ns ahead of the flops that drive them,
-# which helps the read path and the macros' input hold
-set bank_clock_lead_ns 0.3
+# Hold is repaired with a small margin over the fast corner
+set hold_margin_ns 0.1
+
+# Delay cell for leaf nets that arrive early, and its delay at the slow corner
+set skew_buffer sg13g2_buf_2
+set skew_buffer_delay_ns 0.12
+
+# SRAMs are clocked from the register tree, ahead of the flops' mean
+set sram_masters [list $bank_master]
+set macro_lead_min_ns 0.1
+set macro_lead_max_ns 0.3

@@ -4,7 +4,9 @@ set design mfi_part
 # Frame banks
 set bank_master RM_IHPSG13_1P_1024x32_c2_bm_bist
 set macro_lefs [list $kit_dir/sg13g2_sram/lef/$bank_master.lef]
-set macro_libs [list $kit_dir/sg13g2_sram/lib/${bank_master}_$macro_corner.lib]
+proc macro_libs {corner} {
+  return [list $::kit_dir/sg13g2_sram/lib/${::bank_master}_[macro_corner $corner].lib]
+}
 set macro_facing [dict create $bank_master vertical]
 
 set sdc_file $::env(SDC_FILE)
@@ -30,7 +32,11 @@ set scan_chains 2
 set scan_in_ports {scan_in[0] scan_in[1]}
 set scan_out_ports {scan_out[0] scan_out[1]}
 set scan_enable_port scan_en
+set scan_clock clk
 
 # Placement
 set place_density 0.62
 set max_utilization 80
+
+# Antenna diodes beside every input pin, for the gates that the top cannot see
+set edge_diode_rule inputs

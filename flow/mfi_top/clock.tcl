@@ -11,3 +11,15 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 150
+
+# Hold is repaired with a small margin over the fast corner
+set hold_margin_ns 0.1
+
+# Delay cell for leaf nets that arrive early, and its delay at the slow corner
+set skew_buffer sg13g2_buf_2
+set skew_buffer_delay_ns 0.12
+
+# SRAMs are clocked from the register tree, ahead of the flops' mean
+set sram_masters [list $table_master]
+set macro_lead_min_ns 0.1
+set macro_lead_max_ns 0.3

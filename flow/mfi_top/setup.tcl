@@ -8,9 +8,10 @@ set partition_dir [file dirname $::build_dir]/mfi_part
 set macro_lefs [list \
   $kit_dir/sg13g2_sram/lef/$table_master.lef \
   $partition_dir/abstract.lef]
-set macro_libs [list \
-  $kit_dir/sg13g2_sram/lib/${table_master}_$macro_corner.lib \
-  $partition_dir/mfi_part_$corner.lib]
+proc macro_libs {corner} {
+  return [list $::kit_dir/sg13g2_sram/lib/${::table_master}_[macro_corner $corner].lib \
+    $::partition_dir/mfi_part_$corner.lib]
+}
 set macro_facing [dict create $table_master vertical $partition_master corner]
 
 set sdc_file $::env(SDC_FILE)
@@ -37,8 +38,12 @@ set scan_chains 2
 set scan_in_ports {test_scan_in[0] test_scan_in[1]}
 set scan_out_ports {test_scan_out[0] test_scan_out[1]}
 set scan_enable_port test_scan_en
+set scan_clock clk
 
 # Placement. The partitions count as used area, so repair may fill the
 # spine and channels almost to the core's whole area.
 set place_density 0.55
 set max_utilization 99
+
+# Antenna diodes beside every gate that a partition output drives
+set edge_diode_rule partition_loads

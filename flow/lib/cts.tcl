@@ -1,0 +1,144 @@
+# Clock tree, then setup and hold repair at the slow and fast corners
+source $::env(FLOW_DIR)/lib/common.tcl
+set scan_stitched 1
+set corners {slow fast}
+
+load_stage place
+set_routing
+estimate_parasitics -placement
+
+# The tree builder gives SRAMs a macro tree of their own, which clocked them
+# up to 0.35 ns after the flops that drive them and made their input hold
+# the worst. Their clock pins leave the tree here and join it again below.
+set detached {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+      lappend detached [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+
+# Tree
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance \
+  -balance_levels -apply_ndr none -repair_clock_nets
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+
+# The SDC is read again with the tree in place, so that the port budgets
+# count from the registers' mean clock arrival
+set clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_stage cts_tree
+
+# Nets of the tree below a root net, through its buffers and inverters
+proc tree_nets {root} {
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Each SRAM's clock pins go to the nearest net of the register tree whose
+# driver switches between macro_lead_min_ns and macro_lead_max_ns ahead of
+# the flops' mean arrival, and which has room for them under the fanout limit
+proc attach_sram_clocks {} {
+  set block [ord::get_db_block]
+  lassign [clock_arrivals] flops
+  lassign [spread $flops] first last mean
+  set by_inst {}
+  foreach entry $::detached {
+    lassign $entry iterm net
+    dict lappend by_inst [[$iterm getInst] getName] $entry
+  }
+  dict for {name entries} $by_inst {
+    lassign [lindex $entries 0] iterm root
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 1e30
+    foreach net [tree_nets [$block findNet $root]] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [llength [$net getITerms]] + [llength $entries] > 9} {
+        continue
+      }
+      set pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      if {$pin eq ""} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || $arrival < $mean - $::macro_lead_max_ns \
+          || $arrival > $mean - $::macro_lead_min_ns} {
+        continue
+      }
+      lassign [$driver getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      set best [$block findNet $root]
+      puts "Warning: no tree net in the lead window for $name, left on $root"
+    }
+    foreach entry $entries {
+      [lindex $entry 0] connect $best
+    }
+    puts [format "Cts: %s clocked from %s, %.0f um away" $name [$best getName] \
+      [expr {$best_distance / 1000.0}]]
+  }
+}
+attach_sram_clocks
+estimate_parasitics -placement
+report_stage cts_macros
+
+# Repair
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 10 \
+  -max_utilization $max_utilization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Checks
+check_macros
+check_supplies
+check_unconstrained
+stop_on_failures cts
+
+report_stage cts
+
+# The top's share of the insertion ends at the partitions' clock pins
+set summary [exec cat $report_dir/cts.summary.rpt]
+if {![regexp -line {^partition_pin_ns \S+ (\S+)} $summary -> insertion]} {
+  regexp -line {^insertion_ns (\S+)} $summary -> insertion
+}
+regexp -line {^flop_skew_ns (\S+)} $summary -> skew
+puts [format "Cts: insertion %s ns against %.1f, flop skew %s ns against %.1f" \
+  $insertion $insertion_target_ns $skew $skew_target_ns]
+write_stage cts
+save_picture cts
