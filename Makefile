@@ -186,10 +186,23 @@ ci-early-mfi_part: $(BUILD)/mfi_part/place_global.odb
 ci-early-mfi_top: $(BUILD)/mfi_top/synth.v
 	signoff run signoff/mfi_top.toml --early $< --out $(SIGNOFF_OUT)/early_mfi_top
 
-# The README's test command
-ci: ci-model ci-signoff-mfi_part ci-signoff-mfi_top ci-flow ci-early-mfi_part ci-early-mfi_top
+# The project's own checks: four-state reset on the RTL, and scan shift and
+# memory BIST on the assembled netlists of the final databases
+check-reset-xprop:
+	scripts/reset_xprop.sh
 
-.PHONY: ci ci-model ci-signoff-mfi_part ci-signoff-mfi_top ci-early-mfi_part ci-early-mfi_top
+check-scan-shift: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds
+	STAGE=final scripts/scan_shift.sh
+
+check-bist-netlist: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds
+	STAGE=final scripts/bist_netlist.sh
+
+own-checks: check-reset-xprop check-scan-shift check-bist-netlist
+
+# The README's test command
+ci: ci-model check-reset-xprop ci-signoff-mfi_part ci-signoff-mfi_top ci-flow ci-early-mfi_part ci-early-mfi_top
+
+.PHONY: ci ci-model ci-signoff-mfi_part ci-signoff-mfi_top ci-early-mfi_part ci-early-mfi_top own-checks check-reset-xprop check-scan-shift check-bist-netlist
 
 # Whole sign-off of both levels, the partition first, since the top's check
 # of levels reads the partition's verdict. The top runs even when the
@@ -200,6 +213,7 @@ signoff: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds $(views_mfi_top)
 	  signoff run signoff/$$block.toml --out $(SIGNOFF_OUT)/$$block 2>&1 \
 	    | tee $(BUILD)/$$block/logs/signoff.log || status=1; \
 	done; \
+	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 # Hand-off views of both levels
