@@ -71,12 +71,37 @@ routing.
      - not routed
      - not routed
      - 116,620
+   * - 4
+     - 457a0de
+     - mfi_part
+     - routed, GDS, whole sign-off
+     - +0.593
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 350,818
+   * - 4
+     - 457a0de
+     - mfi_top
+     - routed, GDS, sign-off without drc
+     - +0.421
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 136,891
+
+From run 4 on the hold column is the fast corner after repair, with
+propagated clocks.
 
 Records:
 
 * ``first_placement.rst``: runs 1 and 2, the trial synthesis, the lane
   count and the first placement of both levels.
 * ``lane_products.rst``: run 3, the lane's product stage and Booth encoding.
+* ``routing.rst``: run 4, clock trees, routing and the first sign-off runs.
+* ``mutant_survivors.rst``: the mutants that no test catches, with reasons.
 
 Pictures of the placed levels from run 3: ``mfi_part_place.png`` and
 ``mfi_top_place.png``.

@@ -80,6 +80,11 @@ what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
 reason = "every register and table entry is a word, so paddr[1:0] are ignored as the interface states"
 
+[[allow]]
+what = "unread_input"
+names = ["penable"]
+reason = "the slave follows each access from psel, whose setup cycle always comes before the access cycle, so penable adds nothing; an access whose setup cycle fell in the release of presetn still completes"
+
 # Scan flops and chains are added in the layout flow
 [[inserted]]
 hold = { test_scan_en = 0 }
