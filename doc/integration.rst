@@ -256,14 +256,13 @@ has been run. BIST is the block's worst case for supply current, since all
 Hand-off views
 --------------
 
-The flow ends at detailed placement today, so none of these views is built
-yet. The plan is a ``make views`` target that builds every view below from the
-final databases into ``build/views/``, and a ``make signoff`` target that
-rebuilds both levels from a clean checkout and runs sign-off first. What is
-built now is the partition's abstract (``make abstract-mfi_part``): a LEF and
-Liberty views at the slow, typical and fast corners, written from the placed
-partition with ideal clocks, which the top reads. Timing on them is an
-estimate.
+``make views`` builds every view below from the final databases into
+``build/views/``, and ``make signoff`` rebuilds both levels from a clean
+checkout, runs the sign-off command on each and then the project's own
+checks. The partition's Liberty views at the slow, typical and fast corners
+are each written in an OpenROAD session of its own, from a constraint set
+without driving cells, from the routed partition. The design is not signed
+off yet, so these views carry the open items of the README.
 
 .. list-table::
    :header-rows: 1

@@ -17,9 +17,9 @@ everything seen from outside. This page gives the design behind it: the data
 flow, the units, the memories, the clocks and modes, the floorplan and the
 budgets. A figure on this page is planned or derived unless it names the run
 that measured it. Bench runs are those of the top-level testbench, and the
-flow runs are numbered as in the run table (*Runs*). The flow has reached
-detailed placement on both levels, so every figure of the clock tree,
-routing, IR drop and flat timing is still planned.
+flow runs are numbered as in the run table (*Runs*). Both levels are routed
+to GDS (run 4). Flat timing over both levels and IR drop with BIST activity
+have not been run, so those figures are still planned.
 
 Data flow
 ---------
@@ -654,14 +654,17 @@ Implementation
 The flow is our own small Tcl library on Yosys and OpenROAD, driven by make.
 Each block has a setup, floorplan, clock and ECO file, and each stage saves a
 database that make rebuilds only when the stage's inputs change. The stages
-that run today are synthesis, floorplan, global placement and detailed
-placement. Clock tree, routing and finishing are planned and not run yet. The
-partition is synthesized flat, with Booth encoding of the multipliers, which
+are synthesis, floorplan, global placement, detailed placement, clock tree,
+global route, detailed route and finish, which streams the GDS with KLayout.
+The partition is synthesized flat, with Booth encoding of the multipliers, which
 gave +0.251 ns against +0.123 ns for the plain array after placement in
 run 3. The top is synthesized with the partition as a black box, and its
 floorplan and placement use the partition's abstract (LEF, and Liberty at the
-slow, typical and fast corners), written from the placed partition with ideal
-clocks. The top's timing is therefore an estimate until flat timing runs.
+slow, typical and fast corners, each written in a session of its own) from
+the routed partition. The top's timing is therefore an estimate until flat
+timing runs. Run 4 routed the partition at +0.593 ns setup and +0.035 ns
+hold (fast corner), and the top at +0.421 ns and +0.049 ns, with no router
+violations and hold buffers at 1.2% and 1.7% of the cell area.
 
 .. list-table::
    :header-rows: 1
@@ -682,11 +685,12 @@ uncertainty.
 The floorplan scripts find the macros by master name and place them, the
 ports and the power grid as described above. Scan flops are swapped in before
 the power grid is built, and the chains are stitched by location after global
-placement. The clock file of each level is to build its tree against the
-budgets of this page and set the macro lead.
+placement. The clock file of each level builds its tree against the budgets
+of this page. The macros' clock pins hang on a register-tree net 0.1 to
+0.3 ns ahead of the flops' mean, which gives the planned macro lead.
 
 Sign-off is the installed ``signoff`` command, configured in signoff/ for
 ``mfi_part`` and ``mfi_top``, and our own scripts measure what it does not. The
 verification plan lists both, and says which of our scripts exist. The
-hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are to be written by
-make from the final databases, as the integration notes describe.
+hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are written by
+``make views`` from the final databases, as the integration notes describe.

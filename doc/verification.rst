@@ -174,7 +174,7 @@ the longest chain is at most 20% above the shortest. CI runs it on the
 globally placed partition (``make ci-flow``), and ``make check-mfi_part`` or
 ``make check-mfi_top`` runs it on the placed database of either level.
 
-The rest are planned:
+The other scripts, written and planned:
 
 .. list-table::
    :header-rows: 1
@@ -188,16 +188,17 @@ The rest are planned:
        (``spec_ready``, ``res_valid``, ``pready``, ``pslverr``,
        ``test_bist_done``, ``test_bist_pass``, and ``pk_valid`` and
        ``bist_fail`` of each partition) is unknown after reset.
-     - being written
+     - ``scripts/reset_xprop.sh``, passes, runs in CI
    * - scan shift simulation
      - A pattern shifted through each of the ten chains on the final
        netlists, with every chain's length equal to the chain map.
-     - being written
+     - ``scripts/scan_shift.sh``, passes on the run 4 databases
    * - BIST on the netlist
      - A BIST run on the assembled netlist (the top with its four partitions)
        that passes within 20,000 cycles, and a run with a stuck bit in one
        bank model that fails with that bank's bit in ``BIST_FAIL``.
-     - being written
+     - ``scripts/bist_netlist.sh``, passes on the run 3 databases, 15,371
+       cycles, and reports the faulty bank
    * - flat timing
      - Setup and hold over both levels from each level's final netlist and
        SPEF, in every mode at the slow and fast corners with 5% OCV.
@@ -219,7 +220,10 @@ The rest are planned:
        1.5% per rail.
      - not written
 
-None of the planned scripts runs in CI.
+Each written script was seen to fail once on a bad input: a reset left
+out, a chain length off by one, and a clean run that expects a failing bank.
+Of these scripts only the four-state reset simulation runs in CI, because the
+other two need the final databases.
 
 Sign-off
 --------
@@ -239,6 +243,7 @@ passing run, which it finds under ``build/signoff/mfi_part``::
 CI runs ``make ci`` on every landing, which is:
 
 * ``make ci-model``: the model's self-test.
+* ``make check-reset-xprop``: the four-state reset simulation.
 * ``make ci-signoff-mfi_part`` and ``make ci-signoff-mfi_top``:
   ``signoff run --only lock,design,bench,coverage,mutants`` on each level.
 * ``make ci-flow``: synthesis and global placement of ``mfi_part``, which
@@ -247,11 +252,12 @@ CI runs ``make ci`` on every landing, which is:
   that database.
 * ``make ci-early-mfi_part`` and ``make ci-early-mfi_top``:
   ``signoff run --early`` on the globally placed partition and on the top's
-  synthesized netlist.
+  synthesized netlist. The top's synthesis reads the routed partition's
+  views, so CI also takes the partition to GDS.
 
-A ``make signoff`` target is planned that rebuilds both levels from a clean
-checkout to GDS, runs the command on each and then the scripts above. It does
-not exist yet, because the flow ends at detailed placement. The design is
+``make signoff`` rebuilds both levels from a clean checkout to GDS, runs the
+command on each and then the three scripts above (``make own-checks``). The
+design is
 signed off when one such run gives SIGNOFF PASS on both levels and every
 script passes. Until then each miss stands in ``signoff/pending`` with its
 figure, a script's miss under the script's name.
