@@ -197,7 +197,7 @@ The other scripts, written and planned:
      - A BIST run on the assembled netlist (the top with its four partitions)
        that passes within 20,000 cycles, and a run with a stuck bit in one
        bank model that fails with that bank's bit in ``BIST_FAIL``.
-     - ``scripts/bist_netlist.sh``, passes on the run 3 databases, 15,371
+     - ``scripts/bist_netlist.sh``, passes on the run 4 databases, 15,371
        cycles, and reports the faulty bank
    * - flat timing
      - Setup and hold over both levels from each level's final netlist and

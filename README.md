@@ -22,14 +22,14 @@ the bench at that commit). The design is not signed off.
 | Core clock, every mode and corner | 10 ns | mfi_part: setup +0.417 ns, hold +0.052 ns (sign-off, extracted). mfi_top: setup +0.421 ns after routing; shift hold misses by 0.888 ns | run 4 |
 | Load of one window | at most 8,192 cycles | 8,192 | bench run `workload` |
 | Integration of one window | at most 4,200 cycles | 4,115 | bench run `workload` |
-| Memory BIST run, all 18 macros | at most 20,000 cycles | 15,371 on the RTL and on the assembled placed netlist | bench run `bist`, `scripts/bist_netlist.sh` |
+| Memory BIST run, all 18 macros | at most 20,000 cycles | 15,371 on the RTL and on the assembled routed netlist | bench run `bist`, `scripts/bist_netlist.sh` |
 | Clock insertion delay, both levels | at most 5.1 ns | about 2.2 ns (sum of the levels' reports, not flat) | run 4 |
 | Clock skew, both levels | within 0.7 ns | about 0.33 ns (sum of the levels' reports, not flat) | run 4 |
 | Hold buffers | under 10% of cell area | 1.2% (mfi_part), 1.7% (mfi_top) | run 4 |
 | Port budgets (spectra 4.0 ns, results 5.0 ns, APB 10 ns, test 16 ns at shift) | as stated | held by sign-off `sdc` and `clocks` at mfi_part; at the top by the first run | run 4 |
 | One budget set for all four partitions | one set | 50% of the period on each side | `signoff/mfi_part.timing.toml` |
 | Static IR drop | 1.5% per level, 3% per rail | 0.043% in mfi_part (functional workload); BIST activity not analysed | run 4 |
-| BIST on the assembled netlist | pass on pin and APB, fail on a faulty macro | pass, and the faulty bank is reported | `scripts/bist_netlist.sh` on run 3 databases |
+| BIST on the assembled netlist | pass on pin and APB, fail on a faulty macro | pass in 15,371 cycles, and the faulty bank is reported | `scripts/bist_netlist.sh` on the run 4 databases |
 | Scan chains | 2 per partition, 2 at the top, within 20% | 912 and 913 (mfi_part), 646 and 646 (mfi_top), all ten shifted on the final netlists | `scripts/scan_shift.sh`, run 4 |
 | No control output unknown after reset | none | none | `scripts/reset_xprop.sh` |
 | DRC and LVS | clean | mfi_part clean; mfi_top lvs clean, drc not run to the end | run 4 |
