@@ -15,13 +15,6 @@ sdc = ["flow/sdc/mfi_top_shift.sdc"]
 name = "mbist"
 sdc = ["flow/sdc/mfi_top_mbist.sdc"]
 
-# spec_first was added to the spectra port after the limits were set, and
-# takes the spectra budget
-[[timing.port]]
-name = ["spec_first"]
-modes = ["func", "mbist", "shift"]
-input_ns = [0.2, 4.0]
-
 # Test pins outside shift: the same 40% of the core period as at shift
 [[timing.port]]
 name = ["test_scan_in", "test_scan_out", "test_bist_done", "test_bist_pass"]
