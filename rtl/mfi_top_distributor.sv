@@ -7,6 +7,8 @@
 // bin, and the low and high halves of a beat go to the lower and upper
 // partition of the cell's column. A beat with spec_first restarts the count,
 // and after a reset or a flush the port drops beats until a first beat comes.
+// The window's last beat is decoded from the registered count, so spec_first
+// only selects between it and the start of a window on the way to spec_ready.
 module mfi_top_distributor (
   input  logic        clk,
   input  logic        rst_n,
@@ -38,7 +40,9 @@ module mfi_top_distributor (
   state_t      state_next;
   logic        ready_q;
   logic [12:0] count_q;
+  logic        count_full_q;
   logic [12:0] beat;
+  logic [12:0] beat_next;
   logic        accept;
   logic        take;
   logic        last;
@@ -54,7 +58,8 @@ module mfi_top_distributor (
   assign accept = spec_valid && ready_q;
   assign take = accept && (spec_first || (state_q == LOAD)) && !flush;
   assign beat = spec_first ? 13'd0 : count_q;
-  assign last = take && (&beat);
+  assign beat_next = beat + 13'd1;
+  assign last = take && !spec_first && count_full_q;
 
   always_comb begin
     state_next = state_q;
@@ -75,13 +80,15 @@ module mfi_top_distributor (
       state_q <= SEEK;
       ready_q <= 1'b0;
       count_q <= '0;
+      count_full_q <= 1'b0;
       loaded_q <= 1'b0;
       resync_q <= 1'b0;
     end else begin
       state_q <= state_next;
       ready_q <= !flush && (state_next != HOLD);
       if (take) begin
-        count_q <= beat + 13'd1;
+        count_q <= beat_next;
+        count_full_q <= &beat_next;
       end
       loaded_q <= last;
       resync_q <= accept && (spec_first ? (state_q == LOAD) : (state_q == SEEK));
