@@ -168,7 +168,91 @@ proc attach_sram_clocks {} {
       [expr {$best_distance / 1000.0}]]
   }
 }
-attach_sram_clocks
+
+# With sram_clock_branch set, each SRAM gets a clock branch of its own: a
+# buffer beside its clock pins, fed from the tree net that brings the pins'
+# lead nearest macro_lead_target_ns. At the top the table macros sit at the
+# spine's ends, far from any tree net in the lead window, and a long wire on
+# a shared leaf net was timed 0.2 ns differently by placement estimates and
+# by extraction (run 8). Nets are tried nearest first, each on placement
+# estimates.
+proc branch_sram_clocks {buffer tries} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  lassign [clock_arrivals] flops
+  lassign [spread $flops] first last mean
+  set by_inst {}
+  foreach entry $::detached {
+    lassign $entry iterm net
+    dict lappend by_inst [[$iterm getInst] getName] $entry
+  }
+  dict for {name entries} $by_inst {
+    lassign [lindex $entries 0] iterm root
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set branch_name [unique_name sram_branch]
+    set branch [odb::dbInst_create $block $master $branch_name]
+    set leaf [odb::dbNet_create $block ${branch_name}_net]
+    $leaf setSigType CLOCK
+    foreach entry $entries {
+      [lindex $entry 0] connect $leaf
+    }
+    $branch setLocation $pin_x $pin_y
+    $branch setPlacementStatus PLACED
+    [$branch findITerm X] connect $leaf
+    set input [$branch findITerm A]
+    set pin [get_pins [$branch getName]/A]
+    set macro_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+
+    # Candidates: drivers early enough for a buffer and the lead, with room
+    set candidates {}
+    foreach net [tree_nets [$block findNet $root]] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [llength [$net getITerms]] > 8} {
+        continue
+      }
+      set driver_pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      if {$driver_pin eq ""} {
+        continue
+      }
+      set arrival [get_property $driver_pin arrival_max_rise]
+      if {$arrival eq "" || $arrival > $mean - $::macro_lead_min_ns} {
+        continue
+      }
+      lassign [$driver getAvgXY] found x y
+      lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
+    }
+    set best ""
+    set best_error 1e30
+    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 [expr {$tries - 1}]] {
+      lassign $candidate distance net
+      $input connect $net
+      estimate_parasitics -placement
+      set lead [expr {$mean - [get_property $macro_pin arrival_max_rise]}]
+      $input disconnect
+      set error [expr {abs($lead - $::macro_lead_target_ns)}]
+      if {$lead < $::macro_lead_min_ns || $lead > $::macro_lead_max_ns} {
+        set error [expr {$error + 1.0}]
+      }
+      if {$error < $best_error} {
+        set best [list $net $lead $distance]
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      set best [list [$block findNet $root] 0.0 0]
+      puts "Warning: no tree net early enough for $name, its branch hangs on $root"
+    }
+    lassign $best net lead distance
+    $input connect $net
+    puts [format "Cts: %s clocked through %s from %s, %.0f um away, lead %.3f ns" $name \
+      $branch_name [$net getName] [expr {$distance / 1000.0}] $lead]
+  }
+}
+if {[info exists sram_clock_branch]} {
+  branch_sram_clocks $sram_clock_branch $sram_clock_tries
+} else {
+  attach_sram_clocks
+}
 estimate_parasitics -placement
 
 # SRAMs that lead by too much are delayed here already, ahead of hold repair

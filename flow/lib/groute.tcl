@@ -59,6 +59,48 @@ switch $edge_diode_rule {
   }
 }
 puts "Groute: $edge_diodes edge diodes"
+
+# SRAM inputs whose wiring inside the macro already gives a large antenna
+# ratio get a diode beside the pin. The flow's antenna check leaves that
+# wiring out, and the kit's stricter deck read up to 254 on such pins in the
+# GDS of run 8, against the limit of 200.
+proc high_ratio_pins {lef limit} {
+  set file [open $lef]
+  set pins {}
+  set pin ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {$pin ne "" && [regexp {ANTENNAMAXAREACAR\s+([0-9.eE+-]+)} $line -> ratio]} {
+      if {$ratio > $limit} {
+        lappend pins $pin
+      }
+      set pin ""
+    }
+  }
+  close $file
+  return $pins
+}
+set sram_diodes 0
+foreach master $sram_masters {
+  set lef [lsearch -inline $macro_lefs */$master.lef]
+  set pins [high_ratio_pins $lef 30]
+  foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    foreach pin $pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      add_diode [$iterm getNet] $x $y
+      incr sram_diodes
+    }
+  }
+}
+puts "Groute: $sram_diodes SRAM input diodes"
 global_connect
 detailed_placement
 

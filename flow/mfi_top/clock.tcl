@@ -21,17 +21,18 @@ set hold_margin_ns 0.1
 set skew_buffer sg13g2_buf_4
 set skew_buffer_delay_ns 0.12
 
-# SRAMs are clocked from the register tree, ahead of the flops' mean. Run 5
-# read a flat lead of 0.306 ns on the earliest bank, so an SRAM that leads
-# by more than macro_lead_placed_limit_ns on placement estimates gets a
-# delay buffer at the clock tree stage, ahead of hold repair, and one that
-# still leads by more than macro_lead_limit_ns after global route gets
-# another. Placement estimates read the lead about 0.06 ns short.
+# The table macros are clocked ahead of the flops' mean by a branch of
+# their own, a buffer beside each macro fed from the register tree net that
+# gives the lead nearest the target on placement estimates. A macro that
+# still leads by more than macro_lead_limit_ns after global route gets a
+# delay buffer. At the top, placement estimates read the lead about 0.1 ns
+# short of global route (run 7).
 set sram_masters [list $table_master]
+set sram_clock_branch sg13g2_buf_8
+set sram_clock_tries 8
 set macro_lead_min_ns 0.1
 set macro_lead_max_ns 0.3
+set macro_lead_target_ns 0.15
 set macro_lead_limit_ns 0.24
-# At the top, with the table macros at the spine's ends, placement
-# estimates read the lead 0.11 ns short of global route (run 7)
-set macro_lead_placed_limit_ns 0.12
+set macro_lead_placed_limit_ns 0.3
 set macro_lead_placed_floor_ns 0.0

@@ -40,6 +40,13 @@ set scan_out_ports {test_scan_out[0] test_scan_out[1]}
 set scan_enable_port test_scan_en
 set scan_clock clk
 
+# Port registers and their logic, moved beside their pins after global
+# placement: the spectra at the spine's west end, the results at its east end
+set port_clusters {
+  spectra {spec_*} west
+  results {res_*} east
+}
+
 # Placement. The partitions count as used area, so repair may fill the
 # spine and channels almost to the core's whole area.
 set place_density 0.55
