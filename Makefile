@@ -218,8 +218,17 @@ check-ir-drop: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds $(views_mf
 check-broadcast: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds
 	scripts/broadcast_latency.sh
 
+# Read data of every macro to its capture register
+check-dout-trace: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds
+	scripts/dout_trace.sh
+
+# The kit's stricter antenna deck on the top's layout with the partitions
+# merged in
+check-antenna-strict: $(BUILD)/mfi_top/final.gds
+	scripts/antenna_strict.sh --gds $< --top mfi_top
+
 own-checks: check-reset-xprop check-scan-shift check-bist-netlist check-final-mfi_part check-final-mfi_top \
-	check-flat-timing check-ir-drop check-broadcast
+	check-flat-timing check-ir-drop check-broadcast check-dout-trace check-antenna-strict
 
 # Scan chain map at the top's pins, a committed file
 scan-map: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds
@@ -228,7 +237,7 @@ scan-map: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds
 # The README's test command
 ci: ci-model check-reset-xprop ci-signoff-mfi_part ci-signoff-mfi_top ci-flow ci-early-mfi_part ci-early-mfi_top
 
-.PHONY: ci ci-model ci-signoff-mfi_part ci-signoff-mfi_top ci-early-mfi_part ci-early-mfi_top own-checks check-reset-xprop check-scan-shift check-bist-netlist scan-map check-flat-timing check-ir-drop check-broadcast
+.PHONY: ci ci-model ci-signoff-mfi_part ci-signoff-mfi_top ci-early-mfi_part ci-early-mfi_top own-checks check-reset-xprop check-scan-shift check-bist-netlist scan-map check-flat-timing check-ir-drop check-broadcast check-dout-trace check-antenna-strict
 
 # Whole sign-off of both levels, the partition first, since the top's check
 # of levels reads the partition's verdict. The top runs even when the
@@ -242,10 +251,18 @@ signoff: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds $(views_mfi_top)
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-# Hand-off views of both levels
+# Hand-off views of both levels. The parasitics of each corner come from the
+# sign-off run, and the manifest checks that this run read the same final
+# databases. The folder is written afresh, and the manifest records the
+# commit and the run given as RUN, for example make views RUN=9.
 VIEWS := $(BUILD)/views
+parasitics_slow := slow_1p08V_125C
+parasitics_typical := typ_1p20V_25C
+parasitics_fast := fast_1p32V_m40C
 views: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds $(views_mfi_top) $(views_top_own)
-	@mkdir -p $(VIEWS)
+	@test -n "$(RUN)" || { echo "views: give the run, for example make views RUN=9"; exit 1; }
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
 	cp $(filter %.lib,$(views_mfi_top) $(views_top_own)) $(VIEWS)/
 	cp $(BUILD)/mfi_part/abstract.lef $(VIEWS)/mfi_part.lef
 	cp $(BUILD)/mfi_top/abstract.lef $(VIEWS)/mfi_top.lef
@@ -253,8 +270,9 @@ views: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds $(views_mfi_top) $
 	for block in $(BLOCKS); do \
 	  cp $(BUILD)/$$block/final.gds $(VIEWS)/$$block.gds; \
 	  cp $(BUILD)/$$block/final.v $(VIEWS)/$$block.v; \
-	  cp $(BUILD)/$$block/final.spef $(VIEWS)/$$block.spef; \
+	  $(foreach corner,$(CORNERS),cp $(SIGNOFF_OUT)/$$block/parasitics/$(parasitics_$(corner)).spef $(VIEWS)/$${block}_$(corner).spef;) \
 	  cp $(FLOW)/sdc/$$block*.sdc $(VIEWS)/; \
 	done
+	RUN=$(RUN) VIEWS=$(VIEWS) BUILD_DIR=$(BUILD) SIGNOFF_DIR=$(SIGNOFF_OUT) scripts/views_manifest.sh
 
 .PHONY: signoff views

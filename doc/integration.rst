@@ -11,101 +11,223 @@ formats are given in the *Interface of lismore-mfi*, and the design and its
 budgets in the *Specification of lismore-mfi*. These notes collect what the
 chip around the block must provide and what it can rely on.
 
+Measured figures come from run 8, the flow of commit abcba6a (see *Runs*),
+from the whole sign-off runs of both levels on its databases, and from our
+own checks on the same databases. Every table names its source, so that a
+later run can replace the figures row by row. The block is not signed off.
+Flat timing over both levels misses setup by 0.098 ns on one spectra path at
+the slow corner, and the section "What was run" lists the other open items.
+
 What the block needs from the chip
 ----------------------------------
 
-* One supply, VDD and VSS at 1.2 V nominal, fed onto the block's TopMetal2
-  straps. The macros' array supply is joined to VDD inside the block. There is
-  no second supply and no power switching.
+* One supply, VDD and VSS at 1.2 V nominal, fed onto every one of the
+  block's TopMetal2 straps. The macros' array supply is joined to VDD inside
+  the block. There is no second supply and no power switching.
 * ``clk`` at 100 MHz and ``pclk`` at 50 MHz, asynchronous to each other. Both
   must run while either reset is low.
-* ``rst_n`` and ``presetn``, each at least as long as the table below gives.
+* ``rst_n`` and ``presetn``, each at least as long as the section "Resets"
+  gives.
 * In functional use, ``test_mode`` and ``test_scan_en`` held at 0 and
   ``test_bist_start`` held low unless a BIST run is wanted.
 * For scan shift, ``clk`` and ``pclk`` driven by the tester at 25 MHz in phase,
   with ``test_mode`` = 1 and ``test_scan_en`` = 1.
-* The Doppler engine and the detector clocked in balance with the block's port
-  registers, which sit at an insertion delay of at most 5.1 ns from the
-  ``clk`` port.
+* The Doppler engine, the detector and the APB master clocked at the latency
+  that the section "Clocks" gives, because the port budgets count from it.
+* No chip wiring over the block. It uses every layer up to TopMetal2.
 
-Clocks and resets
------------------
+Pins
+----
 
-.. list-table::
-   :header-rows: 1
+The pins sit in the middle of each edge, where the spine and the channels
+between the partitions meet the outline. The spectra enter on the west edge
+and the results leave on the east edge, both in the spine, and ``clk`` and
+``rst_n`` sit beside the spectra. APB comes in on the north edge and the test
+pins on the south edge. A signal pin is 0.2 x 2 um, on Metal3 at 1.26 um pitch
+on the west and east edges, on Metal2 and Metal4 in turn at 0.48 um pitch on
+the north edge, and on Metal4 at 1.44 um pitch on the south edge.
 
-   * - Signal
-     - Frequency or length
-     - Notes
-   * - ``clk``
-     - 100 MHz (25 MHz in scan shift)
-     - every flop and macro on both levels; insertion delay at most 5.1 ns,
-       skew within 0.7 ns
-   * - ``pclk``
-     - 50 MHz (25 MHz in scan shift)
-     - APB only
-   * - ``rst_n``
-     - at least 4 ``clk`` cycles
-     - asserts asynchronously. The core leaves reset on the fifth ``clk``
-       edge after ``rst_n`` rises, ``spec_ready`` rises on the sixth and
-       the first beat is taken on the seventh
-   * - ``presetn``
-     - at least 4 ``pclk`` cycles
-     - asserts asynchronously and releases on ``pclk``
-
-Each reset clears only its own domain, and either may be applied alone at any
-time. A core reset drops the window in progress, the undelivered results,
-``STATUS``, ``BIST_FAIL`` and a BIST run, and keeps the contents of the table.
-An APB access to a core register or to the table that is open when ``rst_n``
-falls completes within four ``pclk`` cycles, normally if the core had already
-carried it out and otherwise with ``pslverr``. One that starts after the core
-has been in reset for four ``pclk`` cycles completes in its first access cycle
-with ``pslverr``. An APB reset
-leaves the core running, and the core carries out at most the one access that
-had already crossed. In ``test_mode`` the reset synchronizers are bypassed and
-the resets act directly.
-
-Port budgets
-------------
-
-The budgets count from the mean arrival of the clock at the port registers.
+The port budgets are external delays, counted from the mean clock arrival at
+the block's registers (see "Clocks"):
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Ports
-     - Edge
+     - Clock
      - External delay
      - Load
    * - spectra
      - ``spec_valid``, ``spec_first``, ``spec_data``, ``spec_ready``
-     - west
+     - ``clk``
      - 4.0 ns in and out
      - 20 fF
    * - results
      - ``res_valid``, ``res_data``, ``res_ready``
-     - east
+     - ``clk``
      - 5.0 ns in and out
      - 50 fF
    * - APB
-     - ``psel`` to ``pslverr``, on ``pclk``
-     - north
+     - ``psel`` to ``pslverr``
+     - ``pclk``
      - 10 ns in and out
      - 20 fF
    * - test
-     - ``test_*``, in scan shift
-     - south
-     - 16 ns in and out
+     - ``test_*``
+     - ``clk``
+     - 16 ns in and out in scan shift, 40% of the period otherwise
      - 20 fF
    * - clock and reset
-     - ``clk``, ``rst_n``
-     - west, in the spine
+     - ``clk``, ``pclk``, ``rst_n``, ``presetn``
+     -
      -
      -
 
 The inputs are taken as driven by a ``sg13g2_buf_2``, and the clocks by a
-``sg13g2_buf_8``.
+``sg13g2_buf_8``. In the tables below, "4.0 ns (min 0.2 ns)" on an input
+means that the chip's side may take up to 4.0 ns after the clock edge and
+must hold the data for at least 0.2 ns after it. On an output, 4.0 ns is what
+the chip's side needs before the next edge, and the minimum is the hold time
+it may ask for after the edge. ``test_mode`` and ``test_scan_en`` have a
+budget in scan shift only, because they are held constant in every other
+mode. ``rst_n``, ``presetn`` and ``test_bist_start`` are synchronized inside
+the block and have no budget.
+
+The positions are pin centres in the block's own coordinates, with the origin
+at its south-west corner. A bus takes one row, with the span of its bits.
+
+.. include:: pins.rst
+
+Clocks
+------
+
+``clk`` reaches every flop and macro on both levels through two trees in
+series, the top's from the west edge along the spine to the partition clock
+pins, and each partition's from there to its sinks. ``pclk`` reaches only the
+APB slave and its side of the crossing, in the top. The table gives the
+arrival of ``clk`` at all 8,502 flops and 18 macros, measured flat over both
+levels on the sign-off's parasitics of each corner by ``make
+check-flat-timing``. Arrivals are late and rising, with the 5% late derate.
+
+.. list-table:: ``clk`` at every sink, flat over both levels (run 8)
+   :header-rows: 1
+
+   * - Corner
+     - Earliest sink (ns)
+     - Flop mean (ns)
+     - Latest sink (ns)
+     - Flop skew (ns)
+     - All sinks within (ns)
+     - Macro lead (ns)
+   * - slow, 1.08 V, 125 C
+     - 1.968
+     - 2.139
+     - 2.237
+     - 0.260
+     - 0.269
+     - -0.039 to 0.170
+   * - typical, 1.2 V, 25 C
+     - 1.271
+     - 1.402
+     - 1.456
+     - 0.185
+     - 0.185
+     - -0.020 to 0.110
+   * - fast, 1.32 V, -40 C
+     - 0.864
+     - 0.987
+     - 1.044
+     - 0.180
+     - 0.180
+     - -0.011 to 0.075
+
+The latest sink is the insertion delay, limited to 5.1 ns, and all sinks must
+lie within 0.7 ns of each other. The macro lead is how far a macro's clock
+arrives ahead of the flops' mean, planned at 0 to 0.3 ns. Table macro 0
+arrives after the mean at every corner, which is one of the open items. The
+typical parasitics are the flow's own extraction. On that extraction, which
+the flow applies at every corner, run 8 gives 2.170 ns of insertion and
+0.247 ns of flop skew at the slow corner, and 1.081 ns and 0.190 ns at the
+fast corner.
+
+The port budgets count from the mean clock arrival at the registers, taken
+midway between the early and late derates. The Doppler engine and the
+detector must launch and capture at the ``clk`` mean of the corner, and the
+APB master at the ``pclk`` mean. A chip tree that reaches them earlier or
+later moves every port budget by the difference. The top's own sign-off
+gives these means, and how far the port registers lie from them:
+
+.. list-table:: Mean clock arrival at the registers, sign-off of ``mfi_top`` (run 8)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean (ns)
+     - ``clk`` port registers within (ns)
+     - ``pclk`` mean (ns)
+     - ``pclk`` port registers within (ns)
+   * - slow
+     - 1.990
+     - 0.123
+     - 0.547
+     - 0.005
+   * - typical
+     - 1.282
+     - 0.071
+     - 0.348
+     - 0.005
+   * - fast
+     - 0.882
+     - 0.066
+     - 0.235
+     - 0.005
+
+There are 255 port registers on ``clk`` and 84 on ``pclk``. No flat figures
+exist for ``pclk``, because the flat check measures ``clk`` alone. Every
+``pclk`` register is in the top, so the top's sign-off times the whole
+``pclk`` tree, but it reports only the mean and the port registers. The
+latest ``pclk`` arrival and the skew over all ``pclk`` registers have not
+been printed.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` assert asynchronously and release through a
+synchronizer in their own domain. Each clears only its own domain, and either
+may be applied alone at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+     - What the other domain sees
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - every core flop on both levels, so the window in progress, the
+       undelivered results, ``STATUS``, ``BIST_FAIL`` and a BIST run. The
+       macros keep their contents, the table included
+     - An APB access to a core register or the table that is open when
+       ``rst_n`` falls completes within four ``pclk`` cycles, normally if the
+       core had already carried it out and otherwise with ``pslverr``. One
+       that starts after the core has been in reset for four ``pclk`` cycles
+       completes in its first access cycle with ``pslverr``. ``ID`` and
+       unmapped addresses answer as usual
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - the APB slave and its side of the crossing
+     - The core keeps running and carries out at most the one access that had
+       already crossed. An access that is open when ``presetn`` falls gets no
+       response
+
+Both levels of the core leave reset on the fifth ``clk`` edge after ``rst_n``
+rises. ``spec_ready`` rises on the sixth, and a beat offered at once is taken
+on the seventh. While ``rst_n`` is low, ``spec_ready``, ``res_valid``,
+``test_bist_done`` and ``test_bist_pass`` are 0, and while ``presetn`` is low
+``pready`` and ``pslverr`` are 0. In ``test_mode`` the synchronizers are
+bypassed and the resets act directly. The memory BIST check on the assembled
+netlists of run 8 starts with both resets at their minimum lengths.
 
 Spectra
 -------
@@ -184,17 +306,6 @@ Bring-up
    Release both resets, read ``ID`` and check that bits 31:16 are 0x4D46. Bits
    7:0 give the lane count, so ``ID`` reads 0x4D46_0102 with two lanes.
 
-Memory BIST
-   Write 1 to ``CTRL.BIST_START`` and poll ``STATUS`` until ``BIST_DONE``
-   (bit 1) is set, which takes at most 16,000 ``clk`` cycles (15,371 in the
-   testbench's ``bist`` run). ``BIST_PASS``
-   (bit 2) is set if no macro failed, and ``BIST_FAIL`` gives the failing
-   macros: bit ``4p + f`` for bank ``f`` of partition ``p``, bit 16 and 17 for
-   the two table macros. A tester can do the same with a rising edge on
-   ``test_bist_start`` and watch ``test_bist_done`` and ``test_bist_pass``.
-   The pin must be low for at least three ``clk`` cycles and then high for at
-   least three, so that its synchronizer sees the edge.
-
 Table
    Write the 1,024 entries (256 hypotheses, four frames) while no window is
    integrating (``STATUS.INTEGRATING`` = 0). An entry has the bin index in bits
@@ -212,12 +323,115 @@ Windows
    software action. A set ``SPEC_RESYNC`` later means that beats were dropped
    or a window was abandoned.
 
+Memory BIST
+   See the section "Test".
+
 Changing the table while windows run is allowed, but the hypothesis at which a
 write takes effect is not defined. During a BIST run, table accesses complete
 with ``pslverr`` and writes have no effect.
 
-Power and floorplan
--------------------
+Power
+-----
+
+The block has one supply and no power switching. Each level has its own grid,
+and the top's TopMetal2 straps join the partitions' TopMetal1 straps, which
+are the partitions' supply pins. The chip feeds the block on the top's
+TopMetal2 straps, whose positions are in the last table of the section
+"Pins".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Supply pins
+   * - ``mfi_top``
+     - Metal1 rails along the rows, TopMetal1 straps 4.0 um wide at 75.6 um
+       pitch outside the partitions, TopMetal2 straps 5.0 um wide at 75.6 um
+       pitch over the whole block, and Metal5 straps 3.0 um wide at 24 um
+       pitch over the table macros
+     - 33 VDD and 33 VSS straps on TopMetal2, east to west
+   * - ``mfi_part``
+     - Metal1 rails, TopMetal1 straps 4.0 um wide at 75.6 um pitch, and Metal5
+       straps 3.0 um wide at 24 um pitch over the banks, across the banks'
+       Metal4 supply pins
+     - 18 VDD and 19 VSS straps on TopMetal1, north to south
+
+The current is the power at 1.2 V. In functional use it comes from the
+sign-off's power check of each level, averaged over the testbench's
+``workload`` run (533.88 us), in which the top counts each partition with the
+partition's own figure. In BIST it comes from ``make check-ir-drop``, over 240
+cycles of the first march element, in which all 18 macros write every cycle.
+That is the heaviest part of a run, and 107.07 mW of it is in the macros.
+
+.. list-table:: Power and current at the typical corner (run 8)
+   :header-rows: 1
+
+   * - Level
+     - Functional (mW)
+     - Functional (mA)
+     - BIST (mW)
+     - BIST (mA)
+   * - ``mfi_part``, each of four
+     - 20.36
+     - 17.0
+     - 37.63
+     - 31.4
+   * - ``mfi_top``, its own cells and the table macros
+     - 7.01
+     - 5.8
+     - 19.22
+     - 16.0
+   * - whole block
+     - 88.44
+     - 73.7
+     - 169.76
+     - 141.5
+
+Static IR drop is limited to 3% per rail from the block's TopMetal2 straps to
+every cell, split as 1.5% to each level, because a partition's drop adds to
+the top's drop at its supply pins. The analysis holds every strap at the ideal
+voltage, so the chip must feed all of them, and the drop of the chip's grid up
+to the straps comes on top of these figures. The functional figures are those
+of the sign-off's drop check of each level, and the BIST figures come from
+``make check-ir-drop``, which also adds the levels together.
+
+.. list-table:: Static IR drop in % of 1.2 V (run 8)
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - Functional VDD
+     - Functional VSS
+     - BIST VDD
+     - BIST VSS
+   * - ``mfi_part``
+     - 1.5
+     - 0.0426
+     - 0.0430
+     - 0.0387
+     - 0.0437
+   * - ``mfi_top``, worst cell
+     - 1.5
+     - 0.0538
+     - 0.0545
+     - 0.0543
+     - 0.0546
+   * - ``mfi_top``, at the partitions' supply pins
+     -
+     - 0.0198
+     - 0.0180
+     - 0.0367
+     - 0.0333
+   * - sum of both levels
+     - 3.0
+     - 0.0624
+     - 0.0610
+     - 0.0755
+     - 0.0770
+
+Floorplan and layers
+--------------------
 
 .. list-table::
    :header-rows: 1
@@ -227,70 +441,273 @@ Power and floorplan
    * - outline
      - 2,984.28 x 2,536.38 um. The partition's outline, 1,435.68 x
        1,131.48 um, was fixed at RTL freeze from the measured cell area
-   * - pin edges
-     - spectra west, results east, APB north, test pins south, ``clk`` and
-       ``rst_n`` west in the spine
    * - layers
-     - signals on Metal1 to Metal5; power on TopMetal1 and TopMetal2. The block
-       uses every layer up to TopMetal2, so no chip signal may route over it
-   * - supply
-     - VDD and VSS on TopMetal2 straps over the whole block
-   * - static IR drop
-     - at most 3% per rail inside the block, from its TopMetal2 straps to every
-       cell (1.5% in the top and 1.5% in the partitions). The chip grid's drop
-       up to the straps comes on top of this
-   * - macro power, estimated
-     - about 39 mW during integration and about 97 mW during memory BIST,
-       from the macros' typical Liberty data
+     - signals on Metal1 to Metal5, supply rails on Metal1 and supply straps
+       on Metal5, TopMetal1 and TopMetal2. The abstract blocks every layer up
+       to TopMetal2 over the whole outline
    * - size
-     - 18 SRAM macros and 70,037 cells after synthesis (16,744 in each
-       partition and 3,061 in the top, without buffers and ties). After
-       placement the standard-cell area is 310,180 um2 per partition and
-       116,620 um2 in the top (run 3)
+     - 18 SRAM macros and 74,063 cells without buffers and ties (17,752 in
+       each partition and 3,055 in the top, sign-off of run 8). After routing
+       the standard-cell area is 357,352 um2 per partition and 166,038 um2 in
+       the top (run 8)
 
-The logic's share of the power is not yet known, because no power analysis
-has been run. BIST is the block's worst case for supply current, since all
-18 macros are accessed every cycle.
+Partition
+---------
 
-Hand-off views
---------------
-
-``make views`` builds every view below from the final databases into
-``build/views/``, and ``make signoff`` rebuilds both levels from a clean
-checkout, runs the sign-off command on each and then the project's own
-checks. The partition's Liberty views at the slow, typical and fast corners
-are each written in an OpenROAD session of its own, from a constraint set
-without driving cells, from the routed partition. The design is not signed
-off yet, so these views carry the open items of the README.
+The four partitions are one hardened block, ``mfi_part``, placed in R0, MY,
+MX and R180 so that all four port corners meet at the die's centre. The chip
+needs its views only to time the block flat, where its netlist and parasitics
+are read once per instance.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
-   * - layout
-     - ``mfi_top.gds``, with the four partition instances
-   * - abstract
-     - ``mfi_top.lef``
-   * - timing models
-     - ``mfi_top_slow.lib`` (1.08 V, 125 C), ``mfi_top_typical.lib``
-       (1.2 V, 25 C), ``mfi_top_fast.lib`` (1.32 V, -40 C)
-   * - netlist
-     - ``mfi_top.v`` with ``mfi_part.v``
-   * - parasitics
-     - ``mfi_top.spef`` and ``mfi_part.spef``, the flow's extraction, which
-       flat timing reads at every corner, the partition's once per instance
-   * - constraints
-     - ``mfi_top_func.sdc``, ``mfi_top_shift.sdc``, ``mfi_top_mbist.sdc``
-   * - partition
-     - ``mfi_part.lef``, ``mfi_part_<corner>.lib`` and its port budgets
-   * - test
-     - ``scan_chain_map.txt`` (each chain's flops in shift order), and the
-       log of the BIST run on the assembled netlist from
-       ``make check-bist-netlist``
-   * - timing reports
-     - flat setup and hold reports over both levels, in every mode and at the
-       slow, typical and fast corners, from ``make check-flat-timing``
+     - Contents
+   * - ``mfi_part.lef``
+     - 1,435.68 x 1,131.48 um, 252 signal pins on Metal4 on the spine-facing
+       edge, and VDD and VSS as TopMetal1 straps. Metal1 to TopMetal1 are
+       blocked over the core
+   * - ``mfi_part_slow.lib``, ``mfi_part_typical.lib``, ``mfi_part_fast.lib``
+     - timing models from the routed partition, each written in an OpenROAD
+       session of its own, with the clock tree inside as latency
+   * - ``mfi_part.v`` and the parasitics of each corner
+     - for flat timing of the assembled block
 
-The Liberty view times the block as a black box. Flat timing with the netlists
-and SPEF files is the reference where the two disagree.
+Every partition input is registered inside the partition and driven by a
+register in the top, and every partition output comes from a register. One
+budget set therefore holds for all four instances. A path across the partition
+pins gives half the period to each side, counted from the mean clock arrival
+at the registers. The partition is built and signed off with 5.0 ns outside
+each pin (20 ns in scan shift), so its own part must also leave room for the
+0.3 ns setup uncertainty. Its minimum external delay is 0.0 ns, so the
+partition meets hold at its pins even where the top's part of a path takes no
+time.
+
+.. list-table:: Budget set of every ``mfi_part`` instance, all modes
+   :header-rows: 1
+
+   * - Path
+     - Partition ports
+     - Share in the top
+     - Share in the partition
+   * - top register to partition register
+     - ``rst_n``, ``ld_*``, ``hyp_*``, ``pk_req``, ``pk_cell``, ``bist_en``,
+       ``bist_op``, ``bist_addr``, ``bist_pattern``, ``bist_clear``,
+       ``test_mode``, ``scan_en``, ``scan_in``
+     - 5.0 ns (20 ns in shift), register to pin
+     - 4.7 ns (19.7 ns in shift), pin to register
+   * - partition register to top register
+     - ``pk_valid``, ``pk_hyp``, ``pk_mag``, ``bist_fail``, ``scan_out``
+     - 5.0 ns (20 ns in shift), pin to register
+     - 4.7 ns (19.7 ns in shift), register to pin
+
+In the partition's sign-off (run 8) the worst setup slack is +0.566 ns, on
+``ld_valid`` into a bank address register, and the worst output is
+``pk_mag[8]`` with +2.993 ns, both at the slow corner. Flat timing of run 8
+finds no miss on a path across the partition pins.
+
+Test
+----
+
+Scan shift
+~~~~~~~~~~
+
+Scan uses mux-D flops in ten chains. Chains 0 and 1 are the top's, and chains
+``2p + 2`` and ``2p + 3`` those of partition ``p``. The scan chain map in the
+hand-off views lists each chain's flops in shift order.
+
+.. list-table:: Scan chains (run 8)
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Flops
+   * - 0 and 1
+     - ``mfi_top``
+     - 646 and 646
+   * - ``2p + 2`` and ``2p + 3``
+     - ``mfi_part``, each instance ``p``
+     - 912 and 913
+
+The tester shifts as follows:
+
+1. Hold ``rst_n`` and ``presetn`` low and set ``test_mode`` to 1, since
+   ``test_mode`` may change only while ``rst_n`` is low. The reset
+   synchronizers are now bypassed.
+2. Drive ``clk`` and ``pclk`` from one tester clock at 25 MHz, in phase.
+3. Raise ``rst_n`` and ``presetn`` and keep them high for the whole shift,
+   because in ``test_mode`` they act directly on the flops.
+4. Set ``test_scan_en`` to 1. Apply a bit on each of ``test_scan_in[9:0]``
+   every cycle and read ``test_scan_out[9:0]``, within the shift budgets of
+   the south edge. A bit comes out after as many rising edges as its chain
+   has flops, so a full load takes 913 cycles.
+5. To leave scan, lower ``rst_n`` before ``test_mode`` returns to 0.
+
+Our scan check on the final netlists of run 8 shifts random bits through all
+ten chains together for 1,890 cycles and gets every bit back in order. It
+changes the inputs and samples the outputs at the falling edge of the 25 MHz
+clock. It holds ``test_mode`` and both resets constant, so steps 1 and 5 come
+from the interface and have not been simulated. Flat timing of run 8 in the
+shift mode gives +4.774 ns of setup at the slow corner and +0.080 ns of hold at
+the fast corner. A capture cycle (``test_mode`` = 1 with ``test_scan_en`` = 0)
+is neither constrained nor simulated.
+
+Memory BIST
+~~~~~~~~~~~
+
+A run tests all 18 macros at once with ``clk`` at 100 MHz, which is the only
+frequency the BIST mode is timed at. It takes at most 16,000 cycles, and
+15,371 in the check on the assembled netlists of run 8. Both resets must be
+released, and ``test_mode`` and ``test_scan_en`` must be 0.
+
+From the pins, the tester holds ``test_bist_start`` low for at least three
+``clk`` cycles and then high for at least three, so that its synchronizer
+sees the edge. It then waits for ``test_bist_done``, and ``test_bist_pass``
+gives the result. The pins do not say which macro failed, so a tester that
+needs the failing macro reads ``BIST_FAIL`` over APB.
+
+Over APB, software writes 1 to ``CTRL.BIST_START`` (0x004) and polls
+``STATUS`` (0x008) until ``BIST_DONE`` is set. After a run it writes the table
+again and clears ``SPEC_RESYNC``, and the spectra port waits for the next
+``spec_first``.
+
+.. list-table:: Result registers
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Meaning
+   * - ``STATUS`` (0x008)
+     - 0, ``BIST_RUNNING``
+     - a run is active
+   * -
+     - 1, ``BIST_DONE``
+     - the last run has ended, also on ``test_bist_done``
+   * -
+     - 2, ``BIST_PASS``
+     - the last run found no failing macro, also on ``test_bist_pass``
+   * - ``BIST_FAIL`` (0x00C)
+     - 15:0
+     - bank ``f`` of partition ``p`` failed, at bit ``4p + f``
+   * -
+     - 16 and 17
+     - table macro 0 or 1 failed
+
+``BIST_FAIL`` is cleared when a run starts. As an example, the BIST check of
+run 8 plants a stuck bit in bank 1 of partition 2. The run then ends with
+``STATUS`` reading 0x0000_0002 (done, not passed) and ``BIST_FAIL`` reading
+0x0000_0200, which is bit 9 (4 x 2 + 1).
+
+Hand-off views
+--------------
+
+``make views RUN=<run>`` writes every view below afresh into
+``build/views/`` from the final databases and the sign-off run of each
+level. It then writes ``MANIFEST.rst`` beside them, with the commit and the
+run, and the source, size and SHA-256 of every file. The manifest step fails
+if a view is missing or empty, differs from its source, or is not one of the
+list, if the sign-off run read another database than the final one, if a
+Liberty view or a parasitics file is not at its corner, or if the top's GDS
+lacks the partition's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - layout
+     - ``mfi_top.gds``, with the four partitions and all macros merged, and
+       ``mfi_part.gds`` on its own
+   * - abstract
+     - ``mfi_top.lef`` and ``mfi_part.lef``
+   * - timing models
+     - ``mfi_top_<corner>.lib`` and ``mfi_part_<corner>.lib`` at the slow
+       (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C)
+       corners
+   * - netlist
+     - ``mfi_top.v`` and ``mfi_part.v``
+   * - parasitics
+     - ``mfi_top_<corner>.spef`` and ``mfi_part_<corner>.spef`` at the same
+       three corners, from the sign-off's extraction
+   * - constraints
+     - ``mfi_top.sdc`` with ``mfi_top_func.sdc``, ``mfi_top_shift.sdc`` and
+       ``mfi_top_mbist.sdc``, and the same four for ``mfi_part``
+   * - test
+     - ``scan_chain_map.txt``, each chain's flops in shift order
+   * - record
+     - ``MANIFEST.rst``
+
+The Liberty view times the block as a black box. Flat timing with the
+netlists and parasitics is the reference where the two disagree. The flat
+timing reports and the BIST log are not among the views.
+
+The constraint files are written for this project's tools. A mode file reads
+the shared file by its path in the project, and the shared file takes the
+mean clock arrival from a procedure of the sign-off command
+(``at_mean_arrival``). A chip flow without that command must replace those
+lines with the means of the section "Clocks".
+
+What was run
+------------
+
+.. list-table:: Run 8 and the checks on its databases
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flow of both levels to GDS
+     - routed with no violations
+   * - whole sign-off of ``mfi_part``
+     - OPEN on its mutant bar alone. Setup +0.566 ns, hold +0.077 ns, drc
+       and lvs clean
+   * - whole sign-off of ``mfi_top``
+     - OPEN on its mutant bar, on the check of levels, which waits for a
+       passing partition, and on three planted faults of flat timing that
+       can't be shown while flat timing fails. Setup +0.109 ns, hold
+       +0.101 ns, drc and lvs clean with the partitions as black boxes
+   * - flat timing over both levels
+     - FAIL. Setup -0.098 ns at the slow corner on ``spec_first`` into
+       ``spec_ready``, in the functional and BIST modes, and table macro 0
+       arrives 0.039 ns after the flops' mean. Hold +0.080 ns
+   * - static IR drop, functional and BIST
+     - PASS, worst sum of both levels 0.077%
+   * - scan shift on the final netlists
+     - PASS, ten chains in 1,890 cycles
+   * - memory BIST on the assembled netlists
+     - PASS in 15,371 cycles, and the planted faulty bank is reported
+   * - four-state reset, broadcast latency, channels
+     - PASS
+
+The following have not been run:
+
+* scan capture, test patterns and their coverage
+* the latest arrival and the skew of ``pclk`` over all its registers
+* dynamic IR drop and electromigration, and the drop of the chip's grid
+* the density rules, and DRC and LVS inside the SRAM macros, which the kit
+  provides as black boxes
+* ``make views`` in the form above, with the parasitics of each corner and the
+  manifest. Its steps were run by hand on a copy of run 8's files, where the
+  manifest passed
+
+Neither abstract carries antenna data for its pins, so the sign-off of
+``mfi_top`` could not check the partition inputs for antenna, and a chip's
+antenna check will not see the gates behind the block's inputs.
+
+Some figures rest on a typical-only or abstract model:
+
+* Power and current come from the typical corner alone, and so does the
+  static IR drop, which is computed from them.
+* The top's own sign-off, including the mean clock arrivals above, sees the
+  partitions as their Liberty views. In its functional power each partition
+  counts with the 20.36 mW of its own run, not with its activity in place.
+  The BIST drop of the top also reads the partition's typical Liberty view.
+* The Liberty views of both levels are written with the flow's one
+  extraction at every corner, so their slow and fast views carry nominal
+  wire capacitance.
+* The parasitics of the slow and fast corners are the sign-off's one
+  extraction with the capacitance scaled by 1.12 and 0.88. The resistance is
+  the same at all three corners, and the typical file equals the flow's
+  extraction.
+* The macros are timed by the kit's Liberty views. At the fast corner these
+  are characterized at -55 C against -40 C for the standard cells.

@@ -191,6 +191,17 @@ for block in mfi_part mfi_top; do
     || miss "hold buffers $block: $share% of cell area, not under $hold_share_limit%"
 done
 
+# Port paths at the slow corner: gates and routed wire on the worst path of
+# every port, buses as one row
+echo "Port paths (slow, func)"
+if PORT_TSV=$out/slow_func.tsv RUN_DIR=$run PORT_REPORT=$out/port_paths.tsv timeout 600 \
+    openroad -python -no_init -no_splash -exit scripts/port_paths.py >"$out/port_paths.log" 2>&1 \
+    && [ -s "$out/port_paths.tsv" ]; then
+  column -t -s $'\t' "$out/port_paths.tsv" | sed 's/^/  /'
+else
+  miss "port paths not listed, see $out/port_paths.log"
+fi
+
 for line in "${figures[@]}"; do
   echo "FIGURE $line"
 done

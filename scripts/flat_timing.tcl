@@ -204,5 +204,62 @@ if {$mode eq "func"} {
   }
 }
 
+# Port paths: the worst path from each input to its first register and from
+# the last register to each output, with its cells and the nets it crosses
+if {$mode eq "func"} {
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in {clk pclk}} {
+      continue
+    }
+    set direction [get_property $port direction]
+    set from_to [expr {$direction eq "input" ? "-from" : "-to"}]
+    set paths [find_timing_paths $from_to $port -path_delay max -sort_by_slack \
+      -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      emit portpath $direction $name none
+      continue
+    }
+    set path [lindex $paths 0]
+    set cells {}
+    set nets {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} {
+        if {$direction eq "input"} {
+          lappend nets $name
+        }
+        continue
+      }
+      set cell [$pin instance]
+      if {[$pin is_driver]} {
+        lappend nets [get_full_name [$pin net]]
+      }
+      if {[lindex $cells end 0] ne [get_full_name $cell]} {
+        lappend cells [list [get_full_name $cell] [[$cell liberty_cell] name]]
+      }
+    }
+
+    # The register ends an input's path and starts an output's
+    if {$direction eq "input"} {
+      set cells [lassign [lreverse $cells] register]
+    } else {
+      set cells [lassign $cells register]
+    }
+    set logic 0
+    set buffers 0
+    foreach cell $cells {
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} [lindex $cell 1]]} {
+        incr buffers
+      } else {
+        incr logic
+      }
+    }
+    set register [lindex $register 0]
+    emit portpath $direction $name [format %.3f [get_property $path slack]] $register \
+      $logic $buffers [join $nets ,]
+  }
+}
+
 emit end
 close $out

@@ -115,6 +115,7 @@ top_macro_power=$(awk '$1 == "Macro" { print $5 }' "$out/mfi_top.power.txt")
 WORKLOADS="$workloads" python3 - "$out" "$signoff_part" "$signoff_top" "$partition_power" "$partition_macro_power" \
   "$top_power" "$top_macro_power" <<'EOF'
 import csv
+import json
 import os
 import sys
 import tomllib
@@ -131,15 +132,59 @@ for level in ("mfi_part", "mfi_top"):
 
 def drops(path, rail):
     worst = 0.0
+    worst_instance = ""
     at_partitions = 0.0
     with open(path) as file:
         for row in csv.DictReader(file):
             volts = float(row["Voltage"])
             drop = supply - volts if rail == "VDD" else volts
-            worst = max(worst, drop)
+            if drop > worst or not worst_instance:
+                worst = drop
+                worst_instance = row["Instance"]
             if row["Instance"].startswith("u_part"):
                 at_partitions = max(at_partitions, drop)
-    return 100 * worst / supply, 100 * at_partitions / supply
+    if not worst_instance:
+        print(f"ir_drop: FAIL: no voltages in {path}")
+        sys.exit(1)
+    return 100 * worst / supply, 100 * at_partitions / supply, worst_instance
+
+
+# Where the supply enters: every pin of the level's rail is a source
+sources = {}
+for level in ("mfi_part", "mfi_top"):
+    with open(f"{out}/{level}.log") as file:
+        for line in file:
+            fields = line.split()
+            if len(fields) == 7 and fields[0] == "SOURCE":
+                sources.setdefault((level, fields[1]), []).append(fields[2])
+for level in ("mfi_part", "mfi_top"):
+    for rail in ("VDD", "VSS"):
+        layers = sorted(set(sources.get((level, rail), [])))
+        if not layers:
+            print(f"ir_drop: FAIL: no {rail} sources listed for {level}")
+            sys.exit(1)
+        count = len(sources[(level, rail)])
+        print(f"{level} {rail}: fed at its {count} pins on {', '.join(layers)}, each whole pin a source")
+
+# Current of each level: BIST from this analysis, the functional workload
+# from the sign-off's power figure of the same database
+power = {("bist", "mfi_part"): partition_power, ("bist", "mfi_top"): top_power + 4 * partition_power}
+if "func" in os.environ["WORKLOADS"].split():
+    for level, folder in (("mfi_part", signoff_part), ("mfi_top", signoff_top)):
+        with open(f"{folder}/report.json") as file:
+            figures = json.load(file)["figures"]
+        if "power_mw" not in figures:
+            print(f"ir_drop: FAIL: no power_mw in {folder}/report.json")
+            sys.exit(1)
+        power[("func", level)] = figures["power_mw"] / 1000
+for (workload, level), watts in sorted(power.items()):
+    if workload == "func":
+        scope = "the sign-off's power figure of the level"
+    elif level == "mfi_top":
+        scope = "the top's cells and table macros and four partitions"
+    else:
+        scope = "one partition"
+    print(f"{level} {workload}: {1000 * watts:.1f} mW, {1000 * watts / supply:.1f} mA at {supply} V ({scope})")
 
 
 folders = {
@@ -156,8 +201,10 @@ misses = []
 worst = (0.0, "")
 for workload, paths in folders.items():
     for rail in ("VDD", "VSS"):
-        partition, _ = drops(paths["mfi_part"].format(rail), rail)
-        top, at_pins = drops(paths["mfi_top"].format(rail), rail)
+        partition, _, partition_worst = drops(paths["mfi_part"].format(rail), rail)
+        top, at_pins, top_worst = drops(paths["mfi_top"].format(rail), rail)
+        print(f"{workload} {rail}: worst in mfi_part {partition:.4f}% at {partition_worst}, "
+              f"in mfi_top {top:.4f}% at {top_worst}, at the partitions' pins {at_pins:.4f}%")
         if at_pins == 0.0:
             print(f"ir_drop: FAIL: no partition supply pins in the {workload} {rail} voltages of mfi_top")
             sys.exit(1)

@@ -59,3 +59,16 @@ build = "openroad -no_init -no_splash -exit tests/faults/channel_partition_moved
 command = "env DATABASE=build/mfi_top/final.odb BLOCK=mfi_top BUILD_DIR=build/mfi_top FLOW_DIR=flow THREADS=2 SDC_FILE=flow/sdc/mfi_top.sdc openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
 says = "MISS channels"
 needs = ["build/mfi_top/final.odb", "build/mfi_part/abstract.lef"]
+
+[[fault]]
+name = "dout_trace_mux"
+build = "tclsh tests/faults/dout_trace_mux.tcl"
+command = "scripts/dout_trace.sh"
+says = "FAIL: mfi_part/u_banks.g_bank[2].u_bank.u_macro A_DOUT[7] reaches pin A0 of mux2_1"
+needs = ["build/mfi_part/final.v", "build/mfi_top/final.v"]
+
+[[fault]]
+name = "antenna_long_wire"
+build = "python3 tests/faults/antenna_long_wire.py --out build/faults/antenna_long_wire.gds"
+command = "scripts/antenna_strict.sh --gds build/faults/antenna_long_wire.gds --top antenna_long_wire --out build/faults/antenna"
+says = "FAIL: antenna ratio over 220"
