@@ -30,6 +30,7 @@
       "rtl/mfi_top_apb.sv",
       "rtl/mfi_top_mbist.sv",
       "rtl/mfi_top.sv",
+      "tb/mfi_sram_models.sv",
       "tb/mfi_tb.sv"
     ],
     "inc": [],
@@ -47,7 +48,8 @@
       "+test=reset_core +seed=5",
       "+test=reset_apb +seed=6",
       "+test=reset_both +seed=7",
-      "+test=apb_map +seed=8"
+      "+test=apb_map +seed=8",
+      "+test=bist_faults +seed=9"
     ],
     "instance": "dut.u_part0"
   },

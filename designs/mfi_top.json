@@ -33,7 +33,7 @@
   ],
   "bench": {
     "top": "mfi_tb",
-    "files": ["tb/mfi_tb.sv"],
+    "files": ["tb/mfi_sram_models.sv", "tb/mfi_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
@@ -47,7 +47,8 @@
       "+test=reset_core +seed=5",
       "+test=reset_apb +seed=6",
       "+test=reset_both +seed=7",
-      "+test=apb_map +seed=8"
+      "+test=apb_map +seed=8",
+      "+test=bist_faults +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

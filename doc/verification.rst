@@ -10,7 +10,7 @@ is checked by the testbench from the *Interface of lismore-mfi*. Timing,
 layout and the physical targets are checked by the ``signoff`` command and by
 a few scripts of our own.
 
-All ten runs of the testbench pass on the RTL (``signoff run --only bench``
+All eleven runs of the testbench pass on the RTL (``signoff run --only bench``
 on both levels), and they give the measured figures of the specification.
 The flow reaches detailed placement on both levels, so the checks that need a
 clock tree, routing or a layout have not run yet.
@@ -77,6 +77,8 @@ in every cycle:
 * Results leave in cell order and equal the model's words.
 * ``pready`` and ``pslverr`` behave as the interface's section "APB" gives.
 * No port accepts a transfer while the logic behind it is in reset.
+* Every macro keeps to the datasheet's access rules (see "Macro models"
+  below).
 
 .. list-table::
    :header-rows: 1
@@ -140,22 +142,85 @@ in every cycle:
        which complete at once and read zero, and the ``STATUS`` write-1-to-clear
        bit.
      - APB decode
+   * - ``bist_faults``
+     - Ten BIST runs, started alternately from the pin and from ``CTRL``.
+       A fault is planted in one macro model for each of the first eight:
+       a stuck bit in a random bank of each partition in turn, one in each
+       table macro, then a bridge in a bank of partition 0 and one in a
+       table macro. Each must end with ``test_bist_pass`` low, ``STATUS``
+       at ``BIST_DONE`` alone and exactly that macro's bit in
+       ``BIST_FAIL``, and the model must have served the faulty word. A
+       core reset follows each faulty run except the last and must clear
+       the pins, ``STATUS`` and ``BIST_FAIL``. After the last faulty run a
+       clean run without a reset must pass, because its start clears the
+       flags, and so must a clean run after a core reset. 154,568 cycles.
+     - memory BIST
 
-The last seven runs take the seeds 2 to 8 (``+seed``), which set the
-random gaps, the reset points and the phase between ``clk`` and ``pclk``.
+The last eight runs take the seeds 2 to 9 (``+seed``), which set the
+random gaps, the reset points, the phase between ``clk`` and ``pclk`` and the
+planted faults.
 The three figures are held to the specification's limits by the goals of the
 top's limits file (8,192, 4,200 and 20,000 cycles). The testbench can't
 override parameters, so it runs only the lane count that ``mfi_pkg`` sets.
+
+Macro models
+~~~~~~~~~~~~
+
+The testbench has its own models of the two macros, in
+``tb/mfi_sram_models.sv`` under the macros' names. Each one instantiates the
+kit's behavioural core (``SRAM_1P_behavioral_bm_bist``) unchanged, just as the
+kit's model does, and adds the datasheet's access rules and a fault that the
+testbench can plant. The sign-off command uses a module of the bench in place
+of the kit's model of the same name, on the RTL and on both netlists. We put
+the rules and faults there because the bench may not reach into the design
+by hierarchical name or ``bind``, and because the macros keep their names in
+the netlists, where the wrappers are gone.
+
+Each model takes its macro number in ``BIST_FAIL`` order from its instance
+path (``u_part``\ *p* and ``g_bank[``\ *f*\ ``]`` give 4\ *p* + *f*,
+``g_macro[``\ *m*\ ``]`` gives 16 + *m*). Every run fails unless exactly one
+model answers to each of the 18 numbers. Once the core reset has acted, the
+models check these rules on every clock edge, and a break fails the run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Rule
+     - From
+   * - ``A_MEN`` and ``A_BIST_MEN`` low on the edge before and the edge after
+       a change of ``A_BIST_EN``
+     - the datasheet's note under "Operation Tables"
+   * - ``A_MEN`` low while ``A_BIST_EN`` is high, and ``A_BIST_MEN`` low
+       while it is low, because the macro ignores that side and the access
+       would be lost
+     - the datasheet's operation tables, and the interface's section
+       "Memory BIST", which keeps the functional bank ports idle in a run
+   * - ``A_DLY`` high
+     - the datasheet's introduction
+
+Read and write enable together are a write-through, which the datasheet
+lists as a normal operation, so the models accept it. The ``bist`` and
+``bist_faults`` runs also fail unless every model has seen ``A_BIST_EN``
+change twice per BIST run, so that the first rule is known to have been
+judged.
+
+A planted fault acts on the read data of one word, so the kit's core stays as
+it is. A stuck bit reads as 0 or 1 whatever was written. A bridge reads the
+AND of two neighbouring bits in both of them. March C- writes solid data,
+which puts equal values in neighbouring bits, so only the checkerboard
+elements find a bridge.
 
 Mutants
 -------
 
 The draw of ``signoff run --only mutants`` follows the RTL's expression text,
-so it has stayed the same since the RTL of commit ed07fae. Both levels catch
-25 of 30 in their general draw, against a bar of 26, and pass their control
-draws. *Surviving mutants* gives each survivor, the tests that were tried on
-it and the reason no legal input at the ports shows it. Both general draws
-stand in ``signoff/pending`` with that reason.
+so edits elsewhere seldom move it. With the macro models and the
+``bist_faults`` run, the top catches 27 of 30 in its general draw and 20 of
+20 in its control draw, and the partition 26 of 30 and 19 of 20, against bars
+of 26 and 14. Before them both levels caught 25 of 30. *Surviving mutants*
+gives the runs that caught the earlier survivors, and for each remaining
+survivor the reason that no check shows it.
 
 Project scripts
 ---------------
@@ -220,6 +285,14 @@ plants in a copy of the project and expects the script to catch.
        levels: at most 4 and equal in all four partitions, and the
        broadcast's side signals equally deep in all four.
      - fault ``broadcast_extra_stage``
+   * - ``scripts/dout_trace.sh``
+     - Every ``A_DOUT`` bit of the 18 macros, followed through the final
+       netlists of both levels to the D pin of its capture flop, which must
+       be the capture register bit that the RTL gives it. Only buffers,
+       inverters and delay cells may lie on the way. Any other cell, a scan
+       data pin, a port or a bit without a register is a miss, because no
+       read data leaves its level before the capture register.
+     - fault ``dout_trace_mux``
    * - ``scripts/scan_map.sh``
      - Writes the scan chain map at the top's pins (``runs/scan_chain_map.txt``)
        from the stitch reports of both levels.
@@ -275,12 +348,15 @@ Not covered
 * Gate-level simulation has no delays. Timing rests on static analysis.
 * Scan is checked for shift, and the core's reset in capture mode by bench
   run ``reset_core``. No capture patterns or fault coverage are produced.
-* The macros are simulated with the kit's behavioural model, so BIST is shown
-  to run and to report a planted fault, not to find real defects.
+* The macros are simulated with the kit's behavioural core, so BIST is shown
+  to run and to report planted stuck bits and bridges, not to find real
+  defects. Coupling faults between words, address decoder faults and
+  retention are not modelled.
 * Dynamic IR drop and the chip's own grid are not analysed. The BIST
   window of the IR-drop script is one march element in which every macro
   writes, which the kit's Liberty gives the highest macro energy.
 * The macro power figures rest on the macros' Liberty data, a model of the
   macro and not a measurement, and are estimates.
-* The kit's macro model does not check the rule against operations next to
-  an ``A_BIST_EN`` change, so a fault there shows in no simulation.
+* The macro rules are checked only in the testbench's runs under the
+  sign-off command. The own scripts simulate with the kit's model, which
+  checks none of them, and no run checks the macros' setup and hold.

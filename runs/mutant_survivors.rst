@@ -1,105 +1,188 @@
 Surviving mutants
 =================
 
-The draw below comes from ``signoff run --only bench,mutants`` with four
-cores, on the RTL of commit ed07fae (unchanged since) and the current
-testbench. Both levels catch 25 of 30 mutants in the general draw against a
-bar of 26, with one more proved equivalent, and 18 of 20 in the control
-draw against a bar of 14. The general draws therefore stay in
-``signoff/pending``. The partition is tested through the top's bench, with
-the mutant in all four placements.
+The draw below comes from ``signoff run --only
+lock,design,bench,coverage,mutants`` with four cores on each level, each
+with its own ``--out`` folder. The RTL is that of commit 211385c, in which
+the distributor decodes a window's last beat from a registered count, and
+the RTL has not changed since. The earlier draw was on the RTL of commit
+ed07fae. The distributor change renumbered one survivor of the top's general
+draw (the record slot index bit, 26 before and 27 now) and brought
+distributor mutants into the pools. The partition is tested through the
+top's bench, with the mutant in all four placements.
 
-Every survivor was checked against the stimuli that the interface allows at
-the top's ports: spectra and results with gaps and stalls, APB accesses,
-memory BIST from the pin and from ``CTRL``, core and APB resets at their
-documented lengths, and scan capture mode (``test_mode`` = 1 with
-``test_scan_en`` = 0). None of them could be made to change a port. Each is
-listed below with the reason. No survivor was removed by changing the
-design.
+.. list-table::
+   :header-rows: 1
 
-One survivor of an earlier draw, the BIST done flag without reset, was
-answered with a check in the ``bist`` run: a core reset after a run, with
-``test_bist_done``, ``test_bist_pass``, ``STATUS`` and ``BIST_FAIL`` all 0
-afterwards. The ``reset_core`` run now also covers scan capture mode. It
-enters the mode while ``rst_n`` is low, resets in mid-integration, and
-offers a window from the release on. Because the synchronizers are bypassed,
-the core leaves reset as ``rst_n`` rises, so the bench expects the first
-beat on the second edge and the window's results as usual. A copy of the
-RTL with the top's core reset bypass removed fails this step (first beat on
-edge 5), but partition mutant 8 passes it, for the reason given below.
+   * - Level
+     - Draw
+     - Earlier bench
+     - This bench
+     - Bar
+   * - ``mfi_top``
+     - general
+     - 25 of 30
+     - 27 of 30
+     - 26
+   * - ``mfi_top``
+     - control
+     - 18 of 20
+     - 20 of 20
+     - 14
+   * - ``mfi_part``
+     - general
+     - 25 of 30
+     - 26 of 30
+     - 26
+   * - ``mfi_part``
+     - control
+     - 18 of 20
+     - 19 of 20
+     - 14
 
-The check also counts outputs in cycles where they carry nothing. The
-interface gives no value for ``res_data`` while ``res_valid`` is low, nor
-for ``prdata`` and ``pslverr`` outside the cycle with ``pready``, so the
-bench judges none of them there. None of the survivors below changes those
-pins anyway.
+Both general draws now meet their bar. The check still fails on the
+``signoff/pending`` rows ``mfi_top:mutants:all`` and ``mfi_part:mutants:all``,
+which it reports as stale ("nothing fails under the pending row"), so those
+two rows have to be removed.
 
-Top (``signoff/mfi_top.toml``)
-------------------------------
+What changed in the bench
+-------------------------
+
+The earlier survivors were argued away because no legal input at the ports
+shows them. Several of them change only what reaches the macro pins, and two
+show only with a faulty macro, so we moved checks into the macros. The bench
+now has its own models of the two macros. Each one wraps the kit's behavioural core unchanged, checks the
+datasheet's access rules on every edge, and can plant a fault in the read
+data of one word. The sign-off command takes these modules in place of the
+kit's models, on the RTL and on the netlists. A hierarchical ``force`` or a
+``bind`` was not an option, because the command's design check fails any
+bench that reaches into ``dut``.
+
+The rules are no enable on the edge before or after an ``A_BIST_EN``
+change, no ``A_MEN`` while ``A_BIST_EN`` is high, no ``A_BIST_MEN`` while
+it is low, and ``A_DLY`` high. The datasheet lists read and write enable
+together as a write-through, so that is not a rule. The new run
+``bist_faults`` (``+seed=9``, 154,568 cycles) plants a stuck bit in one bank
+of each partition in turn and in each table macro, then a bridge between two
+neighbouring bits in partition 0 and in a table macro, which only the
+checkerboard elements find. Each run must fail with the macro's own bit in
+``BIST_FAIL``. Core resets and two clean runs come between and after them.
+*Verification plan of lismore-mfi*, sections "Testbench" and "Macro models",
+gives the
+details.
+
+The eleven runs take 4.2 s on the top and 3.2 s on the partition
+(``rtl_simulation_s``, 2.8 s for the ten runs before). In the runs above,
+bench, coverage and mutants took 70 s, 72 s and 223 s on the top and 70 s,
+69 s and 158 s on the partition. Survivors run every run of the bench, so
+with fewer of them the mutant draws take less time than the earlier ones
+(about nine minutes on the top).
+
+Answered survivors
+------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no port shows it
+     - Caught by
+   * - top 7, checkerboard even bit stuck at the pattern's invert bit in the
+       collar of partition 0
+     - ``bist_faults``. The collar then writes solid data in the checkerboard
+       elements, so the bridge in a bank of partition 0 is not found and
+       ``test_bist_pass`` stays high.
+   * - top 17, ``bist_block`` stuck at 0 at the banks of partition 0, and
+       partition 7, ``bist_en`` left out of ``bist_block``
+     - ``bist_midwindow``. The lane read that gets through lands on the edge
+       before ``A_BIST_EN`` rises.
+   * - top 93 and partition 99 (control), a bank enable stuck at 1
+     - ``bist_midwindow`` on the top and ``bist`` on the partition. ``A_MEN``
+       is high next to the ``A_BIST_EN`` change and during the run.
+   * - top 96 (control), ``!(|table_fail)`` stuck at 1 in the pass flag
+     - ``bist_faults``. The stuck bit in a table macro leaves
+       ``test_bist_pass`` high.
+
+Each check was also seen to fail on a copy of one source file under
+``build/bench_work``, built like the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Run that fails
+   * - bank enable tied high
+     - ``bist``: enable on the edges before and after the change, and
+       ``A_MEN`` high during the run
+   * - ``bist_en`` left out of ``bist_block``
+     - ``bist_midwindow``: enable on the edge before ``A_BIST_EN`` rose
+   * - bank ``A_BIST_EN`` tied low
+     - ``bist``: ``A_BIST_MEN`` high while ``A_BIST_EN`` is low
+   * - bank wrapper with ``A_DLY`` tied low
+     - ``apb_map``: ``A_DLY`` is not 1
+   * - bank generate block renamed
+     - ``apb_map``: no macro number for the model
+   * - checkerboard even bit equal to the odd bit, in every collar
+     - ``bist_faults``: the bridge in partition 0 passes
+   * - table fail flags left out of the pass flag
+     - ``bist_faults``: the table stuck bits pass
+   * - table fault placed at word 300, which BIST never reads
+     - ``bist_faults``: the faulty word was never read
+
+For example, with the bank enable tied high ``bist`` fails with::
+
+   BENCH FAIL mfi_tb.dut.u_part0.u_banks.g_bank[0].u_bank.u_macro.u_pins: enable on the edge before A_BIST_EN went to 1
+
+With the table's fail flags left out of the pass flag, ``bist_faults`` fails
+with::
+
+   BENCH FAIL cycle 77273: stuck-at-0 bit 12 at word 254 of macro 16: test_bist_pass is 1
+
+Remaining survivors
+-------------------
+
+Top (``signoff/mfi_top.toml``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no check shows it
    * - 5, scan enable inverted at the capture clock gate of table macro 1
      - The capture register is then clocked every cycle. ``A_DOUT`` changes
        only on a read, and every read opens the gate on the next edge, so
        the register holds the same word whenever it is used. The only
        difference is its value after a core reset (the macro's last word
        against 0), and it is always read again before anything uses it.
-   * - 7, checkerboard even bit stuck at the pattern's invert bit in the
-       collar of partition 0
-     - The collar writes and expects the same wrong pattern, so good banks
-       pass. Only the march data left in the banks differs, and a window
-       writes every bank word before it integrates.
+       The macro pins don't change, so the models see nothing either.
    * - 8, bit 9 of the port address register of bank 3 in partition 1
        inverted
      - Loads and lane reads share that register, so the window is stored at
        a permuted address and read back from there. BIST uses the macro's
-       own BIST address pins.
-   * - 17, ``bist_block`` stuck at 0 at the banks of partition 0
-     - The bank port then passes the schedule's one read in the cycle in
-       which ``bist_en`` arrives. That read lands one cycle before
-       ``A_BIST_EN`` rises and only changes the lanes' data, whose peaks are
-       never read: the top drops that window, and hypothesis 0 of the next
-       window rewrites every peak. Only the macro's rule on operations next
-       to an ``A_BIST_EN`` change would show it, and the kit's model doesn't
-       check that rule.
-   * - 26, bit 8 of the bit offset ``124*lane_slot[l] + 31*f + 24`` into a
+       own BIST address pins, so neither the march nor a planted fault sees
+       the permuted address.
+   * - 27, bit 8 of the bit offset ``124*lane_slot[l] + 31*f + 24`` into a
        record slot inverted
      - The offset never exceeds 241, so bit 8 is always 0. The simulator
        narrows the index of the part select to the eight bits that address
        the 248-bit slot, so the inverted bit is dropped, and the workload
        run gives every result right with this mutant.
-   * - 93 (control), bank 0 enable of partition 0 stuck at 1
-     - An enabled macro with neither read nor write enable does nothing.
-       The write and read enables follow the requests without the BIST
-       block, so this adds the same single read as mutant 17.
-   * - 96 (control), ``!(|table_fail)`` stuck at 1 in the pass flag
-     - The table's fail flags rise only when a macro reads back wrong data,
-       which fault-free models never do. A table access during a run
-       completes with ``pslverr`` and never reaches the macros, so no input
-       can plant a fault.
 
 Partition (``signoff/mfi_part.toml``)
--------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no port shows it
+     - Why no check shows it
    * - 5, the read enable of bank 0 stuck at 1
-     - A load write then also passes its data to ``A_DOUT``. The first load
-       of the next window is at the macro's pins three cycles after the
-       last lane read of a window (measured in the workload run), so its
-       data reaches the capture register one edge after the lane has
-       sampled that read. Loads never meet a BIST read.
-   * - 7, ``bist_en`` left out of the BIST block
-     - The block starts a cycle late, which lets one more bank read through
-       before ``A_BIST_EN`` rises. As top mutant 17, only the macro's timing
-       rule would show it.
+     - A load write becomes a write-through, which the datasheet allows, so
+       the models accept it. Its data reaches the capture register one edge
+       after the lane has sampled the last read of the previous window (the
+       first load is at the pins three cycles after that read in the
+       workload run). With ``A_MEN`` low the stuck enable does nothing, and
+       ``A_MEN`` is low next to every ``A_BIST_EN`` change.
    * - 8, the scan bypass of the reset synchronizer stuck off
      - In scan the partition then leaves reset two edges after the top. The
        first load word reaches its registers on the third edge, and the
@@ -107,19 +190,33 @@ Partition (``signoff/mfi_part.toml``)
        step of ``reset_core`` offers a window from the release and passes
        on this mutant.
    * - 28, ``bist_fail`` without reset
-     - The flags are set only by a read mismatch, which good banks never
-       give. They reach the controller only at the end of a run, and every
-       run clears them at its start.
+     - ``bist_faults`` now sets a flag and then resets the core, so the
+       stale flag does exist. Every run clears the flags at its start, long
+       before the map is sampled, and the map reaches ``BIST_FAIL`` only at
+       the end of a run. A copy of the collar without that reset passes
+       ``bist_faults``.
    * - 30, ``hyp_valid`` stuck at 1 in the slot load
      - The slot is then reloaded every cycle from the top's hub registers,
        which change only with a record, with a core reset, or with a record
        that a BIST start cancels. In the last two cases the partition stops
        at once, and the slot is written again before the next integration
        uses it.
-   * - 99 (control), the enable of bank 2 stuck at 1
-     - As top mutant 93.
    * - 108 (control), the reset synchronizer's stages without reset
      - The partition then finishes its current integration after a core
        reset. The next integration needs a full new window, whose loads win
        the bank port over any late read, and hypothesis 0 rewrites every
-       peak.
+       peak. A BIST start after such a reset blocks the late reads through
+       ``bist_block`` like any others.
+
+Not run
+-------
+
+The ``gatesim`` check was not run in this round. Instead the bench was built
+on the final netlists of both levels from the last whole sign-off (each as
+that check flattens it, with the command's own build line and the bench
+models in place of the kit's). All eleven runs pass on both from a random
+start (``+verilator+rand+reset+2``), and on the partition's netlist the
+three BIST runs also pass from all ones, so the models find their macro
+numbers in the flattened names. Those
+netlists predate the distributor change, and the synthesized netlists were
+not tried.
