@@ -100,6 +100,182 @@ read_constraints
 estimate_parasitics -placement
 report_stage cts_tree
 
+# With late_subtree_limit_ns set, a clock buffer whose flops all arrive
+# late, by more than the limit on average against the flops' mean, is hung
+# on a tree net near it that switches earlier by about as much. At the top,
+# the spectra registers at the spine's west end hang on a branch that the
+# H-tree reaches over 1.2 mm of wire, and arrived about 0.5 ns late on
+# placement estimates (run 9).
+proc clock_subtree_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc advance_late_subtrees {limit} {
+  set block [ord::get_db_block]
+  lassign [clock_arrivals] flops
+  lassign [spread $flops] first last mean
+
+  # Late subtrees, the largest first
+  set late_ones {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks [clock_subtree_sinks $net]
+    set arrivals {}
+    foreach sink $sinks {
+      if {[[[$sink getInst] getMaster] isBlock]} {
+        set arrivals {}
+        break
+      }
+      set pin [get_pins -quiet [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+      set arrival [expr {$pin eq "" ? "" : [get_property $pin arrival_max_rise]}]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+    if {![llength $arrivals]} {
+      continue
+    }
+    lassign [spread $arrivals] low high subtree_mean
+    set late [expr {$subtree_mean - $mean}]
+    if {$late > $limit && $low - $mean > $limit / 2} {
+      lappend late_ones [list [llength $sinks] $inst $late $sinks]
+    }
+  }
+
+  set count 0
+  set moved {}
+  foreach entry [lsort -integer -decreasing -index 0 $late_ones] {
+    lassign $entry size inst late sinks
+    set name [$inst getName]
+    set overlap 0
+    foreach sink $sinks {
+      if {[dict exists $moved $sink]} {
+        set overlap 1
+        break
+      }
+    }
+    if {$overlap} {
+      continue
+    }
+
+    # Tree nets near the buffer whose driver switches earlier than its
+    # present one by at least the lateness, with room under the fanout
+    # limit. What a net gains beyond the lateness is taken up by a chain of
+    # skew buffers beside the buffer.
+    set input [$inst findITerm A]
+    set parent [$input getNet]
+    set parent_arrival [get_property [get_pins [[[$parent getFirstOutput] getInst] getName]/X] arrival_max_rise]
+    lassign [$inst getLocation] x0 y0
+    lassign [[[$parent getFirstOutput] getInst] getLocation] x y
+    set parent_distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    set reach [ord::microns_to_dbu 400]
+
+    # The buffer's own ancestors are candidates too: they lie about as far
+    # from it as its present driver does
+    set candidates $::clock_tree_nets
+    set ancestor $parent
+    while {[set driver [$ancestor getFirstOutput]] ne "NULL" \
+        && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+      set ancestor [[[$driver getInst] findITerm A] getNet]
+      if {$ancestor eq "NULL"} {
+        break
+      }
+      lappend candidates $ancestor
+    }
+    set best ""
+    set best_error [expr {$late / 2}]
+    foreach net $candidates {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || $net eq $parent || [llength [$net getITerms]] > 8} {
+        continue
+      }
+      set driver_inst [$driver getInst]
+      if {$driver_inst eq $inst} {
+        continue
+      }
+      lassign [$driver_inst getLocation] x y
+      set distance [expr {max(0, abs($x - $x0) + abs($y - $y0) - $parent_distance)}]
+      if {$distance > $reach} {
+        continue
+      }
+      set pin [get_pins -quiet [$driver_inst getName]/[[$driver getMTerm] getName]]
+      set arrival [expr {$pin eq "" ? "" : [get_property $pin arrival_max_rise]}]
+      if {$arrival eq ""} {
+        continue
+      }
+      set gain [expr {$parent_arrival - $arrival}]
+      set stages [expr {max(0, int(round(($gain - $late) / $::skew_buffer_delay_ns)))}]
+      set error [expr {abs($late - $gain + $stages * $::skew_buffer_delay_ns) \
+        + 0.1 * $distance / $reach + 0.005 * $stages}]
+      if {$error < $best_error} {
+        set best [list $net $stages $gain]
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    lassign $best net stages gain
+    $input disconnect
+    set master [[ord::get_db] findMaster $::skew_buffer]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set chain [odb::dbInst_create $block $master [unique_name tree_delay]]
+      set output [odb::dbNet_create $block [$chain getName]_net]
+      $output setSigType CLOCK
+      $chain setLocation $x0 $y0
+      $chain setPlacementStatus PLACED
+      [$chain findITerm A] connect $net
+      [$chain findITerm X] connect $output
+      set net $output
+    }
+    $input connect $net
+    foreach sink $sinks {
+      dict set moved $sink 1
+    }
+    puts [format "Cts: %s, %d flops late by %.3f ns, hung %.3f ns earlier through %d skew buffers" \
+      $name $size $late $gain $stages]
+    incr count
+  }
+  return $count
+}
+if {[info exists late_subtree_limit_ns]} {
+  set clock_tree_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [string match clknet_* [$net getName]]} {
+      lappend clock_tree_nets $net
+    }
+  }
+  for {set pass 0} {$pass < 3 && [advance_late_subtrees $late_subtree_limit_ns]} {incr pass} {
+    estimate_parasitics -placement
+  }
+  read_constraints
+  estimate_parasitics -placement
+}
+
 # Nets of the tree below a root net, through its buffers and inverters
 proc tree_nets {root} {
   set nets [list $root]
@@ -250,6 +426,10 @@ proc branch_sram_clocks {buffer tries} {
 }
 if {[info exists sram_clock_branch]} {
   branch_sram_clocks $sram_clock_branch $sram_clock_tries
+
+  # The timer keeps the clock network it found before the branches, so a
+  # branch buffer's output counted as unclocked until the SDC was read again
+  read_constraints
 } else {
   attach_sram_clocks
 }

@@ -12,6 +12,9 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 150
 
+# Leaf subtrees that arrive late by more than this are hung higher up
+set late_subtree_limit_ns 0.15
+
 # Hold is repaired with a small margin over the fast corner
 set hold_margin_ns 0.1
 
@@ -29,7 +32,7 @@ set skew_buffer_delay_ns 0.12
 # short of global route (run 7).
 set sram_masters [list $table_master]
 set sram_clock_branch sg13g2_buf_8
-set sram_clock_tries 8
+set sram_clock_tries 16
 set macro_lead_min_ns 0.1
 set macro_lead_max_ns 0.3
 set macro_lead_target_ns 0.15

@@ -41,10 +41,12 @@ set scan_enable_port test_scan_en
 set scan_clock clk
 
 # Port registers and their logic, moved beside their pins after global
-# placement: the spectra at the spine's west end, the results at its east end
+# placement: the spectra at the spine's west end. The result merge stays at
+# the hub, because its queue takes the peaks of all four partitions there.
+# Moved to the east end in run 9, it and the table macro's read data
+# overflowed global route at the spine's east end by 30,094 (GRT-0116).
 set port_clusters {
   spectra {spec_*} west
-  results {res_*} east
 }
 
 # Placement. The partitions count as used area, so repair may fill the
