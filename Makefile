@@ -230,6 +230,15 @@ check-antenna-strict: $(BUILD)/mfi_top/final.gds
 own-checks: check-reset-xprop check-scan-shift check-bist-netlist check-final-mfi_part check-final-mfi_top \
 	check-flat-timing check-ir-drop check-broadcast check-dout-trace check-antenna-strict
 
+# Layout pictures of both levels from their final GDS, committed files; the
+# caption names the run given as RUN
+pictures: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds
+	@test -n "$(RUN)" || { echo "pictures: give the run, for example make pictures RUN=9"; exit 1; }
+	for block in $(BLOCKS); do \
+	  $${PYTHON_EXE:-python3} scripts/layout_picture.py --gds $(BUILD)/$$block/final.gds --block $$block \
+	    --width 1000 --out runs/$${block}_final.png --caption "$$block, final GDS of run $(RUN)"; \
+	done
+
 # Scan chain map at the top's pins, a committed file
 scan-map: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds
 	scripts/scan_map.sh runs/scan_chain_map.txt
@@ -237,7 +246,7 @@ scan-map: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds
 # The README's test command
 ci: ci-model check-reset-xprop ci-signoff-mfi_part ci-signoff-mfi_top ci-flow ci-early-mfi_part ci-early-mfi_top
 
-.PHONY: ci ci-model ci-signoff-mfi_part ci-signoff-mfi_top ci-early-mfi_part ci-early-mfi_top own-checks check-reset-xprop check-scan-shift check-bist-netlist scan-map check-flat-timing check-ir-drop check-broadcast check-dout-trace check-antenna-strict
+.PHONY: pictures ci ci-model ci-signoff-mfi_part ci-signoff-mfi_top ci-early-mfi_part ci-early-mfi_top own-checks check-reset-xprop check-scan-shift check-bist-netlist scan-map check-flat-timing check-ir-drop check-broadcast check-dout-trace check-antenna-strict
 
 # Whole sign-off of both levels, the partition first, since the top's check
 # of levels reads the partition's verdict. The top runs even when the
