@@ -7,8 +7,9 @@
 // bin, and the low and high halves of a beat go to the lower and upper
 // partition of the cell's column. A beat with spec_first restarts the count,
 // and after a reset or a flush the port drops beats until a first beat comes.
-// The window's last beat is decoded from the registered count, so spec_first
-// only selects between it and the start of a window on the way to spec_ready.
+// The next count and the window's last beat are decoded from the registered
+// count alone, so spec_first only selects between them and the start of a
+// window on its way to the port registers.
 module mfi_top_distributor (
   input  logic        clk,
   input  logic        rst_n,
@@ -42,6 +43,7 @@ module mfi_top_distributor (
   logic [12:0] count_q;
   logic        count_full_q;
   logic [12:0] beat;
+  logic [12:0] count_inc;
   logic [12:0] beat_next;
   logic        accept;
   logic        take;
@@ -58,7 +60,8 @@ module mfi_top_distributor (
   assign accept = spec_valid && ready_q;
   assign take = accept && (spec_first || (state_q == LOAD)) && !flush;
   assign beat = spec_first ? 13'd0 : count_q;
-  assign beat_next = beat + 13'd1;
+  assign count_inc = count_q + 13'd1;
+  assign beat_next = spec_first ? 13'd1 : count_inc;
   assign last = take && !spec_first && count_full_q;
 
   always_comb begin
@@ -88,7 +91,7 @@ module mfi_top_distributor (
       ready_q <= !flush && (state_next != HOLD);
       if (take) begin
         count_q <= beat_next;
-        count_full_q <= &beat_next;
+        count_full_q <= !spec_first && (&count_inc);
       end
       loaded_q <= last;
       resync_q <= accept && (spec_first ? (state_q == LOAD) : (state_q == SEEK));
