@@ -128,6 +128,19 @@ proc clock_subtree_sinks {net} {
   return $sinks
 }
 
+# The first driver above a clock net that is no buffer: a clock gate's
+# output or, for the root, the net itself
+proc clock_source {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
 proc advance_late_subtrees {limit} {
   set block [ord::get_db_block]
   lassign [clock_arrivals] flops
@@ -188,9 +201,20 @@ proc advance_late_subtrees {limit} {
     # skew buffers beside the buffer.
     set input [$inst findITerm A]
     set parent [$input getNet]
-    set parent_arrival [get_property [get_pins [[[$parent getFirstOutput] getInst] getName]/X] arrival_max_rise]
+    set parent_driver [$parent getFirstOutput]
+    if {$parent_driver eq "NULL"} {
+      continue
+    }
+    set pin [get_pins -quiet [[$parent_driver getInst] getName]/[[$parent_driver getMTerm] getName]]
+    set parent_arrival [expr {$pin eq "" ? "" : [get_property $pin arrival_max_rise]}]
+    if {$parent_arrival eq ""} {
+      continue
+    }
+
+    # Only nets behind the same clock gate, or the same root
+    set source [clock_source $parent]
     lassign [$inst getLocation] x0 y0
-    lassign [[[$parent getFirstOutput] getInst] getLocation] x y
+    lassign [[$parent_driver getInst] getLocation] x y
     set parent_distance [expr {abs($x - $x0) + abs($y - $y0)}]
     set reach [ord::microns_to_dbu 400]
 
@@ -219,7 +243,7 @@ proc advance_late_subtrees {limit} {
       }
       lassign [$driver_inst getLocation] x y
       set distance [expr {max(0, abs($x - $x0) + abs($y - $y0) - $parent_distance)}]
-      if {$distance > $reach} {
+      if {$distance > $reach || [clock_source $net] ne $source} {
         continue
       }
       set pin [get_pins -quiet [$driver_inst getName]/[[$driver getMTerm] getName]]
@@ -240,6 +264,7 @@ proc advance_late_subtrees {limit} {
       continue
     }
     lassign $best net stages gain
+    set target [$net getName]
     $input disconnect
     set master [[ord::get_db] findMaster $::skew_buffer]
     for {set stage 0} {$stage < $stages} {incr stage} {
@@ -256,8 +281,8 @@ proc advance_late_subtrees {limit} {
     foreach sink $sinks {
       dict set moved $sink 1
     }
-    puts [format "Cts: %s, %d flops late by %.3f ns, hung %.3f ns earlier through %d skew buffers" \
-      $name $size $late $gain $stages]
+    puts [format "Cts: %s, %d flops late by %.3f ns, hung on %s, %.3f ns earlier, through %d skew buffers" \
+      $name $size $late $target $gain $stages]
     incr count
   }
   return $count

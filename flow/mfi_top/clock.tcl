@@ -13,7 +13,7 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 150
 
 # Leaf subtrees that arrive late by more than this are hung higher up
-set late_subtree_limit_ns 0.15
+set late_subtree_limit_ns 0.3
 
 # Hold is repaired with a small margin over the fast corner
 set hold_margin_ns 0.1
