@@ -67,8 +67,10 @@ command = "scripts/dout_trace.sh"
 says = "FAIL: mfi_part/u_banks.g_bank[2].u_bank.u_macro A_DOUT[7] reaches pin A0 of mux2_1"
 needs = ["build/mfi_part/final.v", "build/mfi_top/final.v"]
 
+# The top's GDS is replaced by a small layout with one long wire on a gate
 [[fault]]
 name = "antenna_long_wire"
-build = "python3 tests/faults/antenna_long_wire.py --out build/faults/antenna_long_wire.gds"
-command = "scripts/antenna_strict.sh --gds build/faults/antenna_long_wire.gds --top antenna_long_wire --out build/faults/antenna"
+build = "python3 tests/faults/antenna_long_wire.py --out build/mfi_top/final.gds --top mfi_top"
+command = "scripts/antenna_strict.sh --gds build/mfi_top/final.gds --top mfi_top"
 says = "FAIL: antenna ratio over 220"
+needs = ["build/mfi_top/final.gds"]

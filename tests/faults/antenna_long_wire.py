@@ -1,5 +1,5 @@
 # deliberate test bug: a 200 um Metal1 wire on one small gate with no diode, so the strict antenna check must fail
-# Run as: $PYTHON_EXE tests/faults/antenna_long_wire.py --out GDS [--driver-on-metal2]
+# Run as: $PYTHON_EXE tests/faults/antenna_long_wire.py --out GDS [--top CELL] [--driver-on-metal2]
 import argparse
 import os
 import xml.etree.ElementTree as ElementTree
@@ -8,6 +8,7 @@ import klayout.db as db
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--out", required=True)
+parser.add_argument("--top", default="antenna_long_wire", help="name of the top cell")
 parser.add_argument("--driver-on-metal2", action="store_true",
                     help="join a driver's diffusion to the wire's far end through Metal2")
 args = parser.parse_args()
@@ -24,7 +25,7 @@ for entry in ElementTree.parse(properties).getroot().iter("properties"):
 
 layout = db.Layout()
 layout.dbu = 0.001
-top = layout.create_cell("antenna_long_wire")
+top = layout.create_cell(args.top)
 
 
 def draw(layer, left, bottom, right, top_edge):
