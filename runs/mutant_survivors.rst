@@ -1,14 +1,16 @@
 Surviving mutants
 =================
 
-The draw below comes from ``signoff run --only
-lock,design,bench,coverage,mutants`` with four cores on each level, each
-with its own ``--out`` folder. The RTL is that of commit 211385c, in which
-the distributor decodes a window's last beat from a registered count, and
-the RTL has not changed since. The earlier draw was on the RTL of commit
-ed07fae. The distributor change renumbered one survivor of the top's general
-draw (the record slot index bit, 26 before and 27 now) and brought
-distributor mutants into the pools. The partition is tested through the
+The draw below comes from the whole sign-off runs of both levels in run 9,
+on the RTL of commit 019c50c, in which the distributor takes a window's last
+beat and its next count from registered state. The top catches 27 of 30 in
+the general draw and 20 of 20 in the control draw, the partition 26 of 30
+and 19 of 20, against bars of 26 and 14. The survivors are the same as in
+the draw with ``signoff run --only lock,design,bench,coverage,mutants`` on
+the RTL of commit 211385c. Against the RTL of commit ed07fae, the
+distributor change renumbered one survivor of the top's general draw (the
+record slot index bit, 26 before and 27 now) and brought distributor
+mutants into the pools. The partition is tested through the
 top's bench, with the mutant in all four placements.
 
 .. list-table::

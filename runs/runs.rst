@@ -171,6 +171,26 @@ routing.
      - 0
      - 0
      - 166,038
+   * - 9
+     - fda09c2
+     - mfi_part
+     - routed, GDS, whole sign-off (PASS)
+     - +0.334
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 356,956
+   * - 9
+     - fda09c2
+     - mfi_top
+     - routed, GDS, whole sign-off (FAIL on slack)
+     - -0.344
+     - -2.373
+     - +0.058
+     - 0
+     - 0
+     - 172,881
 
 From run 4 on the hold column is the fast corner after repair, with
 propagated clocks.
@@ -184,6 +204,9 @@ Records:
 * ``closure.rst``: runs 5 to 8, the outline at RTL freeze, the top's shift
   hold and electrical fixes, the SRAM clock lead and its delay buffers, and
   the own checks over both levels.
+* ``closure9.rst``: run 9, the spectra port path, the top's clock tree with
+  the port registers at the spine's west end, the table macros' clock
+  branches, diodes on the SRAM inputs, and the attempts at the top.
 * ``mutant_survivors.rst``: the mutants that no test catches, with reasons.
 * ``scan_chain_map.txt``: the chains at the top's pins, written by
   ``scripts/scan_map.sh`` from run 8.
