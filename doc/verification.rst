@@ -270,6 +270,8 @@ plants in a copy of the project and expects the script to catch.
        SRAM clock pin of both levels: insertion at most 5.1 ns, flop skew
        and all sinks within 0.7 ns, each SRAM 0 to 0.3 ns ahead of the
        flops' mean. Hold buffers under 10% of cell area on each level.
+       It also lists the worst path of every port at the slow corner with
+       its logic gates, buffers and routed wire (``port_paths.tsv``).
      - faults ``flat_late_clock_leaf``, ``flat_slow_partition_input``,
        ``flat_hold_buffers``
    * - ``scripts/ir_drop.sh``
@@ -277,7 +279,9 @@ plants in a copy of the project and expects the script to catch.
        which all 18 macros write, from a VCD of the assembled netlist, and
        the sum of the top's drop at the partitions' supply pins and the
        partition's own drop, per rail, for the BIST and the functional
-       workload: at most 1.5% per level and 3% in all.
+       workload: at most 1.5% per level and 3% in all. It names the pins
+       each rail is fed at, the current of each level and the worst
+       instance.
      - fault ``ir_drop_one_supply_pin``
    * - ``scripts/broadcast_latency.sh``
      - The register stages from each table macro's read data to every
@@ -293,6 +297,11 @@ plants in a copy of the project and expects the script to catch.
        data pin, a port or a bit without a register is a miss, because no
        read data leaves its level before the capture register.
      - fault ``dout_trace_mux``
+   * - ``scripts/antenna_strict.sh``
+     - The kit's antenna deck, made stricter at run time so that a diode
+       counts only where it joins the net below the metal judged, on the
+       top's GDS with the four partitions merged in: no ratio over 220.
+     - fault ``antenna_long_wire``
    * - ``scripts/scan_map.sh``
      - Writes the scan chain map at the top's pins (``runs/scan_chain_map.txt``)
        from the stitch reports of both levels.
