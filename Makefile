@@ -10,8 +10,8 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export TMPDIR := /tmp
 
 BLOCKS := mfi_part mfi_top
-STAGES := synth floorplan place_global place cts groute route finish
-ODB_STAGES := floorplan place_global place cts groute route
+STAGES := synth floorplan place_global place cts groute route eco finish
+ODB_STAGES := floorplan place_global place cts groute route eco
 
 # Design files from designs/NAME.json
 design_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["$(2)"]))')
@@ -43,6 +43,7 @@ stage_files_place := $(LIB)/common.tcl $(LIB)/place.tcl $(LIB)/picture.tcl
 stage_files_cts := $(LIB)/common.tcl $(LIB)/cts.tcl $(LIB)/picture.tcl
 stage_files_groute := $(LIB)/common.tcl $(LIB)/groute.tcl $(LIB)/picture.tcl
 stage_files_route := $(LIB)/common.tcl $(LIB)/route.tcl $(LIB)/picture.tcl
+stage_files_eco := $(LIB)/common.tcl $(LIB)/eco.tcl $(LIB)/picture.tcl
 stage_files_finish := $(LIB)/common.tcl $(LIB)/finish.tcl $(LIB)/picture.tcl
 stage_files_gds := $(LIB)/stream.py
 stage_files_abstract := $(LIB)/common.tcl $(LIB)/abstract.tcl
@@ -52,7 +53,8 @@ previous_place := place_global
 previous_cts := place
 previous_groute := cts
 previous_route := groute
-previous_finish := route
+previous_eco := route
+previous_finish := eco
 previous_gds := finish
 previous_abstract := finish
 
@@ -76,7 +78,7 @@ $(BUILD)/mfi_top/synth.v: $(views_mfi_top)
 
 define stage_stamp
 $(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(previous_$(2)).stamp FORCE
-	$$(call write_stamp,$$@,$(THREADS),$$(filter-out FORCE,$$^) $(stage_files_$(2)) $(call block_files,$(1)))
+	$$(call write_stamp,$$@,$(THREADS),$$(filter-out FORCE,$$^) $(stage_files_$(2)) $(call block_files,$(1)) $(if $(filter eco,$(2)),$(FLOW)/$(1)/eco.tcl))
 endef
 $(foreach block,$(BLOCKS),$(foreach stage,$(ODB_STAGES) finish gds,$(eval $(call stage_stamp,$(block),$(stage)))))
 $(foreach block,$(BLOCKS),$(eval $(call stage_stamp,$(block),abstract)))
@@ -117,7 +119,10 @@ $(BUILD)/%/groute.odb: $(BUILD)/%/groute.stamp $(BUILD)/%/cts.odb
 $(BUILD)/%/route.odb: $(BUILD)/%/route.stamp $(BUILD)/%/groute.odb
 	$(call openroad_stage,$*,route)
 
-$(BUILD)/%/final.odb: $(BUILD)/%/finish.stamp $(BUILD)/%/route.odb
+$(BUILD)/%/eco.odb: $(BUILD)/%/eco.stamp $(BUILD)/%/route.odb
+	$(call openroad_stage,$*,eco)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/finish.stamp $(BUILD)/%/eco.odb
 	$(call openroad_stage,$*,finish)
 
 # GDS streamed by KLayout from the final DEF

@@ -15,7 +15,7 @@ proc ::set_driving_cell {args} {}
 read_constraints
 rename ::set_driving_cell {}
 rename ::set_driving_cell_kept ::set_driving_cell
-read_spef $build_dir/final.spef
+read_spef [corner_spef $build_dir/final.spef $corner]
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/abstract.lef

@@ -299,18 +299,50 @@ proc stop_on_failures {stage} {
 }
 set rule_failures 0
 
-# Extracted parasitics, written as SPEF and read back for every corner
+# Extracted parasitics. The sign-off's extraction scales capacitance by
+# 1.12 at the slow corner (max RC) and by 0.88 at the fast (min RC), and
+# leaves the typical corner nominal; the flow does the same, so that its
+# slack and a block's timing views follow the sign-off's parasitics. The
+# nominal SPEF is written, with a scaled copy for each corner beside it
+# (NAME_slow.spef and so on), and the loaded corners read their copies.
+set extraction_scale {slow 1.12 typical 1.0 fast 0.88}
 proc extract_rc {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $spef
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  dict for {corner scale} $::extraction_scale {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+      puts "Error: $spef has no *C_UNIT 1 PF line to scale"
+      exit 1
+    }
+    set handle [open [corner_spef $spef $corner] w]
+    puts -nonewline $handle $scaled
+    close $handle
+  }
   if {[llength $::corners] == 1} {
-    read_spef $spef
+    read_spef [corner_spef $spef $::corners]
   } else {
     foreach corner $::corners {
-      read_spef -corner $corner $spef
+      read_spef -corner $corner [corner_spef $spef $corner]
     }
   }
+}
+proc corner_spef {spef corner} {
+  return [file rootname $spef]_$corner.spef
+}
+
+# Router DRC markers, one per violation in the report; -1 without a report
+proc count_router_markers {file} {
+  if {![file exists $file]} {
+    return -1
+  }
+  set handle [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $count
 }
 
 # Standard cells only, in um2; the cells whose names match the pattern

@@ -4,7 +4,7 @@ set scan_stitched 1
 set corners {slow fast}
 set clock_tree_built 1
 
-load_stage route
+load_stage eco
 set_routing
 
 # Plain fill only: the decap cells break Metal1 spacing in the kit's deck

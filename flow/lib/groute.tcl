@@ -104,8 +104,10 @@ puts "Groute: $sram_diodes SRAM input diodes"
 global_connect
 detailed_placement
 
-# Global route
+# Global route. The router writes its congestion report only when it
+# overflows, so a report left from an earlier run is deleted first.
 set congestion_report $report_dir/groute_congestion.rpt
+file delete -force $congestion_report
 pin_access
 global_route -congestion_report_file $congestion_report -congestion_iterations 50 \
   -verbose

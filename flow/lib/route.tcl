@@ -24,17 +24,7 @@ foreach round {1 2 3} {
 }
 check_antennas -report_file $report_dir/route_antennas.rpt -report_violating_nets
 
-# Router DRC markers, one per violation in the report
-proc count_markers {file} {
-  if {![file exists $file]} {
-    return -1
-  }
-  set handle [open $file]
-  set count [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-  return $count
-}
-set markers [count_markers $report_dir/route_drc.rpt]
+set markers [count_router_markers $report_dir/route_drc.rpt]
 if {$markers != 0} {
   fail "the router left $markers DRC markers, see $report_dir/route_drc.rpt"
 }

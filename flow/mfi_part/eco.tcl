@@ -1,1 +1,2 @@
-# Changes to the frozen partition database, applied in order by the ECO stage
+# ECO stage of mfi_part, on the routed database: the settings in
+# flow/lib/eco.tcl serve as they are

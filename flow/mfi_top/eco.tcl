@@ -1,1 +1,2 @@
-# Changes to the frozen top database, applied in order by the ECO stage
+# ECO stage of mfi_top, on the routed database: the settings in
+# flow/lib/eco.tcl serve as they are
