@@ -302,7 +302,7 @@ set rule_failures 0
 # Extracted parasitics. The sign-off's extraction scales capacitance by
 # 1.12 at the slow corner (max RC) and by 0.88 at the fast (min RC), and
 # leaves the typical corner nominal; the flow does the same, so that its
-# slack and a block's timing views follow the sign-off's parasitics. The
+# slack follows the sign-off's parasitics. The
 # nominal SPEF is written, with a scaled copy for each corner beside it
 # (NAME_slow.spef and so on), and the loaded corners read their copies.
 set extraction_scale {slow 1.12 typical 1.0 fast 0.88}
@@ -343,6 +343,51 @@ proc count_router_markers {file} {
   set count [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
   return $count
+}
+
+# Detailed route, then diodes and a reroute for the antennas that the router
+# leaves, in up to three rounds. The router's markers go to STAGE_drc.rpt.
+proc route_with_antennas {stage} {
+  set route_args [list -output_drc $::report_dir/${stage}_drc.rpt -drc_report_iter_step 5 -verbose 1]
+  detailed_route {*}$route_args
+  foreach round {1 2 3} {
+    if {![check_antennas]} {
+      break
+    }
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::report_dir/${stage}_antennas.rpt -report_violating_nets
+}
+
+# The checks of a routed stage, its database, its extraction and reports.
+# Extraction drops the router's patches, so the database is written first.
+proc end_routed_stage {stage markers} {
+  if {$markers != 0} {
+    fail "the router left $markers DRC markers, see $::report_dir/${stage}_drc.rpt"
+  }
+  set antennas [check_antennas]
+  if {$antennas} {
+    fail "$antennas nets break the antenna rules, see $::report_dir/${stage}_antennas.rpt"
+  }
+  if {![design_is_routed]} {
+    fail "the design has unrouted nets"
+  }
+  global_connect
+  check_placement -verbose
+  check_macros
+  check_supplies
+  check_unconstrained
+  stop_on_failures $stage
+
+  write_stage $stage
+  extract_rc $::build_dir/$stage.spef
+  report_stage $stage
+  set file [open $::report_dir/$stage.summary.rpt a]
+  puts $file "router_drc $markers"
+  puts $file "antenna_nets $antennas"
+  close $file
+  save_picture $stage
 }
 
 # Standard cells only, in um2; the cells whose names match the pattern

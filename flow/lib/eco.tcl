@@ -103,15 +103,7 @@ proc eco_round {} {
     }
   }
 
-  set route_args [list -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
-  detailed_route {*}$route_args
-  foreach pass {1 2 3} {
-    if {![check_antennas]} {
-      break
-    }
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-    detailed_route {*}$route_args
-  }
+  route_with_antennas eco
 }
 
 set congestion_report $report_dir/eco_congestion.rpt
@@ -125,36 +117,9 @@ set slow_slack [worst_slack slow max]
 set fast_hold [worst_slack fast min]
 puts [format "Eco: setup %.3f ns, hold %.3f ns on the routed database" $slow_slack $fast_hold]
 
-# One round: extraction drops the router's patches, so the database is
-# written before the result is extracted
 set markers 0
 if {$slow_slack < $eco_setup_margin_ns || $fast_hold < 0} {
   eco_round
   set markers [count_router_markers $report_dir/eco_drc.rpt]
-  check_antennas -report_file $report_dir/eco_antennas.rpt -report_violating_nets
 }
-if {$markers != 0} {
-  fail "the router left $markers DRC markers, see $report_dir/eco_drc.rpt"
-}
-set antennas [check_antennas]
-if {$antennas} {
-  fail "$antennas nets break the antenna rules, see $report_dir/eco_antennas.rpt"
-}
-if {![design_is_routed]} {
-  fail "the design has unrouted nets"
-}
-global_connect
-check_placement -verbose
-check_macros
-check_supplies
-check_unconstrained
-stop_on_failures eco
-
-write_stage eco
-extract_rc $build_dir/eco.spef
-report_stage eco
-set file [open $report_dir/eco.summary.rpt a]
-puts $file "router_drc $markers"
-puts $file "antenna_nets $antennas"
-close $file
-save_picture eco
+end_routed_stage eco $markers
