@@ -11,12 +11,17 @@ formats are given in the *Interface of lismore-mfi*, and the design and its
 budgets in the *Specification of lismore-mfi*. These notes collect what the
 chip around the block must provide and what it can rely on.
 
-Measured figures come from run 8, the flow of commit abcba6a (see *Runs*),
-from the whole sign-off runs of both levels on its databases, and from our
-own checks on the same databases. Every table names its source, so that a
-later run can replace the figures row by row. The block is not signed off.
-Flat timing over both levels misses setup by 0.098 ns on one spectra path at
-the slow corner, and the section "What was run" lists the other open items.
+Measured figures come from run 10, the flow of commit c9cd8a9 (see *Runs*),
+from the whole sign-off runs of both levels on its databases, and from the
+project's own checks on the same databases. Every table names its source, so
+that a later run can replace the figures row by row. A figure that names
+another run has no run-10 value yet. The whole sign-off run of ``mfi_top`` on
+run 10 ends SIGNOFF PASS, with 31 checks passed, none failed, and frozen,
+rebuilt and record not applicable. That of ``mfi_part`` ends SIGNOFF PASS
+with 29 checks passed. Flat timing over both levels on the sign-off's
+parasitics passes, with +0.175 ns of setup at the slow corner on the hub
+path from the BIST start synchronizer into the table's write data. The
+section "What was run" lists what has not been run on run 10.
 
 What the block needs from the chip
 ----------------------------------
@@ -106,11 +111,11 @@ Clocks
 series, the top's from the west edge along the spine to the partition clock
 pins, and each partition's from there to its sinks. ``pclk`` reaches only the
 APB slave and its side of the crossing, in the top. The table gives the
-arrival of ``clk`` at all 8,502 flops and 18 macros, measured flat over both
+arrival of ``clk`` at all 8,503 flops and 18 macros, measured flat over both
 levels on the sign-off's parasitics of each corner by ``make
 check-flat-timing``. Arrivals are late and rising, with the 5% late derate.
 
-.. list-table:: ``clk`` at every sink, flat over both levels (run 8)
+.. list-table:: ``clk`` at every sink, flat over both levels (run 10)
    :header-rows: 1
 
    * - Corner
@@ -121,35 +126,37 @@ check-flat-timing``. Arrivals are late and rising, with the 5% late derate.
      - All sinks within (ns)
      - Macro lead (ns)
    * - slow, 1.08 V, 125 C
-     - 1.968
-     - 2.139
-     - 2.237
-     - 0.260
-     - 0.269
-     - -0.039 to 0.170
+     - 1.934
+     - 2.186
+     - 2.341
+     - 0.310
+     - 0.407
+     - 0.094 to 0.252
    * - typical, 1.2 V, 25 C
-     - 1.271
-     - 1.402
-     - 1.456
-     - 0.185
-     - 0.185
-     - -0.020 to 0.110
+     - 1.259
+     - 1.431
+     - 1.504
+     - 0.191
+     - 0.245
+     - 0.064 to 0.172
    * - fast, 1.32 V, -40 C
-     - 0.864
-     - 0.987
-     - 1.044
-     - 0.180
-     - 0.180
-     - -0.011 to 0.075
+     - 0.885
+     - 1.008
+     - 1.062
+     - 0.164
+     - 0.177
+     - 0.040 to 0.124
 
 The latest sink is the insertion delay, limited to 5.1 ns, and all sinks must
 lie within 0.7 ns of each other. The macro lead is how far a macro's clock
-arrives ahead of the flops' mean, planned at 0 to 0.3 ns. Table macro 0
-arrives after the mean at every corner, which is one of the open items. The
-typical parasitics are the flow's own extraction. On that extraction, which
-the flow applies at every corner, run 8 gives 2.170 ns of insertion and
+arrives ahead of the flops' mean, planned at 0 to 0.3 ns. In run 10 every
+macro arrives ahead of the mean at every corner. The typical parasitics are
+the flow's own extraction, and in run 10 the slow and fast files equal the
+flow's copies scaled for those corners. The flow of run 8 read its nominal
+extraction at every corner, and on it run 8 gives 2.170 ns of insertion and
 0.247 ns of flop skew at the slow corner, and 1.081 ns and 0.190 ns at the
-fast corner.
+fast corner. Flat timing of run 10 was run on the sign-off's parasitics
+only.
 
 The port budgets count from the mean clock arrival at the registers, taken
 midway between the early and late derates. The Doppler engine and the
@@ -158,7 +165,7 @@ APB master at the ``pclk`` mean. A chip tree that reaches them earlier or
 later moves every port budget by the difference. The top's own sign-off
 gives these means, and how far the port registers lie from them:
 
-.. list-table:: Mean clock arrival at the registers, sign-off of ``mfi_top`` (run 8)
+.. list-table:: Mean clock arrival at the registers, sign-off of ``mfi_top`` (run 10)
    :header-rows: 1
 
    * - Corner
@@ -167,25 +174,25 @@ gives these means, and how far the port registers lie from them:
      - ``pclk`` mean (ns)
      - ``pclk`` port registers within (ns)
    * - slow
-     - 1.990
-     - 0.123
-     - 0.547
-     - 0.005
+     - 2.054
+     - 0.125
+     - 0.573
+     - 0.016
    * - typical
-     - 1.282
-     - 0.071
-     - 0.348
-     - 0.005
+     - 1.325
+     - 0.092
+     - 0.372
+     - 0.015
    * - fast
-     - 0.882
-     - 0.066
-     - 0.235
-     - 0.005
+     - 0.916
+     - 0.068
+     - 0.259
+     - 0.015
 
-There are 255 port registers on ``clk`` and 84 on ``pclk``. No flat figures
-exist for ``pclk``, because the flat check measures ``clk`` alone. Every
-``pclk`` register is in the top, so the top's sign-off times the whole
-``pclk`` tree, but it reports only the mean and the port registers. The
+In run 10 there are 256 port registers on ``clk`` and 84 on ``pclk``. No
+flat figures exist for ``pclk``, because the flat check measures ``clk``
+alone. Every ``pclk`` register is in the top, so the top's sign-off times the
+whole ``pclk`` tree, but it reports only the mean and the port registers. The
 latest ``pclk`` arrival and the skew over all ``pclk`` registers have not
 been printed.
 
@@ -227,7 +234,7 @@ on the seventh. While ``rst_n`` is low, ``spec_ready``, ``res_valid``,
 ``test_bist_done`` and ``test_bist_pass`` are 0, and while ``presetn`` is low
 ``pready`` and ``pslverr`` are 0. In ``test_mode`` the synchronizers are
 bypassed and the resets act directly. The memory BIST check on the assembled
-netlists of run 8 starts with both resets at their minimum lengths.
+netlists of run 10 starts with both resets at their minimum lengths.
 
 Spectra
 -------
@@ -362,9 +369,10 @@ sign-off's power check of each level, averaged over the testbench's
 ``workload`` run (533.88 us), in which the top counts each partition with the
 partition's own figure. In BIST it comes from ``make check-ir-drop``, over 240
 cycles of the first march element, in which all 18 macros write every cycle.
-That is the heaviest part of a run, and 107.07 mW of it is in the macros.
+That is the heaviest part of a run, and in run 10 107.07 mW of it was in
+the macros (``scripts/ir_drop.sh`` on run 10's databases).
 
-.. list-table:: Power and current at the typical corner (run 8)
+.. list-table:: Power and current at the typical corner (run 10)
    :header-rows: 1
 
    * - Level
@@ -378,14 +386,14 @@ That is the heaviest part of a run, and 107.07 mW of it is in the macros.
      - 37.63
      - 31.4
    * - ``mfi_top``, its own cells and the table macros
-     - 7.01
-     - 5.8
-     - 19.22
+     - 7.24
+     - 6.0
+     - 19.24
      - 16.0
    * - whole block
-     - 88.44
-     - 73.7
-     - 169.76
+     - 88.67
+     - 73.9
+     - 169.77
      - 141.5
 
 Static IR drop is limited to 3% per rail from the block's TopMetal2 straps to
@@ -394,9 +402,10 @@ the top's drop at its supply pins. The analysis holds every strap at the ideal
 voltage, so the chip must feed all of them, and the drop of the chip's grid up
 to the straps comes on top of these figures. The functional figures are those
 of the sign-off's drop check of each level, and the BIST figures come from
-``make check-ir-drop``, which also adds the levels together.
+``scripts/ir_drop.sh`` (``make check-ir-drop``), which also adds the levels
+together. All figures are from run 10.
 
-.. list-table:: Static IR drop in % of 1.2 V (run 8)
+.. list-table:: Static IR drop in % of 1.2 V (run 10)
    :header-rows: 1
 
    * - Level
@@ -407,16 +416,16 @@ of the sign-off's drop check of each level, and the BIST figures come from
      - BIST VSS
    * - ``mfi_part``
      - 1.5
-     - 0.0426
-     - 0.0430
-     - 0.0387
-     - 0.0437
+     - 0.0427
+     - 0.0427
+     - 0.0390
+     - 0.0435
    * - ``mfi_top``, worst cell
      - 1.5
-     - 0.0538
-     - 0.0545
-     - 0.0543
-     - 0.0546
+     - 0.0608
+     - 0.0593
+     - 0.0617
+     - 0.0592
    * - ``mfi_top``, at the partitions' supply pins
      -
      - 0.0198
@@ -425,10 +434,10 @@ of the sign-off's drop check of each level, and the BIST figures come from
      - 0.0333
    * - sum of both levels
      - 3.0
-     - 0.0624
-     - 0.0610
-     - 0.0755
-     - 0.0770
+     - 0.0626
+     - 0.0607
+     - 0.0757
+     - 0.0768
 
 Floorplan and layers
 --------------------
@@ -446,10 +455,10 @@ Floorplan and layers
        on Metal5, TopMetal1 and TopMetal2. The abstract blocks every layer up
        to TopMetal2 over the whole outline
    * - size
-     - 18 SRAM macros and 74,063 cells without buffers and ties (17,752 in
-       each partition and 3,055 in the top, sign-off of run 8). After routing
-       the standard-cell area is 357,352 um2 per partition and 166,038 um2 in
-       the top (run 8)
+     - 18 SRAM macros and 74,083 cells without buffers and ties (17,752 in
+       each partition and 3,075 in the top, sign-off of run 10). After routing
+       and the ECO stage the standard-cell area is 356,956 um2 per partition
+       and 172,894 um2 in the top (flow summary of run 10)
 
 Partition
 ---------
@@ -502,9 +511,9 @@ time.
      - 5.0 ns (20 ns in shift), pin to register
      - 4.7 ns (19.7 ns in shift), register to pin
 
-In the partition's sign-off (run 8) the worst setup slack is +0.566 ns, on
+In the partition's sign-off (run 10) the worst setup slack is +0.502 ns, on
 ``ld_valid`` into a bank address register, and the worst output is
-``pk_mag[8]`` with +2.993 ns, both at the slow corner. Flat timing of run 8
+``pk_mag[8]`` with +3.032 ns, both at the slow corner. Flat timing of run 10
 finds no miss on a path across the partition pins.
 
 Test
@@ -517,7 +526,7 @@ Scan uses mux-D flops in ten chains. Chains 0 and 1 are the top's, and chains
 ``2p + 2`` and ``2p + 3`` those of partition ``p``. The scan chain map in the
 hand-off views lists each chain's flops in shift order.
 
-.. list-table:: Scan chains (run 8)
+.. list-table:: Scan chains (run 10)
    :header-rows: 1
 
    * - Chains
@@ -525,7 +534,7 @@ hand-off views lists each chain's flops in shift order.
      - Flops
    * - 0 and 1
      - ``mfi_top``
-     - 646 and 646
+     - 646 and 647
    * - ``2p + 2`` and ``2p + 3``
      - ``mfi_part``, each instance ``p``
      - 912 and 913
@@ -544,12 +553,12 @@ The tester shifts as follows:
    has flops, so a full load takes 913 cycles.
 5. To leave scan, lower ``rst_n`` before ``test_mode`` returns to 0.
 
-Our scan check on the final netlists of run 8 shifts random bits through all
+The scan check on the final netlists of run 10 shifts random bits through all
 ten chains together for 1,890 cycles and gets every bit back in order. It
 changes the inputs and samples the outputs at the falling edge of the 25 MHz
 clock. It holds ``test_mode`` and both resets constant, so steps 1 and 5 come
-from the interface and have not been simulated. Flat timing of run 8 in the
-shift mode gives +4.774 ns of setup at the slow corner and +0.080 ns of hold at
+from the interface and have not been simulated. Flat timing of run 10 in the
+shift mode gives +4.289 ns of setup at the slow corner and +0.044 ns of hold at
 the fast corner. A capture cycle (``test_mode`` = 1 with ``test_scan_en`` = 0)
 is neither constrained nor simulated.
 
@@ -558,7 +567,7 @@ Memory BIST
 
 A run tests all 18 macros at once with ``clk`` at 100 MHz, which is the only
 frequency the BIST mode is timed at. It takes at most 16,000 cycles, and
-15,371 in the check on the assembled netlists of run 8. Both resets must be
+15,371 in the check on the assembled netlists of run 10. Both resets must be
 released, and ``test_mode`` and ``test_scan_en`` must be 0.
 
 From the pins, the tester holds ``test_bist_start`` low for at least three
@@ -595,7 +604,7 @@ again and clears ``SPEC_RESYNC``, and the spectra port waits for the next
      - table macro 0 or 1 failed
 
 ``BIST_FAIL`` is cleared when a run starts. As an example, the BIST check of
-run 8 plants a stuck bit in bank 1 of partition 2. The run then ends with
+run 10 plants a stuck bit in bank 1 of partition 2. The run then ends with
 ``STATUS`` reading 0x0000_0002 (done, not passed) and ``BIST_FAIL`` reading
 0x0000_0200, which is bit 9 (4 x 2 + 1).
 
@@ -651,33 +660,44 @@ lines with the means of the section "Clocks".
 What was run
 ------------
 
-.. list-table:: Run 8 and the checks on its databases
+.. list-table:: Run 10 and the checks on its databases
    :header-rows: 1
 
    * - Check
      - Result
    * - flow of both levels to GDS
-     - routed with no violations
+     - routed with no violations. The ECO stage changed nothing in the
+       partition. In the top it resized five cells on the hub path, swapped
+       pins on two and routed 18 nets again, with no router DRC marker and
+       no antenna violation
    * - whole sign-off of ``mfi_part``
-     - OPEN on its mutant bar alone. Setup +0.566 ns, hold +0.077 ns, drc
-       and lvs clean
+     - SIGNOFF PASS, 29 checks passed. Setup +0.502 ns, hold +0.071 ns, drc
+       and lvs clean, mutants 26 of 30 and 19 of 20 in the control draw
    * - whole sign-off of ``mfi_top``
-     - OPEN on its mutant bar, on the check of levels, which waits for a
-       passing partition, and on three planted faults of flat timing that
-       can't be shown while flat timing fails. Setup +0.109 ns, hold
-       +0.101 ns, drc and lvs clean with the partitions as black boxes
+     - SIGNOFF PASS, 31 checks passed, none failed. Setup +0.370 ns, hold
+       +0.073 ns, drc and lvs clean with the partitions as black boxes,
+       mutants 27 of 30 and 20 of 20 in the control draw, all nine planted
+       faults shown, and the check of levels passed on the partition's
+       SIGNOFF PASS
    * - flat timing over both levels
-     - FAIL. Setup -0.098 ns at the slow corner on ``spec_first`` into
-       ``spec_ready``, in the functional and BIST modes, and table macro 0
-       arrives 0.039 ns after the flops' mean. Hold +0.080 ns
-   * - static IR drop, functional and BIST
-     - PASS, worst sum of both levels 0.077%
+     - PASS. Setup +0.175 ns at the slow corner on ``u_mbist.pin_sync`` into
+       ``u_table.din[9]``, in the functional and BIST modes, hold +0.044 ns
+       at the fast corner, and every macro ahead of the flops' mean at every
+       corner. Hold buffers take 1.17% of the partition's cell area and
+       2.67% of the top's
+   * - static IR drop, functional, on the sign-off's drop check of each level
+     - PASS, worst cell 0.0427% in the partition and 0.0608% in the top,
+       against 1.5% each
+   * - static IR drop with BIST activity, and the sum of both levels
+     - PASS, worst sum 0.077% (VSS, BIST activity) against 3%
    * - scan shift on the final netlists
      - PASS, ten chains in 1,890 cycles
    * - memory BIST on the assembled netlists
      - PASS in 15,371 cycles, and the planted faulty bank is reported
-   * - four-state reset, broadcast latency, channels
+   * - four-state reset, broadcast latency, channels, macro read data
      - PASS
+   * - strict antenna deck on the top's GDS with the partitions merged
+     - PASS, no net at or over 200
 
 The following have not been run:
 
@@ -686,13 +706,17 @@ The following have not been run:
 * dynamic IR drop and electromigration, and the drop of the chip's grid
 * the density rules, and DRC and LVS inside the SRAM macros, which the kit
   provides as black boxes
-* ``make views`` in the form above, with the parasitics of each corner and the
-  manifest. Its steps were run by hand on a copy of run 8's files, where the
-  manifest passed
+* ``make views`` on run 10. The files in ``build/views/`` were written
+  before run 10's flow, and there is no ``MANIFEST.rst`` among them, so no
+  hand-off view of run 10 exists yet. For run 8 its steps ran outside
+  ``make`` on a copy of run 8's files, where the manifest passed
 
 Neither abstract carries antenna data for its pins, so the sign-off of
 ``mfi_top`` could not check the partition inputs for antenna, and a chip's
-antenna check will not see the gates behind the block's inputs.
+antenna check will not see the gates behind the block's inputs. The strict
+antenna deck ran on run 10's top layout with the partitions merged in, where
+the gates behind the partition inputs are drawn, and finds no net at or over
+200.
 
 Some figures rest on a typical-only or abstract model:
 
@@ -702,12 +726,13 @@ Some figures rest on a typical-only or abstract model:
   partitions as their Liberty views. In its functional power each partition
   counts with the 20.36 mW of its own run, not with its activity in place.
   The BIST drop of the top also reads the partition's typical Liberty view.
-* The Liberty views of both levels are written with the flow's one
+* The Liberty views of both levels are written with the flow's nominal
   extraction at every corner, so their slow and fast views carry nominal
   wire capacitance.
 * The parasitics of the slow and fast corners are the sign-off's one
   extraction with the capacitance scaled by 1.12 and 0.88. The resistance is
   the same at all three corners, and the typical file equals the flow's
-  extraction.
+  extraction. In run 10 the slow and fast files also equal the flow's scaled
+  copies.
 * The macros are timed by the kit's Liberty views. At the fast corner these
   are characterized at -55 C against -40 C for the standard cells.

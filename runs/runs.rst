@@ -191,9 +191,33 @@ routing.
      - 0
      - 0
      - 172,881
+   * - 10
+     - c9cd8a9
+     - mfi_part
+     - routed, ECO stage (no change), GDS, whole sign-off
+     - +0.130
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 356,956
+   * - 10
+     - c9cd8a9
+     - mfi_top
+     - routed, ECO stage, GDS, whole sign-off
+     - +0.175
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 172,894
 
 From run 4 on the hold column is the fast corner after repair, with
-propagated clocks.
+propagated clocks. From run 10 on, routed figures are on the extraction
+scaled for each corner as the sign-off's (capacitance x1.12 at the slow
+corner, x0.88 at the fast), with the kit's Liberty; run 9's layouts read
+-0.794 ns (top) and +0.130 ns (partition) that way. The partition's layout
+in run 10 is run 9's, and the top's is run 9's with the ECO.
 
 Records:
 
@@ -207,6 +231,8 @@ Records:
 * ``closure9.rst``: run 9, the spectra port path, the top's clock tree with
   the port registers at the spine's west end, the table macros' clock
   branches, diodes on the SRAM inputs, and the attempts at the top.
+* ``closure10.rst``: run 10, the flow's extraction and Liberty against the
+  sign-off's, and the ECO stage that closed the top's hub path.
 * ``mutant_survivors.rst``: the mutants that no test catches, with reasons.
 * ``scan_chain_map.txt``: the chains at the top's pins, written by
   ``scripts/scan_map.sh`` from run 8.

@@ -17,16 +17,16 @@ mfi_part,wire_length_um,1.09261e+06
 mfi_top,bench_bist_cycles,15371
 mfi_top,bench_integrate_cycles,4115
 mfi_top,bench_load_cycles,8192
-mfi_top,cell_area_um2,174231
+mfi_top,cell_area_um2,174244
 mfi_top,core_area_um2,7.27872e+06
 mfi_top,die_area_um2,7.56927e+06
 mfi_top,excepted_endpoints,3058
 mfi_top,exceptions,14
-mfi_top,hold_slack_ns,0.072448
+mfi_top,hold_slack_ns,0.072676
 mfi_top,max_delays_ns,10
 mfi_top,period_ns,10
-mfi_top,power_mw,88.6707
-mfi_top,setup_slack_ns,-0.540509
+mfi_top,power_mw,88.6712
+mfi_top,setup_slack_ns,0.369832
 mfi_top,synth_cells,3077
 mfi_top,timed_endpoints,15394
-mfi_top,wire_length_um,1.24946e+06
+mfi_top,wire_length_um,1.24949e+06

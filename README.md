@@ -8,31 +8,33 @@ each cell's largest magnitude and its hypothesis. It is built in IHP SG13G2 at
 100 MHz as one top level, `mfi_top`, around four placements of one hardened
 partition, `mfi_part`, with memory BIST over its 18 SRAM macros and scan.
 
-![mfi_top, final GDS of run 9](runs/mfi_top_final.png)
+![mfi_top, final GDS of run 10](runs/mfi_top_final.png)
 
 The four partitions sit either side of a horizontal spine that holds the
 sequencer, the table macros and the registers. The picture is drawn from the
 top's final GDS with the partitions merged in: partitions outlined in
-purple, table macros orange, frame banks blue. Figures below come from run 9
-(flow of commit fda09c2, records in `runs/closure9.rst`), the whole
-sign-off runs of both levels on it, and the project's own checks on the
-same databases. The partition is signed off (SIGNOFF PASS); the top is not, and its miss is listed under Status.
+purple, table macros orange, frame banks blue. Figures below come from run 10
+(flow of commit c9cd8a9, records in `runs/closure10.rst` and
+`runs/run10_checks.txt`), the whole sign-off runs of both levels on it, and
+the project's own checks on the same databases. Both levels end SIGNOFF PASS
+in run 10, and every own check passes. The release run from a clean
+checkout has not been made yet (see Status).
 
 ## Targets and results
 
-| Target | Specification | Measured (run 9) | Source |
+| Target | Specification | Measured (run 10) | Source |
 |---|---|---|---|
-| Core clock, every mode and corner | 10 ns | mfi_part: setup +0.502 ns, hold +0.071 ns (sign-off). mfi_top: setup misses by 0.541 ns on one hub path (sign-off), hold +0.058 ns on the flow's extraction. Flat over both levels on the flow's extraction: setup -0.344 ns on the same path, hold +0.041 ns | sign-off `slack`, `scripts/flat_timing.sh` |
+| Core clock, every mode and corner | 10 ns | mfi_part: setup +0.502 ns, hold +0.071 ns (sign-off). mfi_top: setup +0.370 ns, hold +0.073 ns (sign-off). Flat over both levels on the sign-off's parasitics: setup +0.175 ns, hold +0.044 ns | sign-off `slack`, `scripts/flat_timing.sh` |
 | Load of one window | at most 8,192 cycles | 8,192 | bench run `workload` |
 | Integration of one window | at most 4,200 cycles | 4,115 | bench run `workload` |
 | Memory BIST run, all 18 macros | at most 20,000 cycles | 15,371 on the RTL and on the assembled routed netlist, which also reports a faulty bank in `BIST_FAIL` | bench run `bist`, `scripts/bist_netlist.sh` |
-| Clock insertion delay, both levels | at most 5.1 ns | 2.265 ns (slow corner, flat, flow's extraction) | `scripts/flat_timing.sh` |
-| Clock skew, both levels | within 0.7 ns | flops 0.298 ns, flops and SRAMs 0.395 ns (slow, flat) | `scripts/flat_timing.sh` |
-| Macro clock lead | at most 0.3 ns (planned 0 to 0.3 ns) | 0.122 to 0.250 ns at the slow corner, 0.037 to 0.123 ns at the fast corner (flat) | `scripts/flat_timing.sh` |
+| Clock insertion delay, both levels | at most 5.1 ns | 2.341 ns (slow corner, flat, sign-off's parasitics) | `scripts/flat_timing.sh` |
+| Clock skew, both levels | within 0.7 ns | flops 0.310 ns, flops and SRAMs 0.407 ns (slow, flat) | `scripts/flat_timing.sh` |
+| Macro clock lead | at most 0.3 ns (planned 0 to 0.3 ns) | 0.094 to 0.252 ns at the slow corner, 0.040 to 0.124 ns at the fast corner (flat) | `scripts/flat_timing.sh` |
 | Hold buffers | under 10% of cell area | 1.17% (mfi_part), 2.67% (mfi_top) | `scripts/flat_timing.sh` |
-| Port budgets (spectra 4.0 ns, results 5.0 ns, APB 10 ns, test 16 ns at shift) | as stated | held at both levels; flat, `spec_first` has +1.834 ns through 4 gates, `res_ready` +0.629 ns through 5 | sign-off `sdc`, `clocks`; port path list of `scripts/flat_timing.sh` |
+| Port budgets (spectra 4.0 ns, results 5.0 ns, APB 10 ns, test 16 ns at shift) | as stated | held at both levels; flat, `spec_first` has +1.600 ns through 4 gates, `res_ready` +0.460 ns through 5 | sign-off `sdc`, `clocks`; port path list of `scripts/flat_timing.sh` |
 | One budget set for all four partitions | one set | 50% of the period on each side | `signoff/mfi_part.timing.toml` |
-| Static IR drop | 3% per rail over both levels | worst sum 0.077% (VSS, BIST activity), 0.063% with the functional workload. Each level is fed at its own supply pins (33 per rail on TopMetal2 at the top, 18 and 19 on TopMetal1 in a partition). Currents: 141.5 mA for the whole block with BIST activity, 73.9 mA with the functional workload; one partition 31.4 and 17.0 mA | `scripts/ir_drop.sh`, sign-off `ir` |
+| Static IR drop | 3% per rail over both levels | worst sum 0.077% (VSS, BIST activity), 0.063% with the functional workload (VDD). Each level is fed at its own supply pins (33 per rail on TopMetal2 at the top, 18 and 19 on TopMetal1 in a partition). Currents: 141.5 mA for the whole block with BIST activity, 73.9 mA with the functional workload; one partition 31.4 and 17.0 mA | `scripts/ir_drop.sh`, sign-off `ir` |
 | Broadcast from the table's clock edge to every bank's address pins | at most 4 cycles, equal in all four | 4 register stages in all four partitions | `scripts/broadcast_latency.sh` |
 | Scan chains | 2 per partition, 2 at the top, within 20% | 912 and 913 (mfi_part), 646 and 647 (mfi_top); all ten shifted together on the final netlists | `scripts/scan_shift.sh`, `runs/scan_chain_map.txt` |
 | No test logic between a macro's read data and its capture register | none | none: all 18 macros' A_DOUT bits reach their capture flops through buffers only | `scripts/dout_trace.sh` |
@@ -65,42 +67,54 @@ is corrected to the measured count: about 3,100 cells at synthesis and
 Closed: the specification (`doc/`), the reference model and its cases, the
 full RTL of both levels, the self-checking testbench (eleven runs, with
 bench models of the SRAM macros that hold the datasheet's access rules and
-plant faults for BIST), the constraints of every mode and level, the flow
-of both levels to routed GDS, and the partition: its whole sign-off run
-ends SIGNOFF PASS in run 9. The project's own checks are written, each with
-a planted fault in `signoff/mfi_top.toml`: flat timing and the clock
-budget over both levels with a list of every port's worst path, hold
-buffers, IR drop with BIST activity, the broadcast latency, channels, scan
-shift, BIST on the netlist, the four-state reset, the macro read-data
-trace and the kit's stricter antenna deck on the merged top.
+plant faults for BIST), the constraints of every mode and level, and the
+flow of both levels to routed GDS with an ECO stage on the routed database.
+Run 10 is signed off at both levels: the whole sign-off runs end SIGNOFF
+PASS for `mfi_part` (29 checks) and `mfi_top` (31 checks, all nine planted
+faults shown), and `signoff/pending` is empty. The project's own checks all
+pass on run 10 (`runs/run10_checks.txt`): flat timing and the clock budget
+over both levels on the sign-off's parasitics, with every port's worst
+path, hold buffers, IR drop with BIST activity, the broadcast latency,
+channels, scan shift, BIST on the netlist, the four-state reset, the macro
+read-data trace and the kit's stricter antenna deck on the merged top (no
+net at or over 200).
 
-Open, each in `signoff/pending` or below:
+Run 9's top missed setup by 0.541 ns on one hub path. The flow had read it
+as -0.344 ns, because it read the nominal SPEF at every corner where the
+sign-off scales capacitance by 1.12 at the slow corner. The flow now scales
+its extraction the same way, and the new ECO stage repairs setup and hold
+on it after detailed routing: five cells were resized on that path and 18
+nets routed again (`runs/closure10.rst`).
 
-* Setup at the top misses by 0.541 ns at the slow corner (sign-off), on
-  the hub path from the BIST start synchronizer into the table's write
-  data, through a hold buffer that repair put on the same pin
-  (`runs/closure9.rst`). Flat timing fails on the same path, so its three
-  planted faults can't be shown yet, and the top is not signed off.
-* The top's levels check waits for the top's own run to pass the rest.
-* The planted fault of the strict antenna check ran on a stale file in
-  run 9 and is corrected, but not yet run in its new form.
-* Flat timing has been run on the flow's extraction of run 9, not yet on
-  the sign-off's parasitics.
+Open:
 
-The kit's stricter antenna deck on the top with the partitions merged has
-no net at or over 200 in run 9 (run 8: 254.5), since every SRAM address
-input has a diode. The top's whole sign-off run ends SIGNOFF FAIL on
-slack, on a stale pending row for levels (removed since; levels itself
-passes against the partition's run) and on the faults above.
-`runs/run9_checks.txt` holds the own checks' last lines.
-
-The design is not signed off.
+* The release. `make signoff` from a clean checkout and `signoff run
+  --release` at each level have not been run on this commit, so there is no
+  release 1.0 and no tag yet. Run 10's results are from the working build
+  folder, whose flow was that of commit 0366928 with the views change of
+  commit c9cd8a9; commit c9cd8a9 also moved the routed stages' checks into
+  shared procedures, and an ECO run of that code on run 9's routed top
+  gave the same SPEF. The clean-checkout run will show whether every stage
+  repeats.
+* The hand-off views (`make views RUN=10`) and the views manifest are not
+  built for run 10, and the scan chain map in `runs/` is still run 8's.
 
 Known weak points:
 
-* The flow's global route stage reads the congestion report that global
-  route writes only when it finds congestion, so a report left in the build
-  folder by a failed run stops the next one. A clean build is not affected.
+* The flow reads the kit's standard-cell Liberty (revision 0.1.4) and the
+  sign-off command the flow platform's copy (revision 0.1.3). On run 9's
+  top the hub path read -0.794 ns with the first and -0.541 ns with the
+  second, on the same parasitics. The flow's slack and flat timing use the
+  kit's files, so they are the stricter figures: flat setup is +0.175 ns
+  where the top's sign-off reads +0.370 ns, and flat hold +0.044 ns.
+* The partition's timing views are written on the nominal extraction, so
+  the slow view is a little fast on its boundary wires and the fast view a
+  little slow. Views on the scaled extraction changed the top's placement,
+  and global route then detoured the clock root (attempt 10a). Flat timing
+  on the sign-off's parasitics judges both levels together.
+* Taking hold repair's delay cell off a late D pin in the ECO stage stopped
+  on GRT-0703 in the incremental router, so such cells stay; the ECO
+  resizes the path instead.
 * Repeated code that the `duplicates` tool lists and that is not factored
   out yet: the odb buffer-insertion lines of several flow procedures, and
   the candidate loops of the SRAM clock branch and attach procedures
@@ -115,6 +129,7 @@ Known weak points:
 * `res_ready` still crosses the east half of the spine into the result
   merge, through five gates and a fanout tree to 140 entry registers,
   because moving the merge beside the east pins overflowed global route.
+  It has +0.460 ns flat in run 10.
 
 ## Using it
 
@@ -137,7 +152,7 @@ command at each level and the project's own checks), `make views` (GDS, LEF,
 Liberty of both levels, netlist, SPEF, SDC and the scan chain map into
 `build/views/`), `make own-checks` (the scripts in `scripts/`, listed in
 `doc/verification.rst`), `make scan-map`, and a target per stage and level (`synth-`, `floorplan-`, `place_global-`,
-`place-`, `cts-`, `groute-`, `route-`, `finish-`, `gds-`). Every result is rebuilt
+`place-`, `cts-`, `groute-`, `route-`, `eco-`, `finish-`, `gds-`). Every result is rebuilt
 from committed files into `build/`, and a stage reruns when the content of
 its inputs changes.
 
