@@ -244,6 +244,13 @@ pictures: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds
 	    --width 1000 --out runs/$${block}_final.png --caption "$$block, final GDS of run $(RUN)"; \
 	done
 
+# Short excerpt of the flat timing reports, a committed file; the caption
+# names the run given as RUN
+flat-excerpt:
+	@test -n "$(RUN)" || { echo "flat-excerpt: give the run, for example make flat-excerpt RUN=11"; exit 1; }
+	scripts/flat_excerpt.py --dir $(BUILD)/checks/flat_timing --out runs/flat_timing_excerpt.txt \
+	  --title "Flat timing over both levels, run $(RUN), sign-off's parasitics"
+
 # Scan chain map at the top's pins, a committed file
 scan-map: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds
 	scripts/scan_map.sh runs/scan_chain_map.txt
@@ -251,7 +258,7 @@ scan-map: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds
 # The README's test command
 ci: ci-model check-reset-xprop ci-signoff-mfi_part ci-signoff-mfi_top ci-flow ci-early-mfi_part ci-early-mfi_top
 
-.PHONY: pictures ci ci-model ci-signoff-mfi_part ci-signoff-mfi_top ci-early-mfi_part ci-early-mfi_top own-checks check-reset-xprop check-scan-shift check-bist-netlist scan-map check-flat-timing check-ir-drop check-broadcast check-dout-trace check-antenna-strict
+.PHONY: pictures flat-excerpt ci ci-model ci-signoff-mfi_part ci-signoff-mfi_top ci-early-mfi_part ci-early-mfi_top own-checks check-reset-xprop check-scan-shift check-bist-netlist scan-map check-flat-timing check-ir-drop check-broadcast check-dout-trace check-antenna-strict
 
 # Whole sign-off of both levels, the partition first, since the top's check
 # of levels reads the partition's verdict. The top runs even when the

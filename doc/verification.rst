@@ -249,10 +249,13 @@ plants in a copy of the project and expects the script to catch.
        netlists at once, each chain's length equal to the chain map.
      - a chain length off by one
    * - ``scripts/bist_netlist.sh``
-     - One BIST run on the assembled final netlist (the top with its four
-       partitions and the kit's macro models) that passes within 20,000
-       cycles on ``test_bist_pass`` and over APB, and a run with a stuck bit
-       in one bank model that must report that bank in ``BIST_FAIL``.
+     - Two BIST runs on the assembled final netlist (the top with its four
+       partitions and the kit's macro models), the first started from
+       ``test_bist_start`` and the second by a write of ``CTRL.BIST_START``
+       over APB. Each must end on ``test_bist_done`` within 20,000 cycles,
+       with ``test_bist_pass``, ``STATUS`` and ``BIST_FAIL`` as expected and
+       the whole march at every macro. The same two runs with a stuck bit in
+       one bank model must report that bank alone in ``BIST_FAIL``.
      - a clean run that expects a failing bank
    * - ``scripts/check_floorplan.tcl``
      - On a database of one level: utilization within 3 points of the
@@ -304,8 +307,18 @@ plants in a copy of the project and expects the script to catch.
      - fault ``antenna_long_wire``
    * - ``scripts/scan_map.sh``
      - Writes the scan chain map at the top's pins (``runs/scan_chain_map.txt``)
-       from the stitch reports of both levels.
-     - not a check
+       from the stitch reports of both levels, with the clock port of every
+       flop, which ``scripts/scan_clocks.tcl`` traces in the final database
+       through the clock tree's buffers, inverters and clock gates. It fails
+       if a chain's length differs from its list or a flop's clock is not
+       traced to a port.
+     - a database of the other level
+   * - ``scripts/flat_excerpt.py``
+     - Writes the short excerpt of the flat timing reports
+       (``runs/flat_timing_excerpt.txt``): the worst setup and hold path of
+       every mode at each corner, each checked against the session's own
+       figure, and the whole worst setup and hold paths.
+     - a report whose worst slack differs from its session's figure
 
 ``make own-checks`` runs all of them on the final databases, and
 ``make check-reset-xprop`` is also part of CI. The testbench itself has a

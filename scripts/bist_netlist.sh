@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Memory BIST on the assembled netlist, clean and with one faulty bank
+# Memory BIST on the assembled netlist, clean and with one faulty bank, each
+# run started once from the pin and once over APB
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -81,7 +82,7 @@ wait $fault_pid || fault_status=$?
 result=0
 for run in clean fault; do
   echo "$run run:"
-  grep -E "^(PASS|FAIL|FIGURE|STATUS)" "$out/$run.log" | sed 's/^/  /' || true
+  grep -E "^(PASS|FAIL|FIGURE|pin:|apb:)" "$out/$run.log" | sed 's/^/  /' || true
   status_name=${run}_status
   if [ "${!status_name}" -ne 0 ]; then
     echo "bist_netlist: FAIL: $run run exited with status ${!status_name}, see $out/$run.log"

@@ -7,6 +7,7 @@ module bist_netlist_tb;
   localparam int MACROS = 18;
 
   // Offsets and STATUS fields of the register window
+  localparam logic [12:0] ADDR_CTRL = 13'h004;
   localparam logic [12:0] ADDR_STATUS = 13'h008;
   localparam logic [12:0] ADDR_BIST_FAIL = 13'h00C;
   localparam logic [31:0] STATUS_RUNNING = 32'h1;
@@ -30,6 +31,9 @@ module bist_netlist_tb;
   logic        psel = 1'b0;
   logic        penable = 1'b0;
   logic [12:0] paddr = '0;
+  logic        pwrite = 1'b0;
+  logic [31:0] pwdata = '0;
+  logic [3:0]  pstrb = '0;
   logic [31:0] prdata;
   logic        pready;
   logic        pslverr;
@@ -51,10 +55,10 @@ module bist_netlist_tb;
     .presetn(presetn),
     .psel(psel),
     .penable(penable),
-    .pwrite(1'b0),
+    .pwrite(pwrite),
     .paddr(paddr),
-    .pwdata(32'b0),
-    .pstrb(4'b0),
+    .pwdata(pwdata),
+    .pstrb(pstrb),
     .prdata(prdata),
     .pready(pready),
     .pslverr(pslverr),
@@ -115,12 +119,18 @@ module bist_netlist_tb;
     errors++;
   endtask
 
-  // APB read, driven on the falling edge
-  task automatic apb_read(input logic [12:0] address, output logic [31:0] data);
+  // One APB access of a whole word, driven on the falling edge
+  task automatic apb_access(input logic write, input logic [12:0] address,
+                            input logic [31:0] wdata, output logic [31:0] rdata);
     int wait_cycles;
+    string kind;
+    kind = write ? "write" : "read";
     @(negedge pclk);
     psel = 1'b1;
+    pwrite = write;
     paddr = address;
+    pwdata = wdata;
+    pstrb = write ? 4'hF : 4'h0;
     @(negedge pclk);
     penable = 1'b1;
     wait_cycles = 0;
@@ -128,12 +138,23 @@ module bist_netlist_tb;
       @(posedge pclk);
       wait_cycles++;
     end while (pready !== 1'b1 && wait_cycles < 50);
-    data = prdata;
-    if (pready !== 1'b1) miss($sformatf("read of 0x%03h: no pready in 50 pclk cycles", address));
-    if (pslverr !== 1'b0) miss($sformatf("read of 0x%03h ended with pslverr %b", address, pslverr));
+    rdata = prdata;
+    if (pready !== 1'b1) miss($sformatf("%s of 0x%03h: no pready in 50 pclk cycles", kind, address));
+    if (pslverr !== 1'b0) miss($sformatf("%s of 0x%03h ended with pslverr %b", kind, address, pslverr));
     @(negedge pclk);
     psel = 1'b0;
     penable = 1'b0;
+    pwrite = 1'b0;
+    pstrb = 4'h0;
+  endtask
+
+  task automatic apb_write(input logic [12:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    apb_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic apb_read(input logic [12:0] address, output logic [31:0] data);
+    apb_access(1'b0, address, 32'h0, data);
   endtask
 
   // Expected outcome: no failing macro, or only the one given by
@@ -146,6 +167,77 @@ module bist_netlist_tb;
   logic [31:0] status_expected;
   logic [31:0] fail_map;
   int words;
+
+  // One BIST run, started from the pin or over APB. It counts clk cycles
+  // from the start to test_bist_done, then checks the pins, STATUS and
+  // BIST_FAIL, and that every macro took the whole march in this run.
+  int writes_before [MACROS];
+  int reads_before [MACROS];
+
+  task automatic run_bist(input string how);
+    logic [31:0] polled;
+    for (int m = 0; m < MACROS; m++) begin
+      writes_before[m] = writes[m];
+      reads_before[m] = reads[m];
+    end
+    cycles = 0;
+    if (how == "pin") begin
+      // Start from the pin, held high for 8 cycles
+      @(negedge clk);
+      test_bist_start = 1'b1;
+      while (test_bist_done !== 1'b1 && cycles <= BIST_LIMIT) begin
+        @(negedge clk);
+        cycles++;
+        if (cycles == 8) test_bist_start = 1'b0;
+      end
+    end else begin
+      // Start by a write of CTRL.BIST_START; the count begins once the
+      // write's access phase ends, and test_bist_done falls when a run starts
+      fork
+        apb_write(ADDR_CTRL, 32'h1);
+        begin
+          wait (penable === 1'b1 && pwrite === 1'b1);
+          wait (penable === 1'b0);
+          while (test_bist_done !== 1'b0 && cycles <= BIST_LIMIT) begin
+            @(negedge clk);
+            cycles++;
+          end
+          while (test_bist_done !== 1'b1 && cycles <= BIST_LIMIT) begin
+            @(negedge clk);
+            cycles++;
+          end
+        end
+      join
+      // STATUS polled over APB shows the end as well
+      apb_read(ADDR_STATUS, polled);
+      if ((polled & STATUS_DONE) !== STATUS_DONE) miss($sformatf("%s: STATUS 0x%08h without BIST_DONE after test_bist_done", how, polled));
+    end
+    $display("FIGURE bist_%s_cycles %0d", how, cycles);
+    if (test_bist_done !== 1'b1) miss($sformatf("%s: test_bist_done not set within %0d cycles", how, BIST_LIMIT));
+    else if (cycles > BIST_LIMIT) miss($sformatf("%s: BIST took %0d cycles, limit %0d", how, cycles, BIST_LIMIT));
+
+    // Pins and registers
+    repeat (10) @(posedge clk);
+    if (test_bist_pass !== pass_expected) miss($sformatf("%s: test_bist_pass is %b, expected %b", how, test_bist_pass, pass_expected));
+    apb_read(ADDR_STATUS, status);
+    apb_read(ADDR_BIST_FAIL, fail_map);
+    $display("%s: test_bist_done %b test_bist_pass %b STATUS 0x%08h BIST_FAIL 0x%08h", how, test_bist_done, test_bist_pass, status, fail_map);
+    status_expected = pass_expected ? STATUS_DONE | STATUS_PASS : STATUS_DONE;
+    if ((status & (STATUS_RUNNING | STATUS_DONE | STATUS_PASS)) !== status_expected) begin
+      miss($sformatf("%s: STATUS reads 0x%08h, expected 0x%08h in bits 2:0", how, status, status_expected));
+    end
+    if (fail_map !== fail_map_expected) miss($sformatf("%s: BIST_FAIL reads 0x%08h, expected 0x%08h", how, fail_map, fail_map_expected));
+
+    // Every macro took the whole march: 8 writes and 7 reads per address,
+    // over 1,024 addresses in a bank and 256 in a table macro
+    for (int m = 0; m < MACROS; m++) begin
+      words = m < 16 ? 1024 : 256;
+      if (writes[m] - writes_before[m] != 8 * words || reads[m] - reads_before[m] != 7 * words) begin
+        miss($sformatf("%s: macro %0d took %0d writes and %0d reads, expected %0d and %0d", how,
+                       m, writes[m] - writes_before[m], reads[m] - reads_before[m], 8 * words, 7 * words));
+      end
+    end
+  endtask
 
   initial begin
     void'($value$plusargs("expect_fail=%d", expect_fail));
@@ -170,43 +262,12 @@ module bist_netlist_tb;
     join
     repeat (20) @(posedge clk);
 
-    // Start from the pin and count clk cycles to test_bist_done
-    @(negedge clk);
-    test_bist_start = 1'b1;
-    cycles = 0;
-    while (test_bist_done !== 1'b1 && cycles <= BIST_LIMIT) begin
-      @(negedge clk);
-      cycles++;
-      if (cycles == 8) test_bist_start = 1'b0;
-    end
-    $display("FIGURE bist_cycles %0d", cycles);
-    if (test_bist_done !== 1'b1) miss($sformatf("test_bist_done not set within %0d cycles", BIST_LIMIT));
-    else if (cycles > BIST_LIMIT) miss($sformatf("BIST took %0d cycles, limit %0d", cycles, BIST_LIMIT));
-
-    // Pin and registers
-    repeat (10) @(posedge clk);
-    if (test_bist_pass !== pass_expected) miss($sformatf("test_bist_pass is %b, expected %b", test_bist_pass, pass_expected));
-    apb_read(ADDR_STATUS, status);
-    apb_read(ADDR_BIST_FAIL, fail_map);
-    $display("STATUS 0x%08h BIST_FAIL 0x%08h", status, fail_map);
-    status_expected = pass_expected ? STATUS_DONE | STATUS_PASS : STATUS_DONE;
-    if ((status & (STATUS_RUNNING | STATUS_DONE | STATUS_PASS)) !== status_expected) begin
-      miss($sformatf("STATUS reads 0x%08h, expected 0x%08h in bits 2:0", status, status_expected));
-    end
-    if (fail_map !== fail_map_expected) miss($sformatf("BIST_FAIL reads 0x%08h, expected 0x%08h", fail_map, fail_map_expected));
-
-    // Every macro took the whole march: 8 writes and 7 reads per address,
-    // over 1,024 addresses in a bank and 256 in a table macro
-    for (int m = 0; m < MACROS; m++) begin
-      words = m < 16 ? 1024 : 256;
-      if (writes[m] != 8 * words || reads[m] != 7 * words) begin
-        miss($sformatf("macro %0d took %0d writes and %0d reads, expected %0d and %0d",
-                       m, writes[m], reads[m], 8 * words, 7 * words));
-      end
-    end
+    run_bist("pin");
+    repeat (50) @(posedge clk);
+    run_bist("apb");
 
     if (errors == 0) begin
-      $display("PASS bist_netlist: %0d macros, %0d cycles, BIST_FAIL 0x%08h as expected", MACROS, cycles, fail_map);
+      $display("PASS bist_netlist: %0d macros, started from the pin and over APB, BIST_FAIL 0x%08h as expected in both", MACROS, fail_map);
     end else begin
       $display("FAIL bist_netlist: %0d misses", errors);
     end
