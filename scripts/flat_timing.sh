@@ -177,6 +177,21 @@ for corner in $corners; do
   above "$spread" "$skew_limit" && miss "skew $corner: flops and SRAMs within $spread ns, over $skew_limit ns"
   above "$lead_high" "$lead_limit" && miss "lead $corner: an SRAM leads the flops' mean by $lead_high ns, over $lead_limit ns"
   above 0 "$lead_low" && miss "lead $corner: an SRAM lags the flops' mean by ${lead_low#-} ns"
+
+  # pclk, reported for the chip's APB tree
+  read -r pclk_count pclk_low pclk_high pclk_mean < <(awk -F'\t' '
+    $1 == "pclk_arrival" { n++; sum += $2; if (n == 1 || $2 < low) low = $2; if ($2 > high) high = $2 }
+    END { printf "%d %.3f %.3f %.3f\n", n, low, high, n ? sum / n : 0 }' "$results")
+  if [ "$pclk_count" -gt 0 ]; then
+    pclk_skew=$(awk -v a="$pclk_high" -v b="$pclk_low" 'BEGIN {printf "%.3f", a - b}')
+    echo "  pclk: $pclk_count registers, insertion $pclk_high, earliest $pclk_low, skew $pclk_skew, mean $pclk_mean"
+    figure "flat_${corner}_pclk_registers" "$pclk_count"
+    figure "flat_${corner}_pclk_insertion_ns" "$pclk_high"
+    figure "flat_${corner}_pclk_skew_ns" "$pclk_skew"
+    figure "flat_${corner}_pclk_mean_ns" "$pclk_mean"
+  else
+    miss "arrival $corner: no register is clocked by pclk"
+  fi
 done
 
 # Hold buffer share

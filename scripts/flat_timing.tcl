@@ -196,6 +196,18 @@ if {$mode eq "func"} {
     emit arrival $level $kind [format %.4f $arrival] $name
   }
 
+  # The late rising arrival of pclk at every register clock pin, all of
+  # them in the top
+  foreach pin [all_registers -rise_clock [get_clocks pclk] -clock_pins] {
+    set name [get_full_name $pin]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} {
+      miss arrival "no clock arrival at $name"
+      continue
+    }
+    emit pclk_arrival [format %.4f $arrival] $name
+  }
+
   # Every SRAM must be a clock sink
   foreach instance [sta::network_leaf_instances] {
     if {[string match RM_IHPSG13_* [[$instance cell] name]]} {
