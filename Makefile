@@ -251,6 +251,12 @@ flat-excerpt:
 	scripts/flat_excerpt.py --dir $(BUILD)/checks/flat_timing --out runs/flat_timing_excerpt.txt \
 	  --title "Flat timing over both levels, run $(RUN), sign-off's parasitics"
 
+# Pin table of the integration notes (doc/pins.rst), a committed file, from
+# the top's abstract and its final DEF; the caption names the run given as RUN
+pin-table: $(views_top_own) $(BUILD)/mfi_top/final.gds
+	@test -n "$(RUN)" || { echo "pin-table: give the run, for example make pin-table RUN=11"; exit 1; }
+	python3 scripts/pin_table.py --lef $(BUILD)/mfi_top/abstract.lef --def $(BUILD)/mfi_top/final.def --run $(RUN)
+
 # Scan chain map at the top's pins, a committed file
 scan-map: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds
 	scripts/scan_map.sh runs/scan_chain_map.txt
@@ -258,7 +264,7 @@ scan-map: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds
 # The README's test command
 ci: ci-model check-reset-xprop ci-signoff-mfi_part ci-signoff-mfi_top ci-flow ci-early-mfi_part ci-early-mfi_top
 
-.PHONY: pictures flat-excerpt ci ci-model ci-signoff-mfi_part ci-signoff-mfi_top ci-early-mfi_part ci-early-mfi_top own-checks check-reset-xprop check-scan-shift check-bist-netlist scan-map check-flat-timing check-ir-drop check-broadcast check-dout-trace check-antenna-strict
+.PHONY: pictures flat-excerpt pin-table ci ci-model ci-signoff-mfi_part ci-signoff-mfi_top ci-early-mfi_part ci-early-mfi_top own-checks check-reset-xprop check-scan-shift check-bist-netlist scan-map check-flat-timing check-ir-drop check-broadcast check-dout-trace check-antenna-strict
 
 # Whole sign-off of both levels, the partition first, since the top's check
 # of levels reads the partition's verdict. The top runs even when the

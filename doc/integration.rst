@@ -11,17 +11,22 @@ formats are given in the *Interface of lismore-mfi*, and the design and its
 budgets in the *Specification of lismore-mfi*. These notes collect what the
 chip around the block must provide and what it can rely on.
 
-Measured figures come from run 10, the flow of commit c9cd8a9 (see *Runs*),
-from the whole sign-off runs of both levels on its databases, and from the
-project's own checks on the same databases. Every table names its source, so
-that a later run can replace the figures row by row. A figure that names
-another run has no run-10 value yet. The whole sign-off run of ``mfi_top`` on
-run 10 ends SIGNOFF PASS, with 31 checks passed, none failed, and frozen,
-rebuilt and record not applicable. That of ``mfi_part`` ends SIGNOFF PASS
-with 29 checks passed. Flat timing over both levels on the sign-off's
-parasitics passes, with +0.175 ns of setup at the slow corner on the hub
-path from the BIST start synchronizer into the table's write data. The
-section "What was run" lists what has not been run on run 10.
+Measured figures come from run 11, the release run of 1.0: ``make signoff``
+from a clean checkout of commit 41897cb into an empty build folder, which
+built both levels to GDS, ran the whole sign-off of each level and the
+project's own checks (see *Runs*). Its databases equal run 10's byte for
+byte. The checks that were extended after commit 41897cb (memory BIST
+started over APB, the ``pclk`` arrivals and the scan map's clocks) were run
+on the same build folder from commit 18a35a0, whose flow inputs are those of
+commit 41897cb, and the release commit changes no flow input either. Every table names its
+source, so that a later run can replace the figures row by row. A figure that
+names another run has no run-11 value. The whole sign-off run of ``mfi_top``
+on run 11 ends SIGNOFF PASS, with 32 checks passed, none failed, and frozen
+and rebuilt not applicable. That of ``mfi_part`` ends SIGNOFF PASS with 30
+checks passed. Flat timing over both levels on the sign-off's parasitics
+passes, with +0.175 ns of setup at the slow corner on the hub path from the
+BIST start synchronizer into the table's write data. The section "What was
+run" lists what has not been run on run 11.
 
 What the block needs from the chip
 ----------------------------------
@@ -115,7 +120,7 @@ arrival of ``clk`` at all 8,503 flops and 18 macros, measured flat over both
 levels on the sign-off's parasitics of each corner by ``make
 check-flat-timing``. Arrivals are late and rising, with the 5% late derate.
 
-.. list-table:: ``clk`` at every sink, flat over both levels (run 10)
+.. list-table:: ``clk`` at every sink, flat over both levels (run 11)
    :header-rows: 1
 
    * - Corner
@@ -149,13 +154,13 @@ check-flat-timing``. Arrivals are late and rising, with the 5% late derate.
 
 The latest sink is the insertion delay, limited to 5.1 ns, and all sinks must
 lie within 0.7 ns of each other. The macro lead is how far a macro's clock
-arrives ahead of the flops' mean, planned at 0 to 0.3 ns. In run 10 every
+arrives ahead of the flops' mean, planned at 0 to 0.3 ns. In run 11 every
 macro arrives ahead of the mean at every corner. The typical parasitics are
-the flow's own extraction, and in run 10 the slow and fast files equal the
+the flow's own extraction, and in run 11 the slow and fast files equal the
 flow's copies scaled for those corners. The flow of run 8 read its nominal
 extraction at every corner, and on it run 8 gives 2.170 ns of insertion and
 0.247 ns of flop skew at the slow corner, and 1.081 ns and 0.190 ns at the
-fast corner. Flat timing of run 10 was run on the sign-off's parasitics
+fast corner. Flat timing of run 11 was run on the sign-off's parasitics
 only.
 
 The port budgets count from the mean clock arrival at the registers, taken
@@ -165,7 +170,7 @@ APB master at the ``pclk`` mean. A chip tree that reaches them earlier or
 later moves every port budget by the difference. The top's own sign-off
 gives these means, and how far the port registers lie from them:
 
-.. list-table:: Mean clock arrival at the registers, sign-off of ``mfi_top`` (run 10)
+.. list-table:: Mean clock arrival at the registers, sign-off of ``mfi_top`` (run 11)
    :header-rows: 1
 
    * - Corner
@@ -189,12 +194,39 @@ gives these means, and how far the port registers lie from them:
      - 0.259
      - 0.015
 
-In run 10 there are 256 port registers on ``clk`` and 84 on ``pclk``. No
-flat figures exist for ``pclk``, because the flat check measures ``clk``
-alone. Every ``pclk`` register is in the top, so the top's sign-off times the
-whole ``pclk`` tree, but it reports only the mean and the port registers. The
-latest ``pclk`` arrival and the skew over all ``pclk`` registers have not
-been printed.
+In run 11 there are 256 port registers on ``clk`` and 84 on ``pclk``.
+Every ``pclk`` register is in the top. The flat check also measures the late
+rising arrival of ``pclk`` at all 90 of them, on the same parasitics:
+
+.. list-table:: ``pclk`` at every register, flat (run 11)
+   :header-rows: 1
+
+   * - Corner
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest, the insertion delay (ns)
+     - Skew (ns)
+   * - slow
+     - 0.596
+     - 0.610
+     - 0.627
+     - 0.031
+   * - typical
+     - 0.382
+     - 0.397
+     - 0.413
+     - 0.031
+   * - fast
+     - 0.262
+     - 0.277
+     - 0.294
+     - 0.032
+
+The specification sets no insertion or skew limit for ``pclk``. The flat
+means lie up to 37 ps above the sign-off's means in the previous table,
+because the flat figures are late arrivals with the 5% late derate, where
+the sign-off's mean lies midway between the early and late derates; the flat
+session also reads the kit's standard-cell Liberty.
 
 Resets
 ------
@@ -234,7 +266,7 @@ on the seventh. While ``rst_n`` is low, ``spec_ready``, ``res_valid``,
 ``test_bist_done`` and ``test_bist_pass`` are 0, and while ``presetn`` is low
 ``pready`` and ``pslverr`` are 0. In ``test_mode`` the synchronizers are
 bypassed and the resets act directly. The memory BIST check on the assembled
-netlists of run 10 starts with both resets at their minimum lengths.
+netlists of run 11 starts with both resets at their minimum lengths.
 
 Spectra
 -------
@@ -369,10 +401,10 @@ sign-off's power check of each level, averaged over the testbench's
 ``workload`` run (533.88 us), in which the top counts each partition with the
 partition's own figure. In BIST it comes from ``make check-ir-drop``, over 240
 cycles of the first march element, in which all 18 macros write every cycle.
-That is the heaviest part of a run, and in run 10 107.07 mW of it was in
-the macros (``scripts/ir_drop.sh`` on run 10's databases).
+That is the heaviest part of a run, and in run 11 107.07 mW of it was in
+the macros (``scripts/ir_drop.sh`` on run 11's databases).
 
-.. list-table:: Power and current at the typical corner (run 10)
+.. list-table:: Power and current at the typical corner (run 11)
    :header-rows: 1
 
    * - Level
@@ -403,9 +435,9 @@ voltage, so the chip must feed all of them, and the drop of the chip's grid up
 to the straps comes on top of these figures. The functional figures are those
 of the sign-off's drop check of each level, and the BIST figures come from
 ``scripts/ir_drop.sh`` (``make check-ir-drop``), which also adds the levels
-together. All figures are from run 10.
+together. All figures are from run 11.
 
-.. list-table:: Static IR drop in % of 1.2 V (run 10)
+.. list-table:: Static IR drop in % of 1.2 V (run 11)
    :header-rows: 1
 
    * - Level
@@ -456,9 +488,9 @@ Floorplan and layers
        to TopMetal2 over the whole outline
    * - size
      - 18 SRAM macros and 74,083 cells without buffers and ties (17,752 in
-       each partition and 3,075 in the top, sign-off of run 10). After routing
+       each partition and 3,075 in the top, sign-off of run 11). After routing
        and the ECO stage the standard-cell area is 356,956 um2 per partition
-       and 172,894 um2 in the top (flow summary of run 10)
+       and 172,894 um2 in the top (flow summary of run 11)
 
 Partition
 ---------
@@ -511,9 +543,9 @@ time.
      - 5.0 ns (20 ns in shift), pin to register
      - 4.7 ns (19.7 ns in shift), register to pin
 
-In the partition's sign-off (run 10) the worst setup slack is +0.502 ns, on
+In the partition's sign-off (run 11) the worst setup slack is +0.502 ns, on
 ``ld_valid`` into a bank address register, and the worst output is
-``pk_mag[8]`` with +3.032 ns, both at the slow corner. Flat timing of run 10
+``pk_mag[8]`` with +3.032 ns, both at the slow corner. Flat timing of run 11
 finds no miss on a path across the partition pins.
 
 Test
@@ -522,22 +554,37 @@ Test
 Scan shift
 ~~~~~~~~~~
 
-Scan uses mux-D flops in ten chains. Chains 0 and 1 are the top's, and chains
-``2p + 2`` and ``2p + 3`` those of partition ``p``. The scan chain map in the
-hand-off views lists each chain's flops in shift order.
+Scan uses mux-D flops in ten chains. Chain ``n`` runs from
+``test_scan_in[n]`` to ``test_scan_out[n]``. Chains 0 and 1 are the top's,
+and chains ``2p + 2`` and ``2p + 3`` those of partition ``p``. The scan chain
+map (``runs/scan_chain_map.txt``, also among the hand-off views) lists each
+chain's flops in shift order with the clock port of each flop, traced in the
+final databases.
 
-.. list-table:: Scan chains (run 10)
+.. list-table:: Scan chains (run 11)
    :header-rows: 1
 
    * - Chains
      - Level
      - Flops
-   * - 0 and 1
+     - Clock of each segment (positions from scan in)
+   * - 0
      - ``mfi_top``
-     - 646 and 647
+     - 646
+     - ``pclk`` 1 to 90, then ``clk`` 91 to 646
+   * - 1
+     - ``mfi_top``
+     - 647
+     - ``clk`` 1 to 647
    * - ``2p + 2`` and ``2p + 3``
      - ``mfi_part``, each instance ``p``
      - 912 and 913
+     - ``clk`` throughout, through the partition's clock pin
+
+Chain 0 passes from the ``pclk`` registers to the ``clk`` registers with no
+lockup latch, which is why both clocks must come from one tester clock in
+phase. That step is timed in the shift mode, which holds both clocks in
+phase, and is within the shift hold figure below.
 
 The tester shifts as follows:
 
@@ -553,11 +600,11 @@ The tester shifts as follows:
    has flops, so a full load takes 913 cycles.
 5. To leave scan, lower ``rst_n`` before ``test_mode`` returns to 0.
 
-The scan check on the final netlists of run 10 shifts random bits through all
+The scan check on the final netlists of run 11 shifts random bits through all
 ten chains together for 1,890 cycles and gets every bit back in order. It
 changes the inputs and samples the outputs at the falling edge of the 25 MHz
 clock. It holds ``test_mode`` and both resets constant, so steps 1 and 5 come
-from the interface and have not been simulated. Flat timing of run 10 in the
+from the interface and have not been simulated. Flat timing of run 11 in the
 shift mode gives +4.289 ns of setup at the slow corner and +0.044 ns of hold at
 the fast corner. A capture cycle (``test_mode`` = 1 with ``test_scan_en`` = 0)
 is neither constrained nor simulated.
@@ -566,9 +613,12 @@ Memory BIST
 ~~~~~~~~~~~
 
 A run tests all 18 macros at once with ``clk`` at 100 MHz, which is the only
-frequency the BIST mode is timed at. It takes at most 16,000 cycles, and
-15,371 in the check on the assembled netlists of run 10. Both resets must be
-released, and ``test_mode`` and ``test_scan_en`` must be 0.
+frequency the BIST mode is timed at. It takes at most 16,000 cycles. In the
+check on the assembled netlists of run 11 it took 15,371 cycles from the
+rise of ``test_bist_start`` and 15,361 from the end of the APB write that
+started it, the difference being the pin's synchronizer and edge detector.
+Both resets must be released, and ``test_mode`` and ``test_scan_en`` must
+be 0.
 
 From the pins, the tester holds ``test_bist_start`` low for at least three
 ``clk`` cycles and then high for at least three, so that its synchronizer
@@ -603,10 +653,31 @@ again and clears ``SPEC_RESYNC``, and the spectra port waits for the next
      - 16 and 17
      - table macro 0 or 1 failed
 
-``BIST_FAIL`` is cleared when a run starts. As an example, the BIST check of
-run 10 plants a stuck bit in bank 1 of partition 2. The run then ends with
-``STATUS`` reading 0x0000_0002 (done, not passed) and ``BIST_FAIL`` reading
-0x0000_0200, which is bit 9 (4 x 2 + 1).
+``BIST_FAIL`` is cleared when a run starts. The BIST check of run 11 makes
+one run from the pin and then one over APB on the assembled netlists, once
+with the kit's macro models and once with a stuck bit planted in bank 1 of
+partition 2. Its log (``make check-bist-netlist``) reads:
+
+.. code-block:: text
+
+   clean run:
+     FIGURE bist_pin_cycles 15371
+     pin: test_bist_done 1 test_bist_pass 1 STATUS 0x00000006 BIST_FAIL 0x00000000
+     FIGURE bist_apb_cycles 15361
+     apb: test_bist_done 1 test_bist_pass 1 STATUS 0x00000006 BIST_FAIL 0x00000000
+     PASS bist_netlist: 18 macros, started from the pin and over APB, BIST_FAIL 0x00000000 as expected in both
+   fault run:
+     FIGURE bist_pin_cycles 15371
+     pin: test_bist_done 1 test_bist_pass 0 STATUS 0x00000002 BIST_FAIL 0x00000200
+     FIGURE bist_apb_cycles 15361
+     apb: test_bist_done 1 test_bist_pass 0 STATUS 0x00000002 BIST_FAIL 0x00000200
+     PASS bist_netlist: 18 macros, started from the pin and over APB, BIST_FAIL 0x00000200 as expected in both
+   bist_netlist: PASS
+
+With the stuck bit, both runs end with ``test_bist_pass`` low, ``STATUS``
+reading 0x0000_0002 (done, not passed) and ``BIST_FAIL`` reading
+0x0000_0200, which is bit 9 (4 x 2 + 1). Each run also counts the BIST
+writes and reads at every macro's pins: 8 writes and 7 reads per address.
 
 Hand-off views
 --------------
@@ -618,7 +689,9 @@ run, and the source, size and SHA-256 of every file. The manifest step fails
 if a view is missing or empty, differs from its source, or is not one of the
 list, if the sign-off run read another database than the final one, if a
 Liberty view or a parasitics file is not at its corner, or if the top's GDS
-lacks the partition's layout.
+lacks the partition's layout. The views of release 1.0 are those of run 11,
+written by ``make views RUN=11`` at the release commit, where the manifest
+passed with 27 views.
 
 .. list-table::
    :header-rows: 1
@@ -649,7 +722,10 @@ lacks the partition's layout.
 
 The Liberty view times the block as a black box. Flat timing with the
 netlists and parasitics is the reference where the two disagree. The flat
-timing reports and the BIST log are not among the views.
+timing reports and the BIST log are not among the views: the project keeps
+an excerpt of the flat reports, the worst setup and hold path of every mode
+at each corner and the whole worst paths, in ``runs/flat_timing_excerpt.txt``,
+and the last lines of every check's log in ``runs/run11_checks.txt``.
 
 The constraint files are written for this project's tools. A mode file reads
 the shared file by its path in the project, and the shared file takes the
@@ -660,25 +736,29 @@ lines with the means of the section "Clocks".
 What was run
 ------------
 
-.. list-table:: Run 10 and the checks on its databases
+.. list-table:: Run 11 and the checks on its databases
    :header-rows: 1
 
    * - Check
      - Result
-   * - flow of both levels to GDS
-     - routed with no violations. The ECO stage changed nothing in the
-       partition. In the top it resized five cells on the hub path, swapped
-       pins on two and routed 18 nets again, with no router DRC marker and
-       no antenna violation
+   * - flow of both levels to GDS, from a clean checkout
+     - routed with no violations, the same layouts as run 10. The ECO stage
+       changed nothing in the partition. In the top it resized five cells on
+       the hub path, swapped pins on two and routed 18 nets again, with no
+       router DRC marker and no antenna violation
    * - whole sign-off of ``mfi_part``
-     - SIGNOFF PASS, 29 checks passed. Setup +0.502 ns, hold +0.071 ns, drc
+     - SIGNOFF PASS, 30 checks passed. Setup +0.502 ns, hold +0.071 ns, drc
        and lvs clean, mutants 26 of 30 and 19 of 20 in the control draw
    * - whole sign-off of ``mfi_top``
-     - SIGNOFF PASS, 31 checks passed, none failed. Setup +0.370 ns, hold
+     - SIGNOFF PASS, 32 checks passed, none failed. Setup +0.370 ns, hold
        +0.073 ns, drc and lvs clean with the partitions as black boxes,
        mutants 27 of 30 and 20 of 20 in the control draw, all nine planted
        faults shown, and the check of levels passed on the partition's
        SIGNOFF PASS
+   * - release sign-off (``--release``) of each level
+     - SIGNOFF PASS at both, 30 and 32 checks passed
+   * - hand-off views (``make views RUN=11``)
+     - 27 views and their manifest, which passed
    * - flat timing over both levels
      - PASS. Setup +0.175 ns at the slow corner on ``u_mbist.pin_sync`` into
        ``u_table.din[9]``, in the functional and BIST modes, hold +0.044 ns
@@ -693,7 +773,8 @@ What was run
    * - scan shift on the final netlists
      - PASS, ten chains in 1,890 cycles
    * - memory BIST on the assembled netlists
-     - PASS in 15,371 cycles, and the planted faulty bank is reported
+     - PASS, from the pin in 15,371 cycles and over APB in 15,361, and the
+       planted faulty bank is reported in both
    * - four-state reset, broadcast latency, channels, macro read data
      - PASS
    * - strict antenna deck on the top's GDS with the partitions merged
@@ -702,19 +783,16 @@ What was run
 The following have not been run:
 
 * scan capture, test patterns and their coverage
-* the latest arrival and the skew of ``pclk`` over all its registers
 * dynamic IR drop and electromigration, and the drop of the chip's grid
-* the density rules, and DRC and LVS inside the SRAM macros, which the kit
-  provides as black boxes
-* ``make views`` on run 10. The files in ``build/views/`` were written
-  before run 10's flow, and there is no ``MANIFEST.rst`` among them, so no
-  hand-off view of run 10 exists yet. For run 8 its steps ran outside
-  ``make`` on a copy of run 8's files, where the manifest passed
+* the density rules, the kit's extra DRC rules (which the sign-off command
+  leaves out for a design of over 10,000 cells), and DRC and LVS inside the
+  SRAM macros, which the kit provides as black boxes
+* the hand-off views in a chip flow other than this project's tools
 
 Neither abstract carries antenna data for its pins, so the sign-off of
 ``mfi_top`` could not check the partition inputs for antenna, and a chip's
 antenna check will not see the gates behind the block's inputs. The strict
-antenna deck ran on run 10's top layout with the partitions merged in, where
+antenna deck ran on run 11's top layout with the partitions merged in, where
 the gates behind the partition inputs are drawn, and finds no net at or over
 200.
 
@@ -732,7 +810,7 @@ Some figures rest on a typical-only or abstract model:
 * The parasitics of the slow and fast corners are the sign-off's one
   extraction with the capacitance scaled by 1.12 and 0.88. The resistance is
   the same at all three corners, and the typical file equals the flow's
-  extraction. In run 10 the slow and fast files also equal the flow's scaled
+  extraction. In run 11 the slow and fast files also equal the flow's scaled
   copies.
 * The macros are timed by the kit's Liberty views. At the fast corner these
   are characterized at -55 C against -40 C for the standard cells.

@@ -272,7 +272,10 @@ plants in a copy of the project and expects the script to catch.
        nets. From the same sessions, the clock arrival at every flop and
        SRAM clock pin of both levels: insertion at most 5.1 ns, flop skew
        and all sinks within 0.7 ns, each SRAM 0 to 0.3 ns ahead of the
-       flops' mean. Hold buffers under 10% of cell area on each level.
+       flops' mean. It reports the arrival of ``pclk`` at every APB
+       register (insertion, skew and mean; no limit is set for them) and
+       fails if no register is clocked by ``pclk``. Hold buffers under 10%
+       of cell area on each level.
        It also lists the worst path of every port at the slow corner with
        its logic gates, buffers and routed wire (``port_paths.tsv``).
      - faults ``flat_late_clock_leaf``, ``flat_slow_partition_input``,

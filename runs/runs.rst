@@ -211,13 +211,37 @@ routing.
      - 0
      - 0
      - 172,894
+   * - 11
+     - 41897cb
+     - mfi_part
+     - release run from a clean checkout: routed, ECO stage (no change),
+       GDS, whole sign-off and release sign-off (PASS)
+     - +0.130
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 356,956
+   * - 11
+     - 41897cb
+     - mfi_top
+     - release run from a clean checkout: routed, ECO stage, GDS, whole
+       sign-off and release sign-off (PASS)
+     - +0.175
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 172,894
 
 From run 4 on the hold column is the fast corner after repair, with
 propagated clocks. From run 10 on, routed figures are on the extraction
 scaled for each corner as the sign-off's (capacitance x1.12 at the slow
 corner, x0.88 at the fast), with the kit's Liberty; run 9's layouts read
 -0.794 ns (top) and +0.130 ns (partition) that way. The partition's layout
-in run 10 is run 9's, and the top's is run 9's with the ECO.
+in run 10 is run 9's, and the top's is run 9's with the ECO. Run 11 built
+both levels again from an empty build folder, and its final DEF, netlists
+and partition views equal run 10's byte for byte.
 
 Records:
 
@@ -233,9 +257,14 @@ Records:
   branches, diodes on the SRAM inputs, and the attempts at the top.
 * ``closure10.rst``: run 10, the flow's extraction and Liberty against the
   sign-off's, and the ECO stage that closed the top's hub path.
+* ``release.rst``: run 11, the release run of 1.0 from a clean checkout,
+  its release sign-off runs and the hand-off views.
+* ``run11_checks.txt``: the last lines of each own check of run 11.
+* ``flat_timing_excerpt.txt``: the worst paths of run 11's flat timing,
+  written by ``scripts/flat_excerpt.py``.
 * ``mutant_survivors.rst``: the mutants that no test catches, with reasons.
-* ``scan_chain_map.txt``: the chains at the top's pins, written by
-  ``scripts/scan_map.sh`` from run 8.
+* ``scan_chain_map.txt``: the chains at the top's pins with each flop's
+  clock, written by ``scripts/scan_map.sh`` from run 11.
 * ``signoff.csv``: the figures of the last recorded sign-off runs, written by
   ``signoff run --record``.
 

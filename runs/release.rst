@@ -1,0 +1,99 @@
+Run 11: the release run of 1.0
+===============================
+
+What was run
+------------
+
+1. A clean checkout of commit 41897cb, with ``build/`` a link to an empty
+   folder, and ``make signoff`` in it with nothing else running. It built
+   both levels from the RTL to GDS (synthesis, floorplan, placement, clock
+   tree, global and detailed routing, the ECO stage, fill and GDS; the
+   partition's views, each corner in an OpenROAD session of its own), then
+   ran the whole sign-off command at each level and ``make -k own-checks``.
+   The flow took 22 minutes for both levels (the partition's synthesis log
+   at 15:49, the top's GDS log at 16:10) at 8 threads.
+2. The checkout moved to commit 18a35a0, which changes only own checks and
+   records. The stamps of every flow stage stayed as they were, so nothing
+   was rebuilt. On the same build folder it then ran
+   ``make check-bist-netlist`` (BIST also started over APB),
+   ``make check-flat-timing`` (with the ``pclk`` arrivals),
+   ``make flat-excerpt RUN=11``, ``make scan-map``, ``make views RUN=11``,
+   the pin table and ``make pictures RUN=11``.
+3. ``signoff run signoff/mfi_part.toml --release`` and then
+   ``signoff run signoff/mfi_top.toml --release``, each with its own
+   ``--out`` (``build/signoff/release_<level>``), so that the whole runs'
+   folders, which the views and the top's check of levels read, stayed as
+   they were.
+
+Repeatability
+-------------
+
+Run 11 built everything from an empty folder. Its final DEF and netlist of
+both levels, its partition abstract and Liberty views and its partition SPEF
+(apart from the date line) equal run 10's byte for byte. The GDS files of
+both levels differ as files, and KLayout's layout comparison finds the same
+cells and shapes in them. In the ECO stage the top again
+started at -0.794 ns on the scaled extraction, resized the same five cells,
+routed 18 nets again and ended at +0.175 ns; the partition's ECO changed
+nothing (+0.130 ns). The record checks of both whole sign-off runs compared
+the figures with ``runs/signoff.csv`` and passed.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - whole sign-off, ``mfi_part``
+     - SIGNOFF PASS mfi_part: 30 passed; not applicable: frozen, rebuilt,
+       levels, faults
+   * - whole sign-off, ``mfi_top``
+     - SIGNOFF PASS mfi_top: 32 passed; not applicable: frozen, rebuilt
+   * - release sign-off, ``mfi_part``
+     - SIGNOFF PASS mfi_part: 30 passed; not applicable: frozen, rebuilt,
+       levels, faults
+   * - release sign-off, ``mfi_top``
+     - SIGNOFF PASS mfi_top: 32 passed; not applicable: frozen, rebuilt
+   * - own checks (``make -k own-checks``, then the two rerun checks)
+     - all pass, ``runs/run11_checks.txt``
+
+Figures of the release sign-off runs:
+
+.. code-block:: text
+
+   mfi_part: bench_load_cycles=8192 bench_integrate_cycles=4115 bench_bist_cycles=15371
+     synth_cells=17754 die_area_um2=1.6244e+06 core_area_um2=1.5677e+06 cell_area_um2=3.5847e+05
+     wire_length_um=1.0926e+06 power_mw=20.358 period_ns=10 setup_slack_ns=0.50219
+     hold_slack_ns=0.071438 timed_endpoints=12351 exceptions=4 excepted_endpoints=0
+   mfi_top: bench_load_cycles=8192 bench_integrate_cycles=4115 bench_bist_cycles=15371
+     synth_cells=3077 die_area_um2=7.5693e+06 core_area_um2=7.2787e+06 cell_area_um2=1.7424e+05
+     wire_length_um=1.2495e+06 power_mw=88.671 period_ns=10 setup_slack_ns=0.36983
+     hold_slack_ns=0.072676 timed_endpoints=15394 exceptions=14 excepted_endpoints=3058
+     max_delays_ns=10
+
+Mutants: ``mfi_part`` 26 of 30 (86.7%) and 19 of 20 in the control draw,
+``mfi_top`` 27 of 30 (90.0%) and 20 of 20, against bars of 26 and 14. The
+survivors are explained in ``mutant_survivors.rst``. All nine planted faults
+of the top were shown.
+
+What the release runs left out, as their notes say:
+
+* the kit's extra DRC rules, which a release of over 10,000 cells leaves
+  out at both levels (the whole runs did not run them either), and the
+  density rules
+* DRC and LVS inside the SRAM macros, which are the kit's black boxes, and
+  inside the partitions at the top, which passed in the partition's own run
+* antenna rules at the partition inputs of the top, for want of antenna data
+  in the partition's LEF; the strict antenna deck on the merged top's GDS
+  covers these nets (``run11_checks.txt``)
+
+Hand-off views
+--------------
+
+``make views RUN=11`` wrote 27 views and ``MANIFEST.rst`` into
+``build/views/`` (162 MB). The manifest step checked that each view equals
+its source, that each Liberty view and each SPEF is at its corner, that the
+sign-off runs read the final databases, and that the top's GDS holds the
+partition's layout. The views are build outputs, not committed.

@@ -8,27 +8,51 @@ each cell's largest magnitude and its hypothesis. It is built in IHP SG13G2 at
 100 MHz as one top level, `mfi_top`, around four placements of one hardened
 partition, `mfi_part`, with memory BIST over its 18 SRAM macros and scan.
 
-![mfi_top, final GDS of run 10](runs/mfi_top_final.png)
+![mfi_top, final GDS of run 11](runs/mfi_top_final.png)
 
 The four partitions sit either side of a horizontal spine that holds the
 sequencer, the table macros and the registers. The picture is drawn from the
 top's final GDS with the partitions merged in: partitions outlined in
-purple, table macros orange, frame banks blue. Figures below come from run 10
-(flow of commit c9cd8a9, records in `runs/closure10.rst` and
-`runs/run10_checks.txt`), the whole sign-off runs of both levels on it, and
-the project's own checks on the same databases. Both levels end SIGNOFF PASS
-in run 10, and every own check passes. The release run from a clean
-checkout has not been made yet (see Status).
+purple, table macros orange, frame banks blue.
+
+## Release 1.0
+
+This commit is release 1.0, tagged `v1.0`. Its figures come from run 11,
+the release run: `make signoff` on a clean checkout of commit 41897cb into
+an empty build folder, which built both levels to GDS, ran the whole
+sign-off at each level and every own check, followed by
+`signoff run --release` at each level and `make views RUN=11`
+(`runs/release.rst`, `runs/run11_checks.txt`). The memory BIST check,
+which now also starts BIST over APB, and flat timing, which now also
+measures `pclk`, were run again on the same build folder from commit
+18a35a0. Neither that commit nor this one changes a flow input: every
+stage's stamp stayed as it was, and the layouts equal run 10's.
+
+* SIGNOFF PASS at both levels, in the whole runs (`mfi_part` 30 checks,
+  `mfi_top` 32 checks with all nine planted faults shown) and in the
+  release runs.
+* Every own check passes: flat timing over both levels on the sign-off's
+  parasitics (setup +0.175 ns, hold +0.044 ns), IR drop, scan shift, BIST
+  on the assembled netlist from the pin and over APB, broadcast latency,
+  macro read data, floorplan, reset and the strict antenna deck.
+* Hand-off: `make views RUN=11` writes GDS (the top with its partitions
+  merged), LEF, Liberty at the slow, typical and fast corners, netlist,
+  SPEF per corner and the SDC of each mode for both levels, the scan chain
+  map and a manifest into `build/views/`. `doc/integration.rst` holds the
+  pins, budgets, clocks, power, resets, test sequences and what was run.
+* Open at release: no scan capture patterns or coverage, no dynamic IR drop
+  or electromigration analysis, the kit's extra and density DRC rules not
+  run, and the weak points listed under Status.
 
 ## Targets and results
 
-| Target | Specification | Measured (run 10) | Source |
+| Target | Specification | Measured (run 11, release) | Source |
 |---|---|---|---|
 | Core clock, every mode and corner | 10 ns | mfi_part: setup +0.502 ns, hold +0.071 ns (sign-off). mfi_top: setup +0.370 ns, hold +0.073 ns (sign-off). Flat over both levels on the sign-off's parasitics: setup +0.175 ns, hold +0.044 ns | sign-off `slack`, `scripts/flat_timing.sh` |
 | Load of one window | at most 8,192 cycles | 8,192 | bench run `workload` |
 | Integration of one window | at most 4,200 cycles | 4,115 | bench run `workload` |
-| Memory BIST run, all 18 macros | at most 20,000 cycles | 15,371 on the RTL and on the assembled routed netlist, which also reports a faulty bank in `BIST_FAIL` | bench run `bist`, `scripts/bist_netlist.sh` |
-| Clock insertion delay, both levels | at most 5.1 ns | 2.341 ns (slow corner, flat, sign-off's parasitics) | `scripts/flat_timing.sh` |
+| Memory BIST run, all 18 macros | at most 20,000 cycles | 15,371 on the RTL and on the assembled routed netlist from the pin, 15,361 over APB; a faulty bank is reported in `BIST_FAIL` both ways | bench run `bist`, `scripts/bist_netlist.sh` |
+| Clock insertion delay, both levels | at most 5.1 ns | 2.341 ns (slow corner, flat, sign-off's parasitics); `pclk` 0.627 ns with 0.031 ns of skew | `scripts/flat_timing.sh` |
 | Clock skew, both levels | within 0.7 ns | flops 0.310 ns, flops and SRAMs 0.407 ns (slow, flat) | `scripts/flat_timing.sh` |
 | Macro clock lead | at most 0.3 ns (planned 0 to 0.3 ns) | 0.094 to 0.252 ns at the slow corner, 0.040 to 0.124 ns at the fast corner (flat) | `scripts/flat_timing.sh` |
 | Hold buffers | under 10% of cell area | 1.17% (mfi_part), 2.67% (mfi_top) | `scripts/flat_timing.sh` |
@@ -69,15 +93,19 @@ full RTL of both levels, the self-checking testbench (eleven runs, with
 bench models of the SRAM macros that hold the datasheet's access rules and
 plant faults for BIST), the constraints of every mode and level, and the
 flow of both levels to routed GDS with an ECO stage on the routed database.
-Run 10 is signed off at both levels: the whole sign-off runs end SIGNOFF
-PASS for `mfi_part` (29 checks) and `mfi_top` (31 checks, all nine planted
-faults shown), and `signoff/pending` is empty. The project's own checks all
-pass on run 10 (`runs/run10_checks.txt`): flat timing and the clock budget
-over both levels on the sign-off's parasitics, with every port's worst
-path, hold buffers, IR drop with BIST activity, the broadcast latency,
-channels, scan shift, BIST on the netlist, the four-state reset, the macro
-read-data trace and the kit's stricter antenna deck on the merged top (no
-net at or over 200).
+Run 11, the release run from a clean checkout, is signed off at both
+levels: the whole sign-off runs and the release runs end SIGNOFF PASS for
+`mfi_part` (30 checks) and `mfi_top` (32 checks, all nine planted faults
+shown), and `signoff/pending` is empty. The project's own checks all pass on
+run 11 (`runs/run11_checks.txt`): flat timing and the clock budgets of
+`clk` and `pclk` over both levels on the sign-off's parasitics, with every
+port's worst path (worst paths in `runs/flat_timing_excerpt.txt`), hold
+buffers, IR drop with BIST activity, the broadcast latency, channels, scan
+shift, BIST on the netlist from the pin and over APB, the four-state reset,
+the macro read-data trace and the kit's stricter antenna deck on the merged
+top (no net at or over 200). The hand-off views of run 11 build with
+`make views RUN=11` and their manifest passes; the scan chain map gives the
+clock of each chain segment.
 
 Run 9's top missed setup by 0.541 ns on one hub path. The flow had read it
 as -0.344 ns, because it read the nominal SPEF at every corner where the
@@ -88,16 +116,15 @@ nets routed again (`runs/closure10.rst`).
 
 Open:
 
-* The release. `make signoff` from a clean checkout and `signoff run
-  --release` at each level have not been run on this commit, so there is no
-  release 1.0 and no tag yet. Run 10's results are from the working build
-  folder, whose flow was that of commit 0366928 with the views change of
-  commit c9cd8a9; commit c9cd8a9 also moved the routed stages' checks into
-  shared procedures, and an ECO run of that code on run 9's routed top
-  gave the same SPEF. The clean-checkout run will show whether every stage
-  repeats.
-* The hand-off views (`make views RUN=10`) and the views manifest are not
-  built for run 10, and the scan chain map in `runs/` is still run 8's.
+* Scan capture is neither constrained nor simulated, and there are no test
+  patterns or fault coverage.
+* No dynamic IR drop, electromigration or chip-grid drop analysis; power
+  and IR drop rest on the typical corner.
+* The kit's extra DRC rules (left out by the sign-off command for a design
+  of over 10,000 cells) and the density rules were not run.
+* The hand-off views were read only by this project's tools; the mode SDC
+  files take the mean clock arrival from a procedure of the sign-off
+  command (`doc/integration.rst`, section "Hand-off views").
 
 Known weak points:
 
@@ -129,7 +156,7 @@ Known weak points:
 * `res_ready` still crosses the east half of the spine into the result
   merge, through five gates and a fanout tree to 140 entry registers,
   because moving the merge beside the east pins overflowed global route.
-  It has +0.460 ns flat in run 10.
+  It has +0.460 ns flat in run 11.
 
 ## Using it
 
@@ -151,7 +178,8 @@ Other targets: `make signoff` (both levels to GDS, the whole sign-off
 command at each level and the project's own checks), `make views` (GDS, LEF,
 Liberty of both levels, netlist, SPEF, SDC and the scan chain map into
 `build/views/`), `make own-checks` (the scripts in `scripts/`, listed in
-`doc/verification.rst`), `make scan-map`, and a target per stage and level (`synth-`, `floorplan-`, `place_global-`,
+`doc/verification.rst`), `make scan-map`, `make flat-excerpt RUN=N`,
+`make pin-table RUN=N`, `make pictures RUN=N`, and a target per stage and level (`synth-`, `floorplan-`, `place_global-`,
 `place-`, `cts-`, `groute-`, `route-`, `eco-`, `finish-`, `gds-`). Every result is rebuilt
 from committed files into `build/`, and a stage reruns when the content of
 its inputs changes.
