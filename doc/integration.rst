@@ -11,22 +11,24 @@ formats are given in the *Interface of lismore-mfi*, and the design and its
 budgets in the *Specification of lismore-mfi*. These notes collect what the
 chip around the block must provide and what it can rely on.
 
-Measured figures come from run 11, the release run of 1.0: ``make signoff``
-from a clean checkout of commit 41897cb into an empty build folder, which
+Measured figures come from run 12, the release run of 1.0: ``make signoff``
+from a clean checkout of commit 4c9d49a into an empty build folder, which
 built both levels to GDS, ran the whole sign-off of each level and the
-project's own checks (see *Runs*). Its databases equal run 10's byte for
-byte. The checks that were extended after commit 41897cb (memory BIST
-started over APB, the ``pclk`` arrivals and the scan map's clocks) were run
-on the same build folder from commit 18a35a0, whose flow inputs are those of
-commit 41897cb, and the release commit changes no flow input either. Every table names its
-source, so that a later run can replace the figures row by row. A figure that
-names another run has no run-11 value. The whole sign-off run of ``mfi_top``
-on run 11 ends SIGNOFF PASS, with 32 checks passed, none failed, and frozen
-and rebuilt not applicable. That of ``mfi_part`` ends SIGNOFF PASS with 30
-checks passed. Flat timing over both levels on the sign-off's parasitics
-passes, with +0.175 ns of setup at the slow corner on the hub path from the
-BIST start synchronizer into the table's write data. The section "What was
-run" lists what has not been run on run 11.
+project's own checks, followed by the release sign-off of each level and
+``make views RUN=12`` (see *Runs*). Run 12 repeats run 11, which was made
+from commit 41897cb on an earlier machine whose build folder is lost; the
+flow inputs of the two commits are the same, and every figure that both
+runs printed (the sign-off figures and notes, the ECO stage's moves, the
+last lines of every own check, flat timing and the scan map) is the same.
+Every table names its source, so that a later run can replace the figures
+row by row. A figure that names another run has no run-12 value. The whole
+sign-off run of ``mfi_top`` on run 12 ends SIGNOFF PASS, with 32 checks
+passed, none failed, and frozen and rebuilt not applicable. That of
+``mfi_part`` ends SIGNOFF PASS with 30 checks passed. Flat timing over
+both levels on the sign-off's parasitics passes, with +0.175 ns of setup at
+the slow corner on the hub path from the BIST start synchronizer into the
+table's write data. The section "What was run" lists what has not been run
+on run 12.
 
 What the block needs from the chip
 ----------------------------------
@@ -120,7 +122,7 @@ arrival of ``clk`` at all 8,503 flops and 18 macros, measured flat over both
 levels on the sign-off's parasitics of each corner by ``make
 check-flat-timing``. Arrivals are late and rising, with the 5% late derate.
 
-.. list-table:: ``clk`` at every sink, flat over both levels (run 11)
+.. list-table:: ``clk`` at every sink, flat over both levels (run 12)
    :header-rows: 1
 
    * - Corner
@@ -154,13 +156,13 @@ check-flat-timing``. Arrivals are late and rising, with the 5% late derate.
 
 The latest sink is the insertion delay, limited to 5.1 ns, and all sinks must
 lie within 0.7 ns of each other. The macro lead is how far a macro's clock
-arrives ahead of the flops' mean, planned at 0 to 0.3 ns. In run 11 every
+arrives ahead of the flops' mean, planned at 0 to 0.3 ns. In run 12 every
 macro arrives ahead of the mean at every corner. The typical parasitics are
-the flow's own extraction, and in run 11 the slow and fast files equal the
+the flow's own extraction, and in run 12 the slow and fast files equal the
 flow's copies scaled for those corners. The flow of run 8 read its nominal
 extraction at every corner, and on it run 8 gives 2.170 ns of insertion and
 0.247 ns of flop skew at the slow corner, and 1.081 ns and 0.190 ns at the
-fast corner. Flat timing of run 11 was run on the sign-off's parasitics
+fast corner. Flat timing of run 12 was run on the sign-off's parasitics
 only.
 
 The port budgets count from the mean clock arrival at the registers, taken
@@ -170,7 +172,7 @@ APB master at the ``pclk`` mean. A chip tree that reaches them earlier or
 later moves every port budget by the difference. The top's own sign-off
 gives these means, and how far the port registers lie from them:
 
-.. list-table:: Mean clock arrival at the registers, sign-off of ``mfi_top`` (run 11)
+.. list-table:: Mean clock arrival at the registers, sign-off of ``mfi_top`` (run 12)
    :header-rows: 1
 
    * - Corner
@@ -194,11 +196,11 @@ gives these means, and how far the port registers lie from them:
      - 0.259
      - 0.015
 
-In run 11 there are 256 port registers on ``clk`` and 84 on ``pclk``.
+In run 12 there are 256 port registers on ``clk`` and 84 on ``pclk``.
 Every ``pclk`` register is in the top. The flat check also measures the late
 rising arrival of ``pclk`` at all 90 of them, on the same parasitics:
 
-.. list-table:: ``pclk`` at every register, flat (run 11)
+.. list-table:: ``pclk`` at every register, flat (run 12)
    :header-rows: 1
 
    * - Corner
@@ -266,7 +268,7 @@ on the seventh. While ``rst_n`` is low, ``spec_ready``, ``res_valid``,
 ``test_bist_done`` and ``test_bist_pass`` are 0, and while ``presetn`` is low
 ``pready`` and ``pslverr`` are 0. In ``test_mode`` the synchronizers are
 bypassed and the resets act directly. The memory BIST check on the assembled
-netlists of run 11 starts with both resets at their minimum lengths.
+netlists of run 12 starts with both resets at their minimum lengths.
 
 Spectra
 -------
@@ -401,10 +403,10 @@ sign-off's power check of each level, averaged over the testbench's
 ``workload`` run (533.88 us), in which the top counts each partition with the
 partition's own figure. In BIST it comes from ``make check-ir-drop``, over 240
 cycles of the first march element, in which all 18 macros write every cycle.
-That is the heaviest part of a run, and in run 11 107.07 mW of it was in
-the macros (``scripts/ir_drop.sh`` on run 11's databases).
+That is the heaviest part of a run, and in run 12 107.07 mW of it was in
+the macros (``scripts/ir_drop.sh`` on run 12's databases).
 
-.. list-table:: Power and current at the typical corner (run 11)
+.. list-table:: Power and current at the typical corner (run 12)
    :header-rows: 1
 
    * - Level
@@ -435,9 +437,9 @@ voltage, so the chip must feed all of them, and the drop of the chip's grid up
 to the straps comes on top of these figures. The functional figures are those
 of the sign-off's drop check of each level, and the BIST figures come from
 ``scripts/ir_drop.sh`` (``make check-ir-drop``), which also adds the levels
-together. All figures are from run 11.
+together. All figures are from run 12.
 
-.. list-table:: Static IR drop in % of 1.2 V (run 11)
+.. list-table:: Static IR drop in % of 1.2 V (run 12)
    :header-rows: 1
 
    * - Level
@@ -488,9 +490,9 @@ Floorplan and layers
        to TopMetal2 over the whole outline
    * - size
      - 18 SRAM macros and 74,083 cells without buffers and ties (17,752 in
-       each partition and 3,075 in the top, sign-off of run 11). After routing
+       each partition and 3,075 in the top, sign-off of run 12). After routing
        and the ECO stage the standard-cell area is 356,956 um2 per partition
-       and 172,894 um2 in the top (flow summary of run 11)
+       and 172,894 um2 in the top (flow summary of run 12)
 
 Partition
 ---------
@@ -543,9 +545,9 @@ time.
      - 5.0 ns (20 ns in shift), pin to register
      - 4.7 ns (19.7 ns in shift), register to pin
 
-In the partition's sign-off (run 11) the worst setup slack is +0.502 ns, on
+In the partition's sign-off (run 12) the worst setup slack is +0.502 ns, on
 ``ld_valid`` into a bank address register, and the worst output is
-``pk_mag[8]`` with +3.032 ns, both at the slow corner. Flat timing of run 11
+``pk_mag[8]`` with +3.032 ns, both at the slow corner. Flat timing of run 12
 finds no miss on a path across the partition pins.
 
 Test
@@ -561,7 +563,7 @@ map (``runs/scan_chain_map.txt``, also among the hand-off views) lists each
 chain's flops in shift order with the clock port of each flop, traced in the
 final databases.
 
-.. list-table:: Scan chains (run 11)
+.. list-table:: Scan chains (run 12)
    :header-rows: 1
 
    * - Chains
@@ -600,11 +602,11 @@ The tester shifts as follows:
    has flops, so a full load takes 913 cycles.
 5. To leave scan, lower ``rst_n`` before ``test_mode`` returns to 0.
 
-The scan check on the final netlists of run 11 shifts random bits through all
+The scan check on the final netlists of run 12 shifts random bits through all
 ten chains together for 1,890 cycles and gets every bit back in order. It
 changes the inputs and samples the outputs at the falling edge of the 25 MHz
 clock. It holds ``test_mode`` and both resets constant, so steps 1 and 5 come
-from the interface and have not been simulated. Flat timing of run 11 in the
+from the interface and have not been simulated. Flat timing of run 12 in the
 shift mode gives +4.289 ns of setup at the slow corner and +0.044 ns of hold at
 the fast corner. A capture cycle (``test_mode`` = 1 with ``test_scan_en`` = 0)
 is neither constrained nor simulated.
@@ -614,7 +616,7 @@ Memory BIST
 
 A run tests all 18 macros at once with ``clk`` at 100 MHz, which is the only
 frequency the BIST mode is timed at. It takes at most 16,000 cycles. In the
-check on the assembled netlists of run 11 it took 15,371 cycles from the
+check on the assembled netlists of run 12 it took 15,371 cycles from the
 rise of ``test_bist_start`` and 15,361 from the end of the APB write that
 started it, the difference being the pin's synchronizer and edge detector.
 Both resets must be released, and ``test_mode`` and ``test_scan_en`` must
@@ -653,7 +655,7 @@ again and clears ``SPEC_RESYNC``, and the spectra port waits for the next
      - 16 and 17
      - table macro 0 or 1 failed
 
-``BIST_FAIL`` is cleared when a run starts. The BIST check of run 11 makes
+``BIST_FAIL`` is cleared when a run starts. The BIST check of run 12 makes
 one run from the pin and then one over APB on the assembled netlists, once
 with the kit's macro models and once with a stuck bit planted in bank 1 of
 partition 2. Its log (``make check-bist-netlist``) reads:
@@ -689,9 +691,10 @@ run, and the source, size and SHA-256 of every file. The manifest step fails
 if a view is missing or empty, differs from its source, or is not one of the
 list, if the sign-off run read another database than the final one, if a
 Liberty view or a parasitics file is not at its corner, or if the top's GDS
-lacks the partition's layout. The views of release 1.0 are those of run 11,
-written by ``make views RUN=11`` at the release commit, where the manifest
-passed with 27 views.
+lacks the partition's layout. The views of release 1.0 are those of run 12,
+written by ``make views RUN=12`` at commit 4c9d49a, where the manifest
+passed with 27 views. A copy of that manifest, with each file's size and
+SHA-256, is kept with the run records (*Runs*, views manifest).
 
 .. list-table::
    :header-rows: 1
@@ -736,13 +739,13 @@ lines with the means of the section "Clocks".
 What was run
 ------------
 
-.. list-table:: Run 11 and the checks on its databases
+.. list-table:: Run 12 and the checks on its databases
    :header-rows: 1
 
    * - Check
      - Result
    * - flow of both levels to GDS, from a clean checkout
-     - routed with no violations, the same layouts as run 10. The ECO stage
+     - routed with no violations, with the figures of runs 10 and 11. The ECO stage
        changed nothing in the partition. In the top it resized five cells on
        the hub path, swapped pins on two and routed 18 nets again, with no
        router DRC marker and no antenna violation
@@ -757,7 +760,7 @@ What was run
        SIGNOFF PASS
    * - release sign-off (``--release``) of each level
      - SIGNOFF PASS at both, 30 and 32 checks passed
-   * - hand-off views (``make views RUN=11``)
+   * - hand-off views (``make views RUN=12``)
      - 27 views and their manifest, which passed
    * - flat timing over both levels
      - PASS. Setup +0.175 ns at the slow corner on ``u_mbist.pin_sync`` into
@@ -792,7 +795,7 @@ The following have not been run:
 Neither abstract carries antenna data for its pins, so the sign-off of
 ``mfi_top`` could not check the partition inputs for antenna, and a chip's
 antenna check will not see the gates behind the block's inputs. The strict
-antenna deck ran on run 11's top layout with the partitions merged in, where
+antenna deck ran on run 12's top layout with the partitions merged in, where
 the gates behind the partition inputs are drawn, and finds no net at or over
 200.
 
@@ -810,7 +813,7 @@ Some figures rest on a typical-only or abstract model:
 * The parasitics of the slow and fast corners are the sign-off's one
   extraction with the capacitance scaled by 1.12 and 0.88. The resistance is
   the same at all three corners, and the typical file equals the flow's
-  extraction. In run 11 the slow and fast files also equal the flow's scaled
+  extraction. In run 12 the slow and fast files also equal the flow's scaled
   copies.
 * The macros are timed by the kit's Liberty views. At the fast corner these
   are characterized at -55 C against -40 C for the standard cells.

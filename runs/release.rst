@@ -1,8 +1,57 @@
-Run 11: the release run of 1.0
-===============================
+Runs 11 and 12: the release runs of 1.0
+=======================================
+
+Run 12: the release run on a new machine
+----------------------------------------
+
+Run 11's build folder was lost with the machine it ran on, and with it the
+views that ``make views`` copies. Run 12 is therefore the release run again,
+on a new machine of the same kind, with the sign-off command at version
+1.6d:
+
+1. A clean checkout of commit 4c9d49a, whose flow inputs are those of
+   commit 41897cb, with ``build/`` a link to an empty folder and an empty
+   HOME, and ``make signoff`` in it with nothing else running. It built both
+   levels from the RTL to GDS, ran the whole sign-off command at each level
+   and ``make -k own-checks``, and ended with exit status 0 after 82
+   minutes. The flow took 21 minutes for both levels at 8 threads (the
+   partition's synthesis log at 18:51, the top's GDS log at 19:11).
+2. ``signoff run signoff/mfi_part.toml --release`` and then
+   ``signoff run signoff/mfi_top.toml --release``, each with its own
+   ``--out`` (``build/signoff/release_<level>``).
+3. ``make views RUN=12``, ``make scan-map``, ``make flat-excerpt RUN=12``,
+   ``make pin-table RUN=12`` and ``make pictures RUN=12`` on the same build
+   folder. The manifest step passed: "views_manifest: PASS 27 views of run
+   12, commit 4c9d49a". Its manifest is copied to ``views_manifest.rst``.
+   The scan map came out equal to the committed one, and the flat timing
+   excerpt and the pin table differ from run 11's only in the run number.
+
+Every verdict and figure that run 11 printed came out the same in run 12:
+
+* whole and release sign-off: SIGNOFF PASS ``mfi_part``, 30 passed, not
+  applicable frozen, rebuilt, levels and faults; SIGNOFF PASS ``mfi_top``,
+  32 passed, not applicable frozen and rebuilt, all nine planted faults
+  shown. The figures lines of the release runs equal those below, and the
+  record check passed at both levels (17 and 18 items).
+* mutants: ``mfi_part`` 26 of 30 and 19 of 20, ``mfi_top`` 27 of 30 and
+  20 of 20, with the same survivors.
+* ECO stage: the partition ended at +0.130 ns with no change, the top
+  resized five cells, swapped pins on two and routed 18 nets again, ending
+  at +0.175 ns.
+* own checks: each line of ``run11_checks.txt`` stands in run 12's log,
+  but for the antenna report's folder (``run12_checks.txt``).
+* the sign-off's parasitics of each corner equal the flow's copies of the
+  same corner, at both levels, but for the date line.
+
+Run 11's build files were not there, so its layouts were not compared with
+run 12's byte for byte.
+
+Run 11: the first release run
+-----------------------------
+
 
 What was run
-------------
+~~~~~~~~~~~~
 
 1. A clean checkout of commit 41897cb, with ``build/`` a link to an empty
    folder, and ``make signoff`` in it with nothing else running. It built
@@ -26,7 +75,7 @@ What was run
    they were.
 
 Repeatability
--------------
+~~~~~~~~~~~~~
 
 Run 11 built everything from an empty folder. Its final DEF and netlist of
 both levels, its partition abstract and Liberty views and its partition SPEF
@@ -39,7 +88,7 @@ nothing (+0.130 ns). The record checks of both whole sign-off runs compared
 the figures with ``runs/signoff.csv`` and passed.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +139,7 @@ What the release runs left out, as their notes say:
   covers these nets (``run11_checks.txt``)
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make views RUN=11`` wrote 27 views and ``MANIFEST.rst`` into
 ``build/views/`` (162 MB). The manifest step checked that each view equals

@@ -233,6 +233,29 @@ routing.
      - 0
      - 0
      - 172,894
+   * - 12
+     - 4c9d49a
+     - mfi_part
+     - release run repeated on a new machine from a clean checkout:
+       routed, ECO stage (no change), GDS, whole sign-off and release
+       sign-off (PASS)
+     - +0.130
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 356,956
+   * - 12
+     - 4c9d49a
+     - mfi_top
+     - release run repeated on a new machine from a clean checkout:
+       routed, ECO stage, GDS, whole sign-off and release sign-off (PASS)
+     - +0.175
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 172,894
 
 From run 4 on the hold column is the fast corner after repair, with
 propagated clocks. From run 10 on, routed figures are on the extraction
@@ -241,7 +264,11 @@ corner, x0.88 at the fast), with the kit's Liberty; run 9's layouts read
 -0.794 ns (top) and +0.130 ns (partition) that way. The partition's layout
 in run 10 is run 9's, and the top's is run 9's with the ECO. Run 11 built
 both levels again from an empty build folder, and its final DEF, netlists
-and partition views equal run 10's byte for byte.
+and partition views equal run 10's byte for byte. Run 12 built them again
+from an empty build folder on a new machine, with the sign-off command at
+version 1.6d, because run 11's build folder was lost with its machine; its
+flow and own-check figures equal run 11's to the last digit printed (the
+build files of run 11 were not there to compare byte for byte).
 
 Records:
 
@@ -257,17 +284,21 @@ Records:
   branches, diodes on the SRAM inputs, and the attempts at the top.
 * ``closure10.rst``: run 10, the flow's extraction and Liberty against the
   sign-off's, and the ECO stage that closed the top's hub path.
-* ``release.rst``: run 11, the release run of 1.0 from a clean checkout,
-  its release sign-off runs and the hand-off views.
-* ``run11_checks.txt``: the last lines of each own check of run 11.
-* ``flat_timing_excerpt.txt``: the worst paths of run 11's flat timing,
+* ``release.rst``: runs 11 and 12, the release runs of 1.0 from a clean checkout,
+  their release sign-off runs and the hand-off views.
+* ``run11_checks.txt`` and ``run12_checks.txt``: the last lines of each
+  own check of runs 11 and 12.
+* ``views_manifest.rst``: the manifest of run 12's hand-off views, a copy
+  of the one that ``scripts/views_manifest.sh`` wrote.
+* ``flat_timing_excerpt.txt``: the worst paths of run 12's flat timing,
   written by ``scripts/flat_excerpt.py``.
 * ``mutant_survivors.rst``: the mutants that no test catches, with reasons.
 * ``scan_chain_map.txt``: the chains at the top's pins with each flop's
-  clock, written by ``scripts/scan_map.sh`` from run 11.
+  clock, written by ``scripts/scan_map.sh`` from run 11 and again, the
+  same, from run 12.
 * ``signoff.csv``: the figures of the last recorded sign-off runs, written by
   ``signoff run --record``.
 
 Pictures of the placed levels from run 3: ``mfi_part_place.png`` and
-``mfi_top_place.png``. Pictures of the routed levels from run 8:
+``mfi_top_place.png``. Pictures of the routed levels from run 12:
 ``mfi_part_final.png`` and ``mfi_top_final.png``.

@@ -8,7 +8,7 @@ each cell's largest magnitude and its hypothesis. It is built in IHP SG13G2 at
 100 MHz as one top level, `mfi_top`, around four placements of one hardened
 partition, `mfi_part`, with memory BIST over its 18 SRAM macros and scan.
 
-![mfi_top, final GDS of run 11](runs/mfi_top_final.png)
+![mfi_top, final GDS of run 12](runs/mfi_top_final.png)
 
 The four partitions sit either side of a horizontal spine that holds the
 sequencer, the table macros and the registers. The picture is drawn from the
@@ -17,16 +17,16 @@ purple, table macros orange, frame banks blue.
 
 ## Release 1.0
 
-This commit is release 1.0, tagged `v1.0`. Its figures come from run 11,
-the release run: `make signoff` on a clean checkout of commit 41897cb into
+This commit is release 1.0, tagged `v1.0`. Its figures come from run 12,
+the release run: `make signoff` on a clean checkout of commit 4c9d49a into
 an empty build folder, which built both levels to GDS, ran the whole
-sign-off at each level and every own check, followed by
-`signoff run --release` at each level and `make views RUN=11`
-(`runs/release.rst`, `runs/run11_checks.txt`). The memory BIST check,
-which now also starts BIST over APB, and flat timing, which now also
-measures `pclk`, were run again on the same build folder from commit
-18a35a0. Neither that commit nor this one changes a flow input: every
-stage's stamp stayed as it was, and the layouts equal run 10's.
+sign-off at each level (sign-off command 1.6d) and every own check,
+followed by `signoff run --release` at each level and `make views RUN=12`
+(`runs/release.rst`, `runs/run12_checks.txt`, `runs/views_manifest.rst`).
+This commit adds only the records of run 12 and changes no flow input. Run
+12 repeats run 11, made from commit 41897cb on an earlier machine whose
+build folder is lost; the two commits have the same flow inputs, and every
+figure that both runs printed is the same.
 
 * SIGNOFF PASS at both levels, in the whole runs (`mfi_part` 30 checks,
   `mfi_top` 32 checks with all nine planted faults shown) and in the
@@ -35,7 +35,7 @@ stage's stamp stayed as it was, and the layouts equal run 10's.
   parasitics (setup +0.175 ns, hold +0.044 ns), IR drop, scan shift, BIST
   on the assembled netlist from the pin and over APB, broadcast latency,
   macro read data, floorplan, reset and the strict antenna deck.
-* Hand-off: `make views RUN=11` writes GDS (the top with its partitions
+* Hand-off: `make views RUN=12` writes GDS (the top with its partitions
   merged), LEF, Liberty at the slow, typical and fast corners, netlist,
   SPEF per corner and the SDC of each mode for both levels, the scan chain
   map and a manifest into `build/views/`. `doc/integration.rst` holds the
@@ -46,7 +46,7 @@ stage's stamp stayed as it was, and the layouts equal run 10's.
 
 ## Targets and results
 
-| Target | Specification | Measured (run 11, release) | Source |
+| Target | Specification | Measured (run 12, release) | Source |
 |---|---|---|---|
 | Core clock, every mode and corner | 10 ns | mfi_part: setup +0.502 ns, hold +0.071 ns (sign-off). mfi_top: setup +0.370 ns, hold +0.073 ns (sign-off). Flat over both levels on the sign-off's parasitics: setup +0.175 ns, hold +0.044 ns | sign-off `slack`, `scripts/flat_timing.sh` |
 | Load of one window | at most 8,192 cycles | 8,192 | bench run `workload` |
@@ -66,7 +66,7 @@ stage's stamp stayed as it was, and the layouts equal run 10's.
 | Channels between partitions | at most 60 um | 59.52 um | `scripts/check_floorplan.tcl` |
 | DRC and LVS | clean | clean at both levels (the top checks the partitions as black boxes, passed in their own run) | sign-off `drc`, `lvs` |
 | Die area | the outlines fixed at RTL freeze | 1,624,443 um2 (mfi_part), 7,569,268 um2 (mfi_top) | sign-off `size` |
-| Synthesized cells (without buffers and ties) | estimates 18,000 (mfi_part) and 11,000 (mfi_top), ceilings 36,000 and 22,000 | 17,754 and 3,081 | sign-off `size` |
+| Synthesized cells (without buffers and ties) | estimates 18,000 (mfi_part) and 11,000 (mfi_top), ceilings 36,000 and 22,000 | 17,752 and 3,075 (the sign-off's `synth_cells` figure: 17,754 and 3,077) | sign-off `size` |
 | Mutant bars | 26 of 30 general, 14 of 20 control | mfi_part 26 of 30 and 19 of 20; mfi_top 27 of 30 and 20 of 20 | sign-off `mutants` |
 
 ## Status
@@ -82,29 +82,30 @@ commit ed07fae.
 
 The planned sizes were the estimates of 18,000 cells for a partition and
 11,000 for the top. The locked figures of 36,000 and 22,000 are ceilings of
-twice those. The partition synthesizes to 17,754 cells and the top to
-3,081, without buffers and ties. The top holds every unit of the plan,
+twice those. The partition synthesizes to 17,752 cells and the top to
+3,075, without buffers and ties (sign-off `size`, run 12). The top holds every unit of the plan,
 and its estimate had no unit behind the difference, so the top's estimate
 is corrected to the measured count: about 3,100 cells at synthesis and
-8,139 cells as routed, with its buffers, tree and fill.
+8,139 standard cells as routed in run 12, with its buffers, clock tree and
+diodes, fill cells aside.
 
 Closed: the specification (`doc/`), the reference model and its cases, the
 full RTL of both levels, the self-checking testbench (eleven runs, with
 bench models of the SRAM macros that hold the datasheet's access rules and
 plant faults for BIST), the constraints of every mode and level, and the
 flow of both levels to routed GDS with an ECO stage on the routed database.
-Run 11, the release run from a clean checkout, is signed off at both
+Run 12, the release run from a clean checkout, is signed off at both
 levels: the whole sign-off runs and the release runs end SIGNOFF PASS for
 `mfi_part` (30 checks) and `mfi_top` (32 checks, all nine planted faults
 shown), and `signoff/pending` is empty. The project's own checks all pass on
-run 11 (`runs/run11_checks.txt`): flat timing and the clock budgets of
+run 12 (`runs/run12_checks.txt`): flat timing and the clock budgets of
 `clk` and `pclk` over both levels on the sign-off's parasitics, with every
 port's worst path (worst paths in `runs/flat_timing_excerpt.txt`), hold
 buffers, IR drop with BIST activity, the broadcast latency, channels, scan
 shift, BIST on the netlist from the pin and over APB, the four-state reset,
 the macro read-data trace and the kit's stricter antenna deck on the merged
-top (no net at or over 200). The hand-off views of run 11 build with
-`make views RUN=11` and their manifest passes; the scan chain map gives the
+top (no net at or over 200). The hand-off views of run 12 build with
+`make views RUN=12` and their manifest passes; the scan chain map gives the
 clock of each chain segment.
 
 Run 9's top missed setup by 0.541 ns on one hub path. The flow had read it
@@ -156,7 +157,7 @@ Known weak points:
 * `res_ready` still crosses the east half of the spine into the result
   merge, through five gates and a fanout tree to 140 entry registers,
   because moving the merge beside the east pins overflowed global route.
-  It has +0.460 ns flat in run 11.
+  It has +0.460 ns flat in run 12.
 
 ## Using it
 
