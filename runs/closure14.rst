@@ -249,3 +249,31 @@ flops by 0.360 ns there (window 0 to 0.3 ns), with no tree net within
 reach of its branch, and the other by 0.118 ns.
 
 No sign-off has run on release 1.1's layout yet.
+
+After run 17: the ECO's branch changes
+--------------------------------------
+
+Two faults of the ECO stage were found on copies of run 17's routed
+databases and fixed before the next release run:
+
+* The branch moves came before the stage took its snapshot of nets and
+  before the incremental route began, so the moved nets kept their old
+  wires. The sign-off's LVS check on run 17's final partition
+  (``signoff run signoff/mfi_part.toml --only lvs``) failed: "opens:
+  clknet_1_0_0_clk_regs is in 3 pieces, the smallest with sram_branch_2/A".
+  Run 16's partition had the same moves. The stage now decides on its
+  changes first and makes them inside the incremental route, so their nets
+  get new guides, lose their wires and are routed again. On a copy of run
+  17's routed partition the stage made the same two moves, routed 6 nets
+  again and ended at setup +0.136 ns and hold +0.058 ns with the banks
+  leading by 0.074 to 0.187 ns (flow's extraction, slow corner); after the
+  finish stage and the GDS the same LVS check passed (10 of 10 items).
+* A macro that leads by more than 0.27 ns, with no tree net within reach
+  of its branch, is now delayed at its clock pin by skew buffers, as many
+  as come nearest the target of 0.16 ns. On a copy of run 17's routed top
+  the stage put two ``sg13g2_buf_4`` in front of the first table macro
+  (0.360 ns), routed 35 nets again and ended at setup +0.051 ns and hold
+  +0.057 ns with no router marker and no antenna fault; the table macros
+  then led the flops' mean by 0.118 and 0.091 ns.
+
+These copies were run at 8 threads for the top and 4 for the partition.

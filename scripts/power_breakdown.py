@@ -1290,7 +1290,8 @@ def report(found, workloads, shared, out, args, project, run_dir):
 
     # Paths inside the checkout are written relative to it, so that the
     # committed copy names no folder of the machine it was made on
-    for folder, shown in ((run_dir, "build"), (project, ".")):
+    # (the BIST activity is simulated in the checkout that runs the command)
+    for folder, shown in ((run_dir, "build"), (project, "."), (os.getcwd(), ".")):
         text = text.replace(f"{folder}/", f"{shown}/").replace(f"{folder})", f"{shown})")
     (out / "power_breakdown.rst").write_text(text)
     if args.rst:

@@ -468,6 +468,27 @@ proc unique_name {prefix} {
   return ${prefix}_$::name_index($prefix)
 }
 
+# A delay buffer in front of a macro's clock pins (a list of iterms on one
+# net), placed at the first pin for the detailed placer to legalize
+proc insert_macro_delay {pins buffer} {
+  set block [ord::get_db_block]
+  set name [unique_name macro_delay]
+  set delay_cell [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+  set net [[lindex $pins 0] getNet]
+  set leaf [odb::dbNet_create $block ${name}_net]
+  $leaf setSigType CLOCK
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  $delay_cell setLocation $x $y
+  $delay_cell setPlacementStatus PLACED
+  [$delay_cell findITerm A] connect $net
+  [$delay_cell findITerm X] connect $leaf
+  return $delay_cell
+}
+
 # SRAMs whose clock pin leads the flops' mean by more than limit get a delay
 # buffer in front of their clock pins, unless that would leave less than
 # floor. The tree net an SRAM hangs on is chosen on placement estimates, and
@@ -498,20 +519,7 @@ proc delay_early_macros {buffer delay limit floor} {
     if {![llength $pins] || $lead <= $limit || $lead - $delay < $floor} {
       continue
     }
-    set name [unique_name macro_delay]
-    set delay_cell [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
-    set net [[lindex $pins 0] getNet]
-    set leaf [odb::dbNet_create $block ${name}_net]
-    $leaf setSigType CLOCK
-    lassign [[lindex $pins 0] getAvgXY] found x y
-    foreach iterm $pins {
-      $iterm disconnect
-      $iterm connect $leaf
-    }
-    $delay_cell setLocation $x $y
-    $delay_cell setPlacementStatus PLACED
-    [$delay_cell findITerm A] connect $net
-    [$delay_cell findITerm X] connect $leaf
+    insert_macro_delay $pins $buffer
     puts [format "Clock: %s leads by %.3f ns, delayed" [$inst getName] $lead]
     incr count
   }

@@ -57,7 +57,14 @@ proc eco_round {} {
   }
   set before [net_signatures]
 
+  # Branch moves and macro delays come inside the incremental route, so
+  # that their nets get new guides and count as changed below. In runs 16
+  # and 17 the moves came before the snapshot above, and the moved nets
+  # kept their old wires.
   global_route -start_incremental
+  if {[info exists ::sram_clock_branch]} {
+    retarget_sram_branches 1
+  }
   repair_timing -setup -setup_margin $margin -repair_tns 100 -max_utilization $::max_utilization
   repair_timing -hold -hold_margin $::eco_hold_margin_ns -setup_margin $margin \
     -max_buffer_percent 2 -max_utilization $::max_utilization
@@ -130,7 +137,8 @@ puts [format "Eco: setup %.3f ns, hold %.3f ns on the routed database" $slow_sla
 set eco_lead_low_ns 0.05
 set eco_lead_high_ns 0.27
 set eco_lead_target_ns 0.16
-proc retarget_sram_branches {} {
+# With apply 0 it only counts the branches that it would change.
+proc retarget_sram_branches {apply} {
   set block [ord::get_db_block]
   lassign [clock_arrivals] flops
   lassign [spread $flops] first last mean
@@ -141,11 +149,13 @@ proc retarget_sram_branches {} {
     }
     set output [[$inst findITerm X] getNet]
     set arrival ""
+    set macro_pins {}
     foreach net [tree_nets $output] {
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
           set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
           set arrival [get_property $pin arrival_max_rise]
+          lappend macro_pins $iterm
         }
       }
     }
@@ -199,15 +209,41 @@ proc retarget_sram_branches {} {
       }
     }
     if {$best eq "" || $best_error > 0.06} {
-      puts [format "Eco: %s leads by %.3f ns, no tree net within reach moves it to %.2f ns" \
-        [$inst getName] $lead $::eco_lead_target_ns]
+      if {!$apply} {
+        puts [format "Eco: %s leads by %.3f ns, no tree net within reach moves it to %.2f ns" \
+          [$inst getName] $lead $::eco_lead_target_ns]
+      }
+      # A macro that leads by too much is delayed at its clock pin instead,
+      # by as many skew buffers as come nearest the target without leaving
+      # the window. Run 17's top led its first table macro by 0.360 ns after
+      # routing, with no tree net within reach of its branch.
+      # A macro's A_CLK and A_BIST_CLK share one net, which gets the delay
+      set macro_nets [lsort -unique [lmap iterm $macro_pins {$iterm getNet}]]
+      if {$lead > $::eco_lead_high_ns && [llength $macro_nets] == 1} {
+        set stages [expr {max(1, int(round(($lead - $::eco_lead_target_ns) / $::skew_buffer_delay_ns)))}]
+        while {$stages > 1 && $lead - $stages * $::skew_buffer_delay_ns < $::eco_lead_low_ns} {
+          incr stages -1
+        }
+        incr moved
+        if {!$apply} {
+          continue
+        }
+        for {set i 0} {$i < $stages} {incr i} {
+          insert_macro_delay $macro_pins $::skew_buffer
+        }
+        puts [format "Eco: %s delayed by %d x %s at its macro's clock pin, for about %.3f ns" \
+          [$inst getName] $stages $::skew_buffer [expr {$lead - $stages * $::skew_buffer_delay_ns}]]
+      }
+      continue
+    }
+    incr moved
+    if {!$apply} {
       continue
     }
     $input disconnect
     $input connect $best
     puts [format "Eco: %s led by %.3f ns, moved from %s to %s, for about %.3f ns" [$inst getName] \
       $lead [$parent getName] [$best getName] $new_lead]
-    incr moved
   }
   return $moved
 }
@@ -227,7 +263,7 @@ proc clock_root_net {net} {
 set markers 0
 set retargeted 0
 if {[info exists sram_clock_branch]} {
-  set retargeted [retarget_sram_branches]
+  set retargeted [retarget_sram_branches 0]
 }
 if {$retargeted || $slow_slack < $eco_setup_margin_ns || $fast_hold < 0} {
   eco_round
