@@ -277,10 +277,16 @@ power-breakdown:
 	  python3 scripts/power_breakdown.py --run "run $(RUN)" $(if $(RST),--rst $(RST)) \
 	  --command "$(strip make power-breakdown RUN='$(RUN)' $(foreach var,$(POWER_VARS),$(if $($(var)),$(var)=$($(var)))))"
 
+# Power of release 1.0 and 1.1 side by side, by class and unit, from the
+# committed breakdowns (scripts/power_compare.py), a committed file
+power-compare:
+	python3 scripts/power_compare.py --before runs/power_breakdown_1.0.rst --before-name 1.0 \
+	  --after runs/power_breakdown_1.1.rst --after-name 1.1 --out runs/power_compare_1.1.rst
+
 # The README's test command
 ci: ci-model check-reset-xprop ci-signoff-mfi_part ci-signoff-mfi_top ci-flow ci-early-mfi_part ci-early-mfi_top
 
-.PHONY: power-breakdown pictures flat-excerpt pin-table ci ci-model ci-signoff-mfi_part ci-signoff-mfi_top ci-early-mfi_part ci-early-mfi_top own-checks check-reset-xprop check-gating-diff check-scan-shift check-bist-netlist scan-map check-flat-timing check-ir-drop check-broadcast check-dout-trace check-antenna-strict
+.PHONY: power-breakdown power-compare pictures flat-excerpt pin-table ci ci-model ci-signoff-mfi_part ci-signoff-mfi_top ci-early-mfi_part ci-early-mfi_top own-checks check-reset-xprop check-gating-diff check-scan-shift check-bist-netlist scan-map check-flat-timing check-ir-drop check-broadcast check-dout-trace check-antenna-strict
 
 # Whole sign-off of both levels, the partition first, since the top's check
 # of levels reads the partition's verdict. The top runs even when the

@@ -12,8 +12,9 @@ a few scripts of our own.
 
 All eleven runs of the testbench pass on the RTL (``signoff run --only bench``
 on both levels), and they give the measured figures of the specification.
-The flow reaches detailed placement on both levels, so the checks that need a
-clock tree, routing or a layout have not run yet.
+Both levels go through the flow to GDS, and the checks that need a clock
+tree, routing or a layout run on the final databases: the whole sign-off of
+each level and the project's own checks below.
 
 Reference model
 ---------------
@@ -398,6 +399,21 @@ plants in a copy of the project and expects the script to catch.
        that no step read is a miss (integration notes, section "Hand-off
        views").
      - release 1.0's views, a missing SPEF, an output delay removed
+   * - ``scripts/power_breakdown.py``
+     - The power of each level from the final database, by cell class and
+       by unit, for the sign-off's workload activity, the integration phase
+       of its last window alone and 240 cycles of BIST. Each instance is
+       placed in one unit by its name, and the sum of the classes must
+       equal the sign-off's ``power_mw`` within 0.5%
+       (``make power-breakdown RUN=N``; ``tests/faults/power_breakdown_faults.sh``).
+     - a missing activity file, an instance that no unit rule places
+   * - ``scripts/power_compare.py``
+     - Writes the power of two releases side by side by class and by unit
+       (``make power-compare``) from the committed breakdowns, and fails
+       where a table's rows do not add up to its total
+       (``tests/faults/power_compare_faults.sh``).
+     - a missing file or section, a row without figures, a class 1 mW off
+       its total
 
 ``make own-checks`` runs all of them on the final databases but the two
 views scripts, which ``make views`` and ``make check-views`` run, and

@@ -325,7 +325,8 @@ routing.
      - 3cda135
      - mfi_part
      - release run of 1.1 from a clean checkout: routed, ECO stage moved
-       three SRAM clock branches, GDS; no sign-off, since the top stopped
+       three SRAM clock branches, GDS; no sign-off, since the top stopped.
+       The moved branches kept their old wires (an open, found on run 17's)
      - +0.136
      - 0
      - +0.055
@@ -345,7 +346,8 @@ routing.
    * - 17
      - 86ac627
      - mfi_part
-     - routed, ECO stage moved two SRAM clock branches, GDS
+     - routed, ECO stage moved two SRAM clock branches, GDS; LVS open on
+       a moved branch, whose nets kept their old wires (fixed in 518407e)
      - +0.136
      - 0
      - +0.058

@@ -21,6 +21,7 @@ set_routing
 # extracted. A block's eco.tcl may change them.
 set eco_setup_margin_ns 0.1
 set eco_hold_margin_ns 0.05
+set eco_setup_sequence ""
 source $::env(FLOW_DIR)/$block/eco.tcl
 
 # Each net's pins, with their cells' masters and places: a net whose
@@ -57,15 +58,18 @@ proc eco_round {} {
   }
   set before [net_signatures]
 
+  global_route -start_incremental
   # Branch moves and macro delays come inside the incremental route, so
   # that their nets get new guides and count as changed below. In runs 16
   # and 17 the moves came before the snapshot above, and the moved nets
   # kept their old wires.
-  global_route -start_incremental
   if {[info exists ::sram_clock_branch]} {
     retarget_sram_branches 1
   }
-  repair_timing -setup -setup_margin $margin -repair_tns 100 -max_utilization $::max_utilization
+  # A block may limit the setup repair to some of its moves
+  # (eco_setup_sequence, empty for all)
+  set sequence [expr {$::eco_setup_sequence eq "" ? {} : [list -sequence $::eco_setup_sequence]}]
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -max_utilization $::max_utilization {*}$sequence
   repair_timing -hold -hold_margin $::eco_hold_margin_ns -setup_margin $margin \
     -max_buffer_percent 2 -max_utilization $::max_utilization
 
