@@ -277,3 +277,106 @@ databases and fixed before the next release run:
   then led the flops' mean by 0.118 and 0.091 ns.
 
 These copies were run at 8 threads for the top and 4 for the partition.
+
+Run 18
+------
+
+Run 18 was the release run of 1.1 from a clean checkout of commit 518407e
+(``make signoff SIGNOFF_FLAGS=--record``, empty build folder and HOME). The
+partition came out as on the copy of run 17 above: the ECO stage moved the
+same two SRAM clock branches inside the incremental route, routed 6 nets
+again and ended at +0.136 ns. Its partition views differ from run 17's, so
+the top was built anew. The top's global route read +0.058 ns, but after
+detailed routing the paths from the BIST start synchronizer
+(``u_mbist.pin_sync``) into the APB read data (``u_apb.core_rdata_q``)
+missed by up to 0.747 ns on the extracted parasitics: long wires through
+the spine and a hold delay cell of 1.06 ns on the last gate, placed at the
+clock tree stage. At global route these paths were not among the five worst
+of their group, whose last had +0.719 ns, so routing cost them at least
+1.47 ns. Run 17 had lost
+1.1 ns on the same read-data paths from ``bist_running`` between the two
+stages. The ECO's setup repair then stopped on RSZ-0074 ("Failed to build
+tree from global routes for pin 'fanout5071/X' and net 'net5032': found
+route to 1 pins, expected 2"), the error that had stopped run 16 on the
+reset net, and the run ended there.
+
+Net ``net5032`` drives two buffers of the ``scan_en`` fanout tree, one of
+them in the driver's own global routing cell. On copies of run 18's routed
+top the repair stopped the same way with all its moves, with
+``-skip_buffering``, with the moves ``unbuffer,sizedown,sizeup,swap``, after
+a fresh global route of every net, and with placement estimates set as the
+parasitic source; with placement estimates set after an RSZ-0074 it stopped
+in the incremental router instead (GRT-0703). With the moves ``sizeup,swap``
+it did not stop: at a setup margin of 0.1 ns it resized 10 cells and
+swapped 3 pins (+0.107 ns on the route stage's extraction), but after the
+changed nets were routed again the same paths missed by 0.083 ns. At a
+margin of 0.3 ns it resized 15 cells and swapped 3 pins (+0.334 ns before
+routing), and the stage ended at setup +0.162 ns and hold +0.058 ns, with
+no router marker and no antenna fault, flop skew 0.303 ns, and the table
+macros leading the flops' mean by 0.062 and 0.193 ns (flow's extraction,
+slow corner). The top's ECO stage now uses those two settings
+(``flow/mfi_top/eco.tcl``); the partition's is unchanged.
+
+Run 19
+------
+
+Run 19 was the release run of 1.1 from a clean checkout of commit 422a10d
+(``make signoff SIGNOFF_FLAGS=--record``, empty build folder and HOME). The
+partition came out as in run 18, and the top's ECO stage as on the copy
+above (setup -0.747 ns before, +0.162 ns after, 44 nets routed again).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Power (mW)
+     - Setup / hold (ns)
+   * - ``mfi_part``
+     - SIGNOFF PASS, 30 passed (goal of 15.0 mW met)
+     - 9.533 (release 1.0: 20.358)
+     - +0.524 / +0.090
+   * - ``mfi_top``
+     - SIGNOFF FAIL, 30 passed, failed ``faults`` (goal of 65.0 mW met)
+     - 44.559 (release 1.0: 88.671)
+     - +0.311 / +0.094
+
+Mutants: 28 of 30 in the partition's general draw (93.3% by the bench
+alone) and 26 of 30 in the top's (86.7%), with the control draws passed.
+Bench cycle counts are those of 1.0 (8,192, 4,115 and 15,371).
+
+The top's ``faults`` check failed on four of its eleven planted faults:
+
+* ``flat_late_clock_leaf``, ``flat_slow_partition_input`` and
+  ``flat_hold_buffers``: flat timing over both levels fails without any
+  fault, so none of them can be shown. The own check
+  (``make check-flat-timing`` on the sign-off's parasitics) fails the same
+  way: at the slow corner the top's flops arrive at 3.026 to 3.350 ns
+  (mean 3.207 ns) and the partitions' at 2.608 to 3.066 ns (mean about
+  2.855 ns), so the flop skew over both levels is 0.721 ns (limit 0.7 ns),
+  the table macros lag the flops' mean by up to 0.238 ns (window 0 to
+  0.3 ns ahead), and the spectra input registers at the west end of the
+  spine miss hold by up to 0.040 ns, because the port budgets count from
+  the flops' mean. Flat setup was +0.136 ns.
+* ``ir_drop_one_supply_pin`` no longer failed the drop check: with the
+  partition's supply pins cut to the westmost TopMetal1 strap of each rail,
+  the gated partition draws 27.6 mW in BIST (37.6 mW in 1.0) and drops
+  1.10%, under the 1.5% limit. The fault now keeps a tenth of that strap
+  at its south end; on run 19's databases it then drops 1.72% (VSS) and
+  fails as it should (``signoff run signoff/mfi_top.toml --only faults``
+  with that fault file, 8 of 11 passed, the three above failing as before).
+
+The other own checks passed on run 19: four-state reset, scan shift (ten
+chains, 1,900 cycles), BIST on the assembled netlists (15,371 cycles from
+the pin, 15,361 over APB, the faulty bank in ``BIST_FAIL`` 0x200), both
+floorplan checks, static IR drop (0.088% worst sum, BIST), broadcast
+latency (4 stages), the macro read-data trace and the strict antenna deck
+(worst ratio 206.6, under 220).
+
+The cause of the skew is the top's tree. The tree builder balances the
+top's flops against the partitions' clock pins plus the clock tree latency
+that the partition's Liberty view gives (1.436 to 1.885 ns at the slow
+corner), and adds chains of ``buf_16`` delay buffers for it (68 in all).
+Flat, a partition's flops arrive 1.76 ns after its clock pin on average, so
+the top's flops come about 0.35 ns late. Release 1.0's shallower partition
+tree did not show it (flat flop skew 0.310 ns in run 12).

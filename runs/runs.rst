@@ -365,6 +365,28 @@ routing.
      - 0
      - 0
      - 177,873
+   * - 18
+     - 518407e
+     - mfi_part
+     - release run of 1.1 from a clean checkout: routed, ECO stage moved two
+       SRAM clock branches inside the incremental route, GDS
+     - +0.136
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 357,078
+   * - 18
+     - 518407e
+     - mfi_top
+     - routed; stopped in the ECO stage on RSZ-0074 with the read-data paths
+       from the BIST start synchronizer at -0.747 ns
+     - -0.747
+     - -10.798
+     - +0.045
+     - 0
+     - 0
+     - 178,305
 
 From run 4 on the hold column is the fast corner after repair, with
 propagated clocks. From run 10 on, routed figures are on the extraction
