@@ -380,3 +380,66 @@ corner), and adds chains of ``buf_16`` delay buffers for it (68 in all).
 Flat, a partition's flops arrive 1.76 ns after its clock pin on average, so
 the top's flops come about 0.35 ns late. Release 1.0's shallower partition
 tree did not show it (flat flop skew 0.310 ns in run 12).
+
+After run 19: the top's tree against the partitions' latency
+------------------------------------------------------------
+
+The top's tree stage now takes buffers out of the tree builder's delay
+chains after the tree is built, as many from each chain as bring the top's
+flops' mean to the partitions' clock pins plus ``partition_flop_latency_ns``
+(1.60 ns on the tree stage's placement estimates: the 1.76 ns that run 19
+gave flat, less the 0.17 ns by which the top's flops moved away from the
+partitions' pins between the tree stage and routing). Chains that lead to a
+partition's clock pin stay, because they balance the partitions among
+themselves: trimmed too, they spread the pins by 0.146 ns at the tree stage
+(first copy). The route stage may now repair antennas in more rounds and
+with a wider margin; the top takes five rounds at 30%, because on the first
+copy one long Metal2 net kept a ratio of 220 through three rounds at 10%.
+
+Both were judged on copies of run 19's placed top, with run 19's partition,
+at 8 threads, up to flat timing on the flow's extraction
+(``RUN_DIR=<copy> scripts/flat_timing.sh``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, flat
+     - Run 19 (sign-off's parasitics)
+     - First copy, every chain trimmed
+     - Second copy, partition chains kept
+   * - delay buffers taken out
+     - none
+     - 23 of 8 chains
+     - 22 of 7 chains
+   * - top flops' mean (ns)
+     - 3.207
+     - 2.852
+     - 2.878
+   * - flop skew over both levels (ns)
+     - 0.721
+     - 0.520
+     - 0.466
+   * - SRAM lead, slow / fast (ns)
+     - -0.238 to 0.247 / -0.131 to 0.114
+     - 0.026 to 0.233 / -0.021 to 0.119
+     - 0.058 to 0.219 / 0.005 to 0.132
+   * - setup / worst hold over the corners (ns)
+     - +0.136 / -0.040
+     - +0.376 / +0.050
+     - +0.376 / +0.030
+   * - verdict
+     - FAIL
+     - FAIL (an SRAM of partitions 2 and 3 lags at the fast corner)
+     - PASS
+
+On the second copy the top's ECO stage moved one table macro branch,
+routed 50 nets again and ended at setup +0.148 ns and hold +0.010 ns with
+no router marker and no antenna fault; the partitions' pins arrive within
+0.023 ns of each other. Hold buffers take 3.82% of the larger level's area.
+No sign-off has run on this layout; the next release run makes it.
+
+The power breakdown of run 19 (``runs/power_breakdown_run19.rst``) and its
+comparison with release 1.0 (``runs/power_compare_run19.rst``): the
+partition draws 9.53 mW (20.36 mW in 1.0), the whole block 44.56 mW
+(88.67 mW), and the top's own cells and table macros 6.43 mW (7.24 mW),
+over the 5.0 mW target. The top's clock tree buffers take 4.07 mW of it.

@@ -387,6 +387,29 @@ routing.
      - 0
      - 0
      - 178,305
+   * - 19
+     - 422a10d
+     - mfi_part
+     - release run of 1.1 from a clean checkout: as run 18, whole sign-off
+       SIGNOFF PASS, power 9.53 mW
+     - +0.136
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 357,078
+   * - 19
+     - 422a10d
+     - mfi_top
+     - routed, ECO stage by sizing and swaps, GDS; whole sign-off FAIL on
+       ``faults`` (flat timing fails unplanted: flop skew 0.721 ns over both
+       levels), power 44.56 mW
+     - +0.162
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 178,368
 
 From run 4 on the hold column is the fast corner after repair, with
 propagated clocks. From run 10 on, routed figures are on the extraction

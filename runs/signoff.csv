@@ -2,31 +2,31 @@ name,figure,value
 mfi_part,bench_bist_cycles,15371
 mfi_part,bench_integrate_cycles,4115
 mfi_part,bench_load_cycles,8192
-mfi_part,cell_area_um2,358469
+mfi_part,cell_area_um2,358662
 mfi_part,core_area_um2,1.56775e+06
 mfi_part,die_area_um2,1.62444e+06
 mfi_part,excepted_endpoints,0
 mfi_part,exceptions,4
-mfi_part,hold_slack_ns,0.071438
+mfi_part,hold_slack_ns,0.089976
 mfi_part,period_ns,10
-mfi_part,power_mw,20.3577
-mfi_part,setup_slack_ns,0.502189
-mfi_part,synth_cells,17754
-mfi_part,timed_endpoints,12351
-mfi_part,wire_length_um,1.09261e+06
+mfi_part,power_mw,9.53251
+mfi_part,setup_slack_ns,0.5241
+mfi_part,synth_cells,17474
+mfi_part,timed_endpoints,12474
+mfi_part,wire_length_um,1.10365e+06
 mfi_top,bench_bist_cycles,15371
 mfi_top,bench_integrate_cycles,4115
 mfi_top,bench_load_cycles,8192
-mfi_top,cell_area_um2,174244
+mfi_top,cell_area_um2,179718
 mfi_top,core_area_um2,7.27872e+06
 mfi_top,die_area_um2,7.56927e+06
-mfi_top,excepted_endpoints,3058
+mfi_top,excepted_endpoints,3062
 mfi_top,exceptions,14
-mfi_top,hold_slack_ns,0.072676
+mfi_top,hold_slack_ns,0.094359
 mfi_top,max_delays_ns,10
 mfi_top,period_ns,10
-mfi_top,power_mw,88.6712
-mfi_top,setup_slack_ns,0.369832
-mfi_top,synth_cells,3077
-mfi_top,timed_endpoints,15394
-mfi_top,wire_length_um,1.24949e+06
+mfi_top,power_mw,44.5587
+mfi_top,setup_slack_ns,0.31118
+mfi_top,synth_cells,3146
+mfi_top,timed_endpoints,15406
+mfi_top,wire_length_um,1.25157e+06

@@ -353,11 +353,15 @@ proc count_router_markers {file} {
 proc route_with_antennas {stage} {
   set route_args [list -output_drc $::report_dir/${stage}_drc.rpt -drc_report_iter_step 5 -verbose 1]
   detailed_route {*}$route_args
-  foreach round {1 2 3} {
+  # A block may give more rounds or a wider margin (antenna_rounds,
+  # antenna_ratio_margin)
+  set rounds [expr {[info exists ::antenna_rounds] ? $::antenna_rounds : 3}]
+  set margin [expr {[info exists ::antenna_ratio_margin] ? $::antenna_ratio_margin : 10}]
+  for {set round 1} {$round <= $rounds} {incr round} {
     if {![check_antennas]} {
       break
     }
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin $margin
     detailed_route {*}$route_args
   }
   check_antennas -report_file $::report_dir/${stage}_antennas.rpt -report_violating_nets

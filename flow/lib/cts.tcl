@@ -110,6 +110,91 @@ read_constraints
 estimate_parasitics -placement
 report_stage cts_tree
 
+# At the top, the tree builder balances its own flops against the
+# partitions' clock pins plus the latency in the partition's Liberty view,
+# and with the gated partition of release 1.1 that left the top's flops
+# 0.35 ns after the partitions' in flat timing (run 19), over the skew
+# limit. A block that sets partition_flop_latency_ns, the mean latency
+# from a partition's clock pin to its flops, takes as many buffers out of
+# each of the builder's delay chains as bring its flops' mean to the
+# partitions' pins plus that latency. Chains that lead to a partition's
+# clock pin stay.
+proc trim_delay_chains {latency buffer_delay} {
+  lassign [clock_arrivals] flops macros partitions
+  lassign [spread $flops] first last mean
+  lassign [spread $partitions] pin_first pin_last pin_mean
+  set excess [expr {$mean - $pin_mean - $latency}]
+  set stages [expr {int(round($excess / $buffer_delay))}]
+  puts [format "Cts: flops' mean %.3f ns, partitions' pins %.3f ns, %.3f ns over the partition's latency, %d delay buffers out of each chain" \
+    $mean $pin_mean $excess [expr {max($stages, 0)}]]
+  if {$stages <= 0} {
+    return 0
+  }
+
+  # Chains: delay buffers of the builder, each driving the next alone,
+  # all found before any is taken out
+  set block [ord::get_db_block]
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+      continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set chain {}
+    set cell $inst
+    while {1} {
+      lappend chain $cell
+      set output [[$cell findITerm X] getNet]
+      set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] != 1 || ![string match delaybuf_* [[[lindex $loads 0] getInst] getName]]} {
+        break
+      }
+      set cell [[lindex $loads 0] getInst]
+    }
+    # Chains above a partition's clock pin balance the partitions among
+    # themselves and stay
+    set partition_below 0
+    foreach net [tree_nets [[$cell findITerm X] getNet]] {
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] && [$master getName] ni $::sram_masters} {
+          set partition_below 1
+        }
+      }
+    }
+    if {!$partition_below} {
+      lappend chains $chain
+    }
+  }
+
+  set removed 0
+  foreach chain $chains {
+    foreach cell [lrange $chain 0 [expr {min($stages, [llength $chain]) - 1}]] {
+      set input [[$cell findITerm A] getNet]
+      set output [[$cell findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  puts [format "Cts: %d delay buffers taken out of %d chains" $removed [llength $chains]]
+  return $removed
+}
+
+if {[info exists partition_flop_latency_ns]} {
+  trim_delay_chains $partition_flop_latency_ns $cts_delay_buffer_delay_ns
+  estimate_parasitics -placement
+}
+
 # With late_subtree_limit_ns set, a clock buffer whose flops all arrive
 # late, by more than the limit on average against the flops' mean, is hung
 # on a tree net near it that switches earlier by about as much. At the top,

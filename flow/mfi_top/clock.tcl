@@ -51,3 +51,12 @@ set macro_lead_target_ns 0.15
 set macro_lead_limit_ns 0.24
 set macro_lead_placed_limit_ns 0.3
 set macro_lead_placed_floor_ns 0.0
+
+# Latency from a partition's clock pin to the mean of its flops, as the
+# tree stage must count it on placement estimates. Flat over both levels in
+# run 19 it was 1.76 ns at the slow corner (flops 2.855 ns, pins 1.094 ns),
+# and the top's flops moved 0.17 ns further from its partitions' pins
+# between the tree stage and routing. The delay chains of the tree builder
+# are made of buf_16 with about 0.105 ns each at the slow corner.
+set partition_flop_latency_ns 1.60
+set cts_delay_buffer_delay_ns 0.105

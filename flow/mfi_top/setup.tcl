@@ -80,3 +80,9 @@ set max_wire_length 400
 # The table macros' read data reaches the capture registers across the
 # spine, so each output pin gets a buffer of its own
 set macro_output_reach 60
+
+# Antenna repair after detailed routing. With the tree trimmed to the
+# partitions' latency, one long Metal2 net kept a ratio of 220 over three
+# rounds at a margin of 10%.
+set antenna_rounds 5
+set antenna_ratio_margin 30

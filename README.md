@@ -26,7 +26,7 @@ Release 1.1 recovers power at both levels without giving up a target of
 the functional workload (goals in `signoff/mfi_part.toml` and
 `signoff/mfi_top.toml`), and at most 5.0 mW for the top's own cells and
 table macros (`scripts/power_breakdown.py`). It is not released yet. This
-commit holds its RTL, flow and checks, and the records of runs 13 to 16:
+commit holds its RTL, flow and checks, and the records of runs 13 to 19:
 
 * The power breakdown of 1.0 (`runs/power_breakdown_1.0.rst`, run 13, a
   rebuild of commit 5609ade with the same figures as run 12): of a
@@ -47,16 +47,50 @@ commit holds its RTL, flow and checks, and the records of runs 13 to 16:
   window, and the top's global-route derating that keeps its clock root in
   the spine with the partition views on each corner's scaled extraction
   (`runs/closure14.rst`).
+* The ECO stage makes its SRAM clock branch moves inside the incremental
+  route (runs 16 and 17 left a moved branch's old wires, an open that the
+  sign-off's LVS found on run 17's partition), delays a macro at its clock
+  pin where no tree net is within reach, and at the top repairs setup by
+  sizing and pin swaps alone, because its buffering moves stopped on
+  RSZ-0074 in runs 16 and 18.
 * Run 14's partition drew 9.19 mW in the sign-off's power check (from
   20.36 mW), its clock 2.58 mW.
 * Standalone hand-off SDC for each mode and corner, and `make check-views`,
   which reads the views in an empty folder with the kit alone
   (`runs/handoff_sdc.rst`).
 
-Run 16, the first release run of 1.1 from a clean checkout of commit
-3cda135, built the partition to GDS and stopped in the top's ECO stage, and
-run 17 (commit 86ac627) stopped there too, so no sign-off has run on 1.1
-yet (`runs/closure14.rst`, sections "Run 16" and "Run 17").
+Runs 16 to 19 were release runs of 1.1 from clean checkouts. Run 19
+(commit 422a10d) is the first to reach the whole sign-off at both levels
+(`runs/closure14.rst`, section "Run 19"):
+
+| Level | Sign-off of run 19 | Power, workload (sign-off `power`) | Setup / hold |
+|---|---|---|---|
+| `mfi_part` | SIGNOFF PASS, 30 checks passed | 9.53 mW (1.0: 20.36 mW), goal 15.0 mW met | +0.524 / +0.090 ns |
+| `mfi_top` | SIGNOFF FAIL, 30 passed, `faults` failed | 44.56 mW (1.0: 88.67 mW), goal 65.0 mW met | +0.311 / +0.094 ns |
+
+The top's `faults` check failed because flat timing over both levels
+fails with no fault planted, so the three flat-timing faults can't be
+shown: the top's flops arrive about 0.35 ns after the partitions' flops,
+which gives 0.721 ns of flop skew (limit 0.7 ns), table macros lagging
+the flops' mean by up to 0.238 ns and hold misses of up to 0.040 ns on the
+spectra inputs. The tree builder balances the top's flops against the
+latency in the partition's Liberty view, which the gated partition's
+deeper tree moved away from its flops' real mean. The fourth failed fault,
+the one-supply-pin IR drop, no longer exceeded the limit with the gated
+partition's lower current, and the fault was made stronger (it fails at
+1.72% on run 19's databases). All other own checks passed on run 19.
+
+After run 19 the top's tree stage takes buffers out of the tree
+builder's delay chains until its flops' mean sits at the partitions' pins
+plus the partitions' measured latency (`partition_flop_latency_ns` in
+`flow/mfi_top/clock.tcl`), and the top's route stage repairs antennas in
+up to five rounds. These are judged on a copy of run 19's placed top only
+(`runs/closure14.rst`, section "After run 19"): on a copy of run 19's
+placed top, flat timing then passed with 0.466 ns of flop skew, SRAM leads
+of 0.005 to 0.219 ns, setup +0.376 ns and hold +0.030 ns (flow's
+extraction). No release run or sign-off has been made with them. Run 19's
+power by class and unit beside 1.0's is in `runs/power_compare_run19.rst`
+(written by `scripts/power_compare.py`).
 
 ## Targets and results
 
@@ -153,24 +187,23 @@ Open:
   release run has made these views yet, and no chip flow other than
   OpenSTA, OpenROAD and KLayout has read them (integration notes, section
   "Hand-off views").
-* Release 1.1 is not made. Run 16 stopped in the top's ECO stage, and run
-  17 was stopped there after the ECO step hung a table macro's clock
-  branch on its own delay buffer, since corrected. On a copy of run 17's
-  routed top the corrected ECO stage ended at setup +0.046 ns and hold
-  +0.055 ns (flow's extraction), but the first table macro leads its flops
-  by 0.360 ns, over the window of 0 to 0.3 ns, and no tree net within
-  reach of its branch moves it. Once, on a copy of run 16's top, the ECO
-  stage stopped with "Ambiguous command name" after writing its reports,
-  and the cause is not known. Still to do for 1.1:
-  the release run, the release sign-off runs, the views of 1.1, the power
-  breakdown of 1.1 and the integration notes' power, current and drop
-  tables. Each new gate held open in a copy of run 16's routed netlists
-  raised its unit's power in the breakdown (`runs/gate_open_plants.rst`):
-  the partition drew 9.52 mW unplanted there (sign-off power check on run
-  16's final partition) and the top's own cells 6.34 mW (run 16's routed
-  top before its ECO stage), over the 5.0 mW target.
+* Release 1.1 is not made. Run 19, the last release run, signed off the
+  partition (SIGNOFF PASS, 9.53 mW) but not the top: flat timing over both
+  levels fails with no fault planted (flop skew 0.721 ns, table macros
+  lagging the flops' mean by up to 0.238 ns, spectra input hold -0.040 ns),
+  so three of the top's planted faults can't be shown. The top's tree
+  stage now trims the tree builder's delay chains to the partitions'
+  measured latency (`runs/closure14.rst`, section "After run 19"), which
+  still needs a release run. Still to do for 1.1: that release run, the
+  release sign-off runs, the views of 1.1, the power breakdown of 1.1 and
+  its comparison with 1.0 (`make power-compare`), and the integration
+  notes' power, current and drop tables. Each new gate held open in a copy
+  of run 16's routed netlists raised its unit's power in the breakdown
+  (`runs/gate_open_plants.rst`).
 * The top's own power target of 5.0 mW is missed on what was measured
-  (6.34 mW on run 16's routed top before its ECO stage): the partition's
+  (6.43 mW in run 19's breakdown, `runs/power_breakdown_run19.rst`, of
+  which 4.07 mW are clock tree buffers; 6.34 mW on run 16's routed top
+  before its ECO stage): the partition's
   gated lanes make its tree about 0.5 ns deeper, the top delays its flops
   by as much, and smaller buffers at the top either overflowed global route
   (run 14) or came close to the skew limit (attempt 14f), so the top keeps
