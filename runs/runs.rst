@@ -449,6 +449,9 @@ Records:
 * ``gate_open_plants.rst``: each new clock gate held open in a copy of run
   16's routed netlists, with the unit's power in the breakdown before and
   after (``scripts/gate_open_plant.sh``).
+* ``power_breakdown_run19.rst``: the power of run 19 by class and unit,
+  written by ``scripts/power_breakdown.py``, and ``power_compare_run19.rst``,
+  run 19 beside release 1.0, written by ``scripts/power_compare.py``.
 * ``power_breakdown_1.0.rst``: the power of run 13 (release 1.0 rebuilt)
   by class and unit, written by ``scripts/power_breakdown.py``.
 * ``release.rst``: runs 11 and 12, the release runs of 1.0 from a clean checkout,
@@ -469,7 +472,8 @@ Records:
   clock, written by ``scripts/scan_map.sh`` from run 11 and again, the
   same, from run 12.
 * ``signoff.csv``: the figures of the last recorded sign-off runs, written by
-  ``signoff run --record``.
+  ``signoff run --record``, now those of run 19 (the top's run ended
+  SIGNOFF FAIL on ``faults``; its figures were recorded all the same).
 
 Pictures of the placed levels from run 3: ``mfi_part_place.png`` and
 ``mfi_top_place.png``. Pictures of the routed levels from run 12:

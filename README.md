@@ -265,7 +265,8 @@ Liberty of both levels, netlist, SPEF, SDC and the scan chain map into
 them), `make own-checks` (the scripts in `scripts/`, listed in
 `doc/verification.rst`), `make power-breakdown RUN=N` (each level's power
 by class and unit, for the workload, its integration phase and BIST, from
-a finished sign-off run), `make check-gating-diff` (the RTL against release
+a finished sign-off run), `make power-compare` (the breakdowns of 1.0
+and 1.1 side by side), `make check-gating-diff` (the RTL against release
 1.0, cycle by cycle), `make scan-map`, `make flat-excerpt RUN=N`,
 `make pin-table RUN=N`, `make pictures RUN=N`, and a target per stage and level (`synth-`, `floorplan-`, `place_global-`,
 `place-`, `cts-`, `groute-`, `route-`, `eco-`, `finish-`, `gds-`). Every result is rebuilt
