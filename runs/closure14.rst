@@ -443,3 +443,106 @@ comparison with release 1.0 (``runs/power_compare_run19.rst``): the
 partition draws 9.53 mW (20.36 mW in 1.0), the whole block 44.56 mW
 (88.67 mW), and the top's own cells and table macros 6.43 mW (7.24 mW),
 over the 5.0 mW target. The top's clock tree buffers take 4.07 mW of it.
+
+Before run 20: the top's tree buffers resized
+---------------------------------------------
+
+Run 19's breakdown put 4.07 mW of the top's own 6.43 mW into its tree
+buffers: the tree builder, given ``buf_4``, ``buf_8`` and ``buf_16``, took
+``buf_16`` for all 425 of them. Free-running, the 68 delay buffers drew
+1.27 mW (18.7 uW each, each driving the next alone), the 53 inner H-tree
+buffers 1.17 mW and the 38 ``clkbuf_leaf`` buffers 0.91 mW; the buffers
+behind the clock gates drew 0.41 mW in all. The tree stage now resizes the
+builder's buffers after it has built the tree (``resize_tree_buffers`` in
+the tree stage, set in the top's clock file): leaves that drive only
+flops to ``buf_4``, delay chains that lead to no partition to ``buf_4``,
+and free-running inner buffers with no partition below them to ``buf_8``.
+An inner buffer whose net reads a slew over 0.1 ns once the late subtrees
+hang on it goes back to ``buf_16``. The trim of the delay chains now
+measures the delay of a chain stage (0.148 ns in ``buf_4``, 0.105 ns in
+``buf_16``) instead of taking it from the clock file.
+
+Each step was judged on a copy of run 19's placed top, with run 19's
+partition and its sign-off figures, at 8 threads: the flow from the tree
+stage to the final database, the flow's own flat timing
+(``scripts/flat_timing.sh`` on the flow's extraction), and
+``signoff run signoff/mfi_top.toml --only power`` (the whole block less
+4 x 9.533 mW of partitions gives the top's own figure). Copies G to I were
+also timed flat on the sign-off's extraction (``--only parasitics``, then
+``PARASITICS=signoff``), as ``make check-flat-timing`` does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Change
+     - Top's own power (mW)
+     - Flat skew, flow / sign-off extraction (ns)
+     - Result
+   * - run 19
+     - none
+     - 6.429
+     - 0.721 (sign-off)
+     - flat timing fails
+   * - C
+     - 111 leaves and all 68 delay buffers to ``buf_4``
+     - not measured
+     - not routed
+     - partition pins spread 0.144 ns at global route (0.079 before)
+   * - D
+     - as C, chains above a partition kept (67 of 68 resized)
+     - 5.116
+     - 0.559 / not timed
+     - over the 5.0 mW target
+   * - E
+     - as D, 28 inner buffers to ``buf_8``
+     - 4.976
+     - 0.769 / not timed
+     - flat skew fails: one ``buf_8`` carried the late subtrees (slew
+       0.43 ns routed)
+   * - F
+     - as E, inner buffers over 0.1 ns of slew back to ``buf_16`` (3)
+     - 4.992
+     - 0.661 / not timed
+     - passes with 8 uW and 39 ps to spare
+   * - G
+     - as F, dummy loads not counted as a leaf's loads (282 leaves resized)
+     - 4.477
+     - 0.631 / 0.675
+     - passes; SRAM lead at the fast corner 0.012 ns
+   * - H
+     - as G, no inner buffer resized
+     - 4.884
+     - 0.674 / 0.722
+     - fails on the sign-off extraction: skew, and an SRAM lags the flops'
+       mean by 0.016 ns at the slow corner
+   * - I
+     - as G, ``partition_flop_latency_ns`` 1.45 (seven chain stages out)
+     - 4.462
+     - 0.508 / 0.547
+     - fails: an SRAM of a partition lags the flops' mean by 0.001 ns at
+       the fast corner
+   * - J
+     - as G, ``late_subtree_limit_ns`` 0.2 (17 late subtrees hung higher,
+       against 6)
+     - 4.598
+     - 0.541 / 0.577
+     - fails: a table macro lags the flops of both levels by 0.015 ns at
+       the slow corner (it led the top's own flops by 0.054 ns)
+
+On copy J the ECO stage was also run with its SRAM branch window raised at
+the top (a move below 0.12 ns of lead, aimed at 0.18 ns): it found no tree
+net within reach of that macro's branch and changed nothing. That setting
+was not kept.
+
+Copy G is the design taken into run 20: it is the only copy on which every
+flat figure passed on the sign-off's extraction. Its margins are small:
+flop skew 0.675 ns against 0.7 ns at the slow corner, and an SRAM of a
+partition leads the flops' mean by 0.012 ns at the fast corner. On copy G
+the sign-off's ``slack``, ``clocks`` and ``electrical`` checks passed
+(``--only``, setup +0.242 ns, hold +0.095 ns), and flat setup and hold on
+the sign-off's extraction were +0.131 and +0.058 ns. Copies I and J show
+the two ways out that the partition's timing leaves: the top's flops
+earlier give the skew room and make a partition's SRAM lag at the fast
+corner; a tighter top tree gives the skew room and leaves the top's flops
+later than the partitions', so that a table macro lags.

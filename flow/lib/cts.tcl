@@ -99,6 +99,100 @@ set split_buffers 0
 while {[set split [split_wide_clock_nets $cts_root_buffer 8]]} {
   puts "Cts: $split clock nets over the fanout limit split"
 }
+
+# With cts_leaf_buffer, cts_chain_buffer or cts_inner_buffer set, the
+# builder's buffers are resized after it has built the tree. Given a list
+# of sizes, the builder takes the largest at every level of the top's tree:
+# in run 19 its 425 tree and delay buffers were all buf_16 and drew 4.07 mW
+# of the top's own 6.43 mW. Copies C to I below are run 19's placed top,
+# built on with these steps one at a time (records of runs 13 to 15 and
+# after, section "Before run 20").
+# - A leaf is a tree buffer whose loads are all sequential cells, besides
+#   the builder's dummy loads (clkload*), which stay on it. One that drives
+#   a partition, a macro or another buffer is no leaf. Counted as loads,
+#   the dummy loads kept 171 more leaves at buf_16 (copy D).
+# - A chain buffer of the builder drives the next one alone, so its delay
+#   changes little with its size; the trim below measures what it gives.
+#   Chains above a partition's clock pin keep buf_16: they balance the
+#   partitions among themselves, and resized they spread the pins by
+#   0.144 ns at global route, against 0.079 ns (copy C).
+# - An inner buffer drives other tree buffers alone, runs free of the clock
+#   gates and has no partition below it: the levels of the flops' H-tree,
+#   whose buf_16 repeaters on 150 um of wire drew 22 to 25 uW each (copy D).
+proc above_partition {inst} {
+  foreach net [tree_nets [[$inst findITerm X] getNet]] {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] && [$master getName] ni $::sram_masters} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+# A buffer whose clock comes from the root through buffers alone, not
+# through a clock gate
+proc free_running {inst} {
+  set net [[$inst findITerm A] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set above [$driver getInst]
+    if {![regexp {^sg13g2_buf_} [[$above getMaster] getName]]} {
+      return 0
+    }
+    set net [[$above findITerm A] getNet]
+  }
+  return 1
+}
+proc resize_tree_buffers {leaf_buffer chain_buffer inner_buffer} {
+  set block [ord::get_db_block]
+  set leaves 0
+  set chains 0
+  set inner 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match delaybuf_* $name]} {
+      if {$chain_buffer ne "" && ![above_partition $inst]} {
+        $inst swapMaster [[ord::get_db] findMaster $chain_buffer]
+        incr chains
+      }
+      continue
+    }
+    if {$leaf_buffer eq "" || ![string match clkbuf_* $name]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set flops 0
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && [$master isSequential]} {
+        incr flops
+      } else {
+        incr others
+      }
+    }
+    if {$flops && !$others} {
+      $inst swapMaster [[ord::get_db] findMaster $leaf_buffer]
+      incr leaves
+    } elseif {$inner_buffer ne "" && !$flops && $others
+              && [string match clkbuf_* $name] && ![string match clkbuf_leaf_* $name]
+              && ![above_partition $inst] && [free_running $inst]} {
+      $inst swapMaster [[ord::get_db] findMaster $inner_buffer]
+      lappend ::resized_inner [$inst getName]
+      incr inner
+    }
+  }
+  puts "Cts: $leaves leaf buffers resized to $leaf_buffer, $chains delay buffers to $chain_buffer, $inner inner buffers to $inner_buffer"
+}
+set resized_inner {}
+if {[info exists cts_leaf_buffer] || [info exists cts_chain_buffer] || [info exists cts_inner_buffer]} {
+  resize_tree_buffers [expr {[info exists cts_leaf_buffer] ? $cts_leaf_buffer : ""}] \
+    [expr {[info exists cts_chain_buffer] ? $cts_chain_buffer : ""}] \
+    [expr {[info exists cts_inner_buffer] ? $cts_inner_buffer : ""}]
+}
 global_connect
 set_placement_padding -global -left 0 -right 0
 detailed_placement
@@ -119,18 +213,7 @@ report_stage cts_tree
 # each of the builder's delay chains as bring its flops' mean to the
 # partitions' pins plus that latency. Chains that lead to a partition's
 # clock pin stay.
-proc trim_delay_chains {latency buffer_delay} {
-  lassign [clock_arrivals] flops macros partitions
-  lassign [spread $flops] first last mean
-  lassign [spread $partitions] pin_first pin_last pin_mean
-  set excess [expr {$mean - $pin_mean - $latency}]
-  set stages [expr {int(round($excess / $buffer_delay))}]
-  puts [format "Cts: flops' mean %.3f ns, partitions' pins %.3f ns, %.3f ns over the partition's latency, %d delay buffers out of each chain" \
-    $mean $pin_mean $excess [expr {max($stages, 0)}]]
-  if {$stages <= 0} {
-    return 0
-  }
-
+proc trim_delay_chains {latency} {
   # Chains: delay buffers of the builder, each driving the next alone,
   # all found before any is taken out
   set block [ord::get_db_block]
@@ -156,18 +239,39 @@ proc trim_delay_chains {latency buffer_delay} {
     }
     # Chains above a partition's clock pin balance the partitions among
     # themselves and stay
-    set partition_below 0
-    foreach net [tree_nets [[$cell findITerm X] getNet]] {
-      foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] && [$master getName] ni $::sram_masters} {
-          set partition_below 1
-        }
-      }
-    }
-    if {!$partition_below} {
+    if {![above_partition $cell]} {
       lappend chains $chain
     }
+  }
+
+  # The delay of one stage, measured over the chains that may be trimmed:
+  # from the first buffer's input to the last one's output
+  set chain_delay 0.0
+  set chain_stages 0
+  foreach chain $chains {
+    set first [get_property [get_pins [[lindex $chain 0] getName]/A] arrival_max_rise]
+    set last [get_property [get_pins [[lindex $chain end] getName]/X] arrival_max_rise]
+    if {$first eq "" || $last eq ""} {
+      fail "delay chain at [[lindex $chain 0] getName] has no clock arrival"
+    }
+    set chain_delay [expr {$chain_delay + $last - $first}]
+    incr chain_stages [llength $chain]
+  }
+  if {!$chain_stages} {
+    puts "Cts: no delay chain to trim"
+    return 0
+  }
+  set buffer_delay [expr {$chain_delay / $chain_stages}]
+
+  lassign [clock_arrivals] flops macros partitions
+  lassign [spread $flops] first last mean
+  lassign [spread $partitions] pin_first pin_last pin_mean
+  set excess [expr {$mean - $pin_mean - $latency}]
+  set stages [expr {int(round($excess / $buffer_delay))}]
+  puts [format "Cts: flops' mean %.3f ns, partitions' pins %.3f ns, %.3f ns over the partition's latency; %.3f ns a stage, %d delay buffers out of each chain" \
+    $mean $pin_mean $excess $buffer_delay [expr {max($stages, 0)}]]
+  if {$stages <= 0} {
+    return 0
   }
 
   set removed 0
@@ -191,8 +295,13 @@ proc trim_delay_chains {latency buffer_delay} {
 }
 
 if {[info exists partition_flop_latency_ns]} {
-  trim_delay_chains $partition_flop_latency_ns $cts_delay_buffer_delay_ns
-  estimate_parasitics -placement
+  if {[trim_delay_chains $partition_flop_latency_ns]} {
+    estimate_parasitics -placement
+    lassign [clock_arrivals] flops macros partitions
+    lassign [spread $flops] first last mean
+    lassign [spread $partitions] pin_first pin_last pin_mean
+    puts [format "Cts: after the trim, flops' mean %.3f ns, partitions' pins %.3f to %.3f ns" $mean $pin_first $pin_last]
+  }
 }
 
 # With late_subtree_limit_ns set, a clock buffer whose flops all arrive
@@ -396,6 +505,27 @@ if {[info exists late_subtree_limit_ns]} {
   estimate_parasitics -placement
 }
 
+# The late subtrees hang on inner nets, and a resized inner buffer that took
+# them on goes back to the root buffer's size. On copy E one buf_8 so
+# loaded had a slew of 0.22 ns at this stage and 0.43 ns routed, and the
+# top's flops spread 0.21 ns wider routed than at global route.
+proc restore_loaded_inner {buffer slew_limit} {
+  set restored 0
+  foreach name $::resized_inner {
+    set slew [get_property [get_pins $name/X] slew_max]
+    if {$slew eq "" || $slew > $slew_limit} {
+      [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $buffer]
+      puts [format "Cts: %s back to %s, slew %s ns" $name $buffer $slew]
+      incr restored
+    }
+  }
+  return $restored
+}
+if {[llength $resized_inner] && [restore_loaded_inner $cts_root_buffer $cts_inner_slew_limit_ns]} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Each SRAM's clock pins go to the nearest net of the register tree whose
 # driver switches between macro_lead_min_ns and macro_lead_max_ns ahead of

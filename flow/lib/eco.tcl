@@ -22,6 +22,9 @@ set_routing
 set eco_setup_margin_ns 0.1
 set eco_hold_margin_ns 0.05
 set eco_setup_sequence ""
+set eco_lead_low_ns 0.05
+set eco_lead_high_ns 0.27
+set eco_lead_target_ns 0.16
 source $::env(FLOW_DIR)/$block/eco.tcl
 
 # Each net's pins, with their cells' masters and places: a net whose
@@ -137,10 +140,8 @@ puts [format "Eco: setup %.3f ns, hold %.3f ns on the routed database" $slow_sla
 # clock tree stage to -0.078 ns after routing. On that database the moves
 # landed within 0.09 ns of their estimates, so the window that triggers a
 # move lies inside the specification's 0 to 0.3 ns, and the target is its
-# middle.
-set eco_lead_low_ns 0.05
-set eco_lead_high_ns 0.27
-set eco_lead_target_ns 0.16
+# middle. The window and target are set with the margins above, where a
+# block's eco.tcl may change them.
 # With apply 0 it only counts the branches that it would change.
 proc retarget_sram_branches {apply} {
   set block [ord::get_db_block]
