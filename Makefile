@@ -309,7 +309,9 @@ signoff: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds $(views_mfi_top)
 # flow's SDC on those databases and parasitics, with the mean clock arrivals
 # as numbers, and must time as the flow's SDC does. The folder is written
 # afresh, and the manifest records the commit and the run given as RUN, for
-# example make views RUN=9.
+# example make views RUN=9. The scan chain map is written again from this
+# build first: run 20's views first carried the committed map of run 12,
+# whose flops the new netlist no longer holds, and make check-views failed.
 VIEWS := $(BUILD)/views
 parasitics_slow := slow_1p08V_125C
 parasitics_typical := typ_1p20V_25C
@@ -322,6 +324,7 @@ views: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds $(views_mfi_top) $
 	cp $(filter %.lib,$(views_mfi_top) $(views_top_own)) $(VIEWS)/
 	cp $(BUILD)/mfi_part/abstract.lef $(VIEWS)/mfi_part.lef
 	cp $(BUILD)/mfi_top/abstract.lef $(VIEWS)/mfi_top.lef
+	scripts/scan_map.sh runs/scan_chain_map.txt
 	cp runs/scan_chain_map.txt $(VIEWS)/
 	for block in $(BLOCKS); do \
 	  cp $(BUILD)/$$block/final.gds $(VIEWS)/$$block.gds; \

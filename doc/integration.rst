@@ -11,24 +11,21 @@ formats are given in the *Interface of lismore-mfi*, and the design and its
 budgets in the *Specification of lismore-mfi*. These notes collect what the
 chip around the block must provide and what it can rely on.
 
-Measured figures come from run 12, the release run of 1.0: ``make signoff``
-from a clean checkout of commit 4c9d49a into an empty build folder, which
-built both levels to GDS, ran the whole sign-off of each level and the
-project's own checks, followed by the release sign-off of each level and
-``make views RUN=12`` (see *Runs*). Run 12 repeats run 11, which was made
-from commit 41897cb on an earlier machine whose build folder is lost; the
-flow inputs of the two commits are the same, and every figure that both
-runs printed (the sign-off figures and notes, the ECO stage's moves, the
-last lines of every own check, flat timing and the scan map) is the same.
-Every table names its source, so that a later run can replace the figures
-row by row. A figure that names another run has no run-12 value. The whole
-sign-off run of ``mfi_top`` on run 12 ends SIGNOFF PASS, with 32 checks
-passed, none failed, and frozen and rebuilt not applicable. That of
-``mfi_part`` ends SIGNOFF PASS with 30 checks passed. Flat timing over
-both levels on the sign-off's parasitics passes, with +0.175 ns of setup at
-the slow corner on the hub path from the BIST start synchronizer into the
-table's write data. The section "What was run" lists what has not been run
-on run 12.
+Measured figures come from run 20, the release run of 1.1: ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of commit 9b9b3da into an
+empty build folder, which built both levels to GDS, ran the whole sign-off
+of each level and the project's own checks, followed by ``make views
+RUN=20`` and the release sign-off of each level (see *Runs*). Release 1.0
+was made by run 12 from commit 4c9d49a, which repeated run 11 with the same
+figures. Every table names its source, so that a later run can replace the
+figures row by row. A figure that names another run has no run-20 value.
+The whole sign-off run of ``mfi_top`` on run 20 ends SIGNOFF PASS, with 31
+checks passed, none failed, and frozen, rebuilt and record not applicable.
+That of ``mfi_part`` ends SIGNOFF PASS with 30 checks passed. Flat timing
+over both levels on the sign-off's parasitics passes, with +0.131 ns of
+setup at the slow corner on the hub path from the BIST start synchronizer
+into the APB slave's read data. The section "What was run" lists what has
+not been run on run 20.
 
 What the block needs from the chip
 ----------------------------------
@@ -118,11 +115,11 @@ Clocks
 series, the top's from the west edge along the spine to the partition clock
 pins, and each partition's from there to its sinks. ``pclk`` reaches only the
 APB slave and its side of the crossing, in the top. The table gives the
-arrival of ``clk`` at all 8,503 flops and 18 macros, measured flat over both
+arrival of ``clk`` at all 8,547 flops and 18 macros, measured flat over both
 levels on the sign-off's parasitics of each corner by ``make
 check-flat-timing``. Arrivals are late and rising, with the 5% late derate.
 
-.. list-table:: ``clk`` at every sink, flat over both levels (run 12)
+.. list-table:: ``clk`` at every sink, flat over both levels (run 20)
    :header-rows: 1
 
    * - Corner
@@ -133,36 +130,36 @@ check-flat-timing``. Arrivals are late and rising, with the 5% late derate.
      - All sinks within (ns)
      - Macro lead (ns)
    * - slow, 1.08 V, 125 C
-     - 1.934
-     - 2.186
-     - 2.341
-     - 0.310
-     - 0.407
-     - 0.094 to 0.252
+     - 2.705
+     - 2.991
+     - 3.380
+     - 0.675
+     - 0.675
+     - 0.055 to 0.241
    * - typical, 1.2 V, 25 C
-     - 1.259
-     - 1.431
-     - 1.504
-     - 0.191
-     - 0.245
-     - 0.064 to 0.172
+     - 1.757
+     - 1.932
+     - 2.089
+     - 0.332
+     - 0.332
+     - 0.040 to 0.155
    * - fast, 1.32 V, -40 C
-     - 0.885
-     - 1.008
-     - 1.062
-     - 0.164
-     - 0.177
-     - 0.040 to 0.124
+     - 1.177
+     - 1.331
+     - 1.440
+     - 0.233
+     - 0.263
+     - 0.012 to 0.154
 
 The latest sink is the insertion delay, limited to 5.1 ns, and all sinks must
 lie within 0.7 ns of each other. The macro lead is how far a macro's clock
-arrives ahead of the flops' mean, planned at 0 to 0.3 ns. In run 12 every
+arrives ahead of the flops' mean, planned at 0 to 0.3 ns. In run 20 every
 macro arrives ahead of the mean at every corner. The typical parasitics are
-the flow's own extraction, and in run 12 the slow and fast files equal the
+the flow's own extraction, and in run 20 the slow and fast files equal the
 flow's copies scaled for those corners. The flow of run 8 read its nominal
 extraction at every corner, and on it run 8 gives 2.170 ns of insertion and
 0.247 ns of flop skew at the slow corner, and 1.081 ns and 0.190 ns at the
-fast corner. Flat timing of run 12 was run on the sign-off's parasitics
+fast corner. Flat timing of run 20 was run on the sign-off's parasitics
 only.
 
 The port budgets count from the mean clock arrival at the registers, taken
@@ -172,7 +169,7 @@ APB master at the ``pclk`` mean. A chip tree that reaches them earlier or
 later moves every port budget by the difference. The top's own sign-off
 gives these means, and how far the port registers lie from them:
 
-.. list-table:: Mean clock arrival at the registers, sign-off of ``mfi_top`` (run 12)
+.. list-table:: Mean clock arrival at the registers, sign-off of ``mfi_top`` (run 20)
    :header-rows: 1
 
    * - Corner
@@ -181,26 +178,26 @@ gives these means, and how far the port registers lie from them:
      - ``pclk`` mean (ns)
      - ``pclk`` port registers within (ns)
    * - slow
-     - 2.054
-     - 0.125
-     - 0.573
-     - 0.016
+     - 2.915
+     - 0.290
+     - 0.666
+     - 0.020
    * - typical
-     - 1.325
-     - 0.092
-     - 0.372
-     - 0.015
+     - 1.833
+     - 0.146
+     - 0.414
+     - 0.013
    * - fast
-     - 0.916
-     - 0.068
-     - 0.259
-     - 0.015
+     - 1.230
+     - 0.078
+     - 0.274
+     - 0.009
 
-In run 12 there are 256 port registers on ``clk`` and 84 on ``pclk``.
+In run 20 there are 256 port registers on ``clk`` and 84 on ``pclk``.
 Every ``pclk`` register is in the top. The flat check also measures the late
 rising arrival of ``pclk`` at all 90 of them, on the same parasitics:
 
-.. list-table:: ``pclk`` at every register, flat (run 12)
+.. list-table:: ``pclk`` at every register, flat (run 20)
    :header-rows: 1
 
    * - Corner
@@ -209,23 +206,23 @@ rising arrival of ``pclk`` at all 90 of them, on the same parasitics:
      - Latest, the insertion delay (ns)
      - Skew (ns)
    * - slow
-     - 0.596
-     - 0.610
-     - 0.627
-     - 0.031
+     - 0.683
+     - 0.704
+     - 0.725
+     - 0.042
    * - typical
-     - 0.382
-     - 0.397
-     - 0.413
-     - 0.031
+     - 0.425
+     - 0.439
+     - 0.452
+     - 0.027
    * - fast
-     - 0.262
-     - 0.277
-     - 0.294
-     - 0.032
+     - 0.282
+     - 0.290
+     - 0.300
+     - 0.018
 
 The specification sets no insertion or skew limit for ``pclk``. The flat
-means lie up to 37 ps above the sign-off's means in the previous table,
+means lie up to 38 ps above the sign-off's means in the previous table,
 because the flat figures are late arrivals with the 5% late derate, where
 the sign-off's mean lies midway between the early and late derates; the flat
 session also reads the kit's standard-cell Liberty.
@@ -268,7 +265,7 @@ on the seventh. While ``rst_n`` is low, ``spec_ready``, ``res_valid``,
 ``test_bist_done`` and ``test_bist_pass`` are 0, and while ``presetn`` is low
 ``pready`` and ``pslverr`` are 0. In ``test_mode`` the synchronizers are
 bypassed and the resets act directly. The memory BIST check on the assembled
-netlists of run 12 starts with both resets at their minimum lengths.
+netlists of run 20 starts with both resets at their minimum lengths.
 
 Spectra
 -------
@@ -314,7 +311,7 @@ cell order, 0 to 31, and the detector may hold ``res_ready`` low for any time.
 No result is lost while it does, because the next integration waits until the
 32nd result has been taken. The first result of a window comes at most 4,200
 cycles after the window's last beat, when the previous window has drained
-(4,115 cycles in the testbench's ``workload`` run).
+(4,115 cycles in the testbench's ``workload`` run, sign-off of run 20).
 
 .. list-table::
    :header-rows: 1
@@ -403,10 +400,10 @@ sign-off's power check of each level, averaged over the testbench's
 ``workload`` run (533.88 us), in which the top counts each partition with the
 partition's own figure. In BIST it comes from ``make check-ir-drop``, over 240
 cycles of the first march element, in which all 18 macros write every cycle.
-That is the heaviest part of a run, and in run 12 107.07 mW of it was in
-the macros (``scripts/ir_drop.sh`` on run 12's databases).
+That is the heaviest part of a run, and in run 20 107.07 mW of it was in
+the macros (``scripts/ir_drop.sh`` on run 20's databases).
 
-.. list-table:: Power and current at the typical corner (run 12)
+.. list-table:: Power and current at the typical corner (run 20)
    :header-rows: 1
 
    * - Level
@@ -415,20 +412,20 @@ the macros (``scripts/ir_drop.sh`` on run 12's databases).
      - BIST (mW)
      - BIST (mA)
    * - ``mfi_part``, each of four
-     - 20.36
-     - 17.0
-     - 37.63
-     - 31.4
+     - 9.53
+     - 7.9
+     - 27.58
+     - 23.0
    * - ``mfi_top``, its own cells and the table macros
-     - 7.24
-     - 6.0
-     - 19.24
-     - 16.0
+     - 4.48
+     - 3.7
+     - 16.41
+     - 13.7
    * - whole block
-     - 88.67
-     - 73.9
-     - 169.77
-     - 141.5
+     - 42.61
+     - 35.5
+     - 126.72
+     - 105.6
 
 Static IR drop is limited to 3% per rail from the block's TopMetal2 straps to
 every cell, split as 1.5% to each level, because a partition's drop adds to
@@ -437,9 +434,9 @@ voltage, so the chip must feed all of them, and the drop of the chip's grid up
 to the straps comes on top of these figures. The functional figures are those
 of the sign-off's drop check of each level, and the BIST figures come from
 ``scripts/ir_drop.sh`` (``make check-ir-drop``), which also adds the levels
-together. All figures are from run 12.
+together. All figures are from run 20.
 
-.. list-table:: Static IR drop in % of 1.2 V (run 12)
+.. list-table:: Static IR drop in % of 1.2 V (run 20)
    :header-rows: 1
 
    * - Level
@@ -450,28 +447,28 @@ together. All figures are from run 12.
      - BIST VSS
    * - ``mfi_part``
      - 1.5
-     - 0.0427
-     - 0.0427
-     - 0.0390
-     - 0.0435
+     - 0.0608
+     - 0.0344
+     - 0.0610
+     - 0.0349
    * - ``mfi_top``, worst cell
      - 1.5
-     - 0.0608
-     - 0.0593
-     - 0.0617
-     - 0.0592
+     - 0.0554
+     - 0.0471
+     - 0.0552
+     - 0.0474
    * - ``mfi_top``, at the partitions' supply pins
      -
-     - 0.0198
-     - 0.0180
-     - 0.0367
-     - 0.0333
+     - 0.0093
+     - 0.0084
+     - 0.0269
+     - 0.0243
    * - sum of both levels
      - 3.0
-     - 0.0626
-     - 0.0607
-     - 0.0757
-     - 0.0768
+     - 0.0702
+     - 0.0428
+     - 0.0879
+     - 0.0592
 
 Floorplan and layers
 --------------------
@@ -489,10 +486,10 @@ Floorplan and layers
        on Metal5, TopMetal1 and TopMetal2. The abstract blocks every layer up
        to TopMetal2 over the whole outline
    * - size
-     - 18 SRAM macros and 74,083 cells without buffers and ties (17,752 in
-       each partition and 3,075 in the top, sign-off of run 12). After routing
-       and the ECO stage the standard-cell area is 356,956 um2 per partition
-       and 172,894 um2 in the top (flow summary of run 12)
+     - 18 SRAM macros and 73,032 cells without buffers and ties (17,472 in
+       each partition and 3,144 in the top, sign-off of run 20). After routing
+       and the ECO stage the standard-cell area is 357,078 um2 per partition
+       and 165,718 um2 in the top (flow summary of run 20)
 
 Partition
 ---------
@@ -545,10 +542,12 @@ time.
      - 5.0 ns (20 ns in shift), pin to register
      - 4.7 ns (19.7 ns in shift), register to pin
 
-In the partition's sign-off (run 12) the worst setup slack is +0.502 ns, on
-``ld_valid`` into a bank address register, and the worst output is
-``pk_mag[8]`` with +3.032 ns, both at the slow corner. Flat timing of run 12
-finds no miss on a path across the partition pins.
+In the partition's sign-off (run 20) the worst setup slack is +0.524 ns,
+inside the partition from ``u_schedule.step_pipe[8]`` into
+``g_lane[1].u_lane.sum_i[30]``. The worst path from a pin is ``ld_valid``
+into a bank address register with +0.535 ns, and the worst output is
+``scan_out[1]`` with +2.811 ns, all at the slow corner. Flat timing of run
+20 finds no miss on a path across the partition pins.
 
 Test
 ----
@@ -563,7 +562,7 @@ map (``runs/scan_chain_map.txt``, also among the hand-off views) lists each
 chain's flops in shift order with the clock port of each flop, traced in the
 final databases.
 
-.. list-table:: Scan chains (run 12)
+.. list-table:: Scan chains (run 20)
    :header-rows: 1
 
    * - Chains
@@ -580,7 +579,7 @@ final databases.
      - ``clk`` 1 to 647
    * - ``2p + 2`` and ``2p + 3``
      - ``mfi_part``, each instance ``p``
-     - 912 and 913
+     - 918 and 918
      - ``clk`` throughout, through the partition's clock pin
 
 Chain 0 passes from the ``pclk`` registers to the ``clk`` registers with no
@@ -599,15 +598,15 @@ The tester shifts as follows:
 4. Set ``test_scan_en`` to 1. Apply a bit on each of ``test_scan_in[9:0]``
    every cycle and read ``test_scan_out[9:0]``, within the shift budgets of
    the south edge. A bit comes out after as many rising edges as its chain
-   has flops, so a full load takes 913 cycles.
+   has flops, so a full load takes 918 cycles.
 5. To leave scan, lower ``rst_n`` before ``test_mode`` returns to 0.
 
-The scan check on the final netlists of run 12 shifts random bits through all
-ten chains together for 1,890 cycles and gets every bit back in order. It
+The scan check on the final netlists of run 20 shifts random bits through all
+ten chains together for 1,900 cycles and gets every bit back in order. It
 changes the inputs and samples the outputs at the falling edge of the 25 MHz
 clock. It holds ``test_mode`` and both resets constant, so steps 1 and 5 come
-from the interface and have not been simulated. Flat timing of run 12 in the
-shift mode gives +4.289 ns of setup at the slow corner and +0.044 ns of hold at
+from the interface and have not been simulated. Flat timing of run 20 in the
+shift mode gives +3.324 ns of setup at the slow corner and +0.058 ns of hold at
 the fast corner. A capture cycle (``test_mode`` = 1 with ``test_scan_en`` = 0)
 is neither constrained nor simulated.
 
@@ -616,7 +615,7 @@ Memory BIST
 
 A run tests all 18 macros at once with ``clk`` at 100 MHz, which is the only
 frequency the BIST mode is timed at. It takes at most 16,000 cycles. In the
-check on the assembled netlists of run 12 it took 15,371 cycles from the
+check on the assembled netlists of run 20 it took 15,371 cycles from the
 rise of ``test_bist_start`` and 15,361 from the end of the APB write that
 started it, the difference being the pin's synchronizer and edge detector.
 Both resets must be released, and ``test_mode`` and ``test_scan_en`` must
@@ -655,7 +654,7 @@ again and clears ``SPEC_RESYNC``, and the spectra port waits for the next
      - 16 and 17
      - table macro 0 or 1 failed
 
-``BIST_FAIL`` is cleared when a run starts. The BIST check of run 12 makes
+``BIST_FAIL`` is cleared when a run starts. The BIST check of run 20 makes
 one run from the pin and then one over APB on the assembled netlists, once
 with the kit's macro models and once with a stuck bit planted in bank 1 of
 partition 2. Its log (``make check-bist-netlist``) reads:
@@ -699,6 +698,11 @@ written by ``make views RUN=12`` at commit 4c9d49a, where the manifest
 passed with 27 views. A copy of that manifest, with each file's size and
 SHA-256, is kept with the run records (*Runs*, views manifest). With one
 constraint file for each mode and corner, the folder now holds 37 views.
+Those of run 20 were written by ``make views RUN=20`` at commit 9b9b3da,
+where the manifest passed with 37 views. Its header notes that the working
+tree was not clean, because the sign-off's record had rewritten
+``runs/signoff.csv`` and ``make scan-map`` had written the scan chain map
+of run 20 in that checkout.
 
 .. list-table::
    :header-rows: 1
@@ -733,7 +737,8 @@ netlists and parasitics is the reference where the two disagree. The flat
 timing reports and the BIST log are not among the views: the project keeps
 an excerpt of the flat reports, the worst setup and hold path of every mode
 at each corner and the whole worst paths, in ``runs/flat_timing_excerpt.txt``,
-and the last lines of every check's log in ``runs/run11_checks.txt``.
+and the last lines of every check's log of run 20 in
+``runs/run20_checks.txt``.
 
 Constraints
 ~~~~~~~~~~~
@@ -748,11 +753,11 @@ OpenSTA's ``delete_from_list``, which other timers call
 
 The port budgets count from the mean clock arrival at the block's
 registers, and that arrival depends on the corner: at the top, ``clk``
-arrives at 2.053 ns at the slow corner and 0.915 ns at the fast corner. A
+arrives at 2.913 ns at the slow corner and 1.229 ns at the fast corner. A
 single file per mode would have to carry one corner's arrival. With the
-slow corner's arrival, the fast corner's input delays would be 1.1 ns too
+slow corner's arrival, the fast corner's input delays would be 1.7 ns too
 late, which hides any hold miss at the ports smaller than that, against a
-worst hold slack of +0.059 ns at that corner. There is therefore one file
+worst hold slack of +0.069 ns at that corner. There is therefore one file
 for each mode and corner, and the chip times each corner with its own
 file, as it reads the Liberty and parasitics of that corner. The arrivals
 are the same in all three modes.
@@ -763,17 +768,16 @@ derates. The hand-off file adds that register's late arrival to every
 ``-max`` input delay and its early arrival to every ``-min`` input delay,
 and takes them from the output delays in the same way, which is how
 OpenSTA times a reference pin. For example, ``ld_valid`` of the partition
-has a budget of 5.0 ns at ``func``, which becomes ``-max 6.431267`` at the
-slow corner (5.0 + 1.431267) and ``-min 1.260884``. The arrivals are
+has a budget of 5.0 ns at ``func``, which becomes ``-max 6.930972`` at the
+slow corner (5.0 + 1.930972) and ``-min 1.695521``. The arrivals are
 written to the femtosecond, so that the file times exactly as the flow's.
 
-The figures of this section come from a rebuild of release 1.0 from a clean
-checkout, whose netlists, abstracts and Liberty views equal those of run 12
-byte for byte. No sign-off run was made on it, so its views carry the
-flow's parasitics of each corner, which in run 12 equalled the sign-off's
-but for the date line (*Runs*, hand-off constraints).
+The figures of this section come from the views of run 20, written by
+``make views RUN=20`` on the final databases and the sign-off's parasitics
+of each corner. The flow's own copies of those parasitics equal the
+sign-off's but for the date line.
 
-.. list-table:: Mean clock arrival and reference register of the hand-off constraints (rebuild of release 1.0)
+.. list-table:: Mean clock arrival and reference register of the hand-off constraints (run 20)
    :header-rows: 1
 
    * - Level and clock
@@ -784,58 +788,58 @@ but for the date line (*Runs*, hand-off constraints).
      - Late (ns)
    * - ``mfi_part``, ``clk``
      - slow
-     - 1.346
-     - ``g_lane[1].u_lane.rotor_pipe[20]``
-     - 1.260884
-     - 1.431267
+     - 1.813
+     - ``u_peak.g_cell[5].hyp[7]``
+     - 1.695521
+     - 1.930972
    * -
      - typical
-     - 0.865
-     - ``capture[124]``
-     - 0.808566
-     - 0.921800
+     - 1.156
+     - ``u_schedule.g_slot[1].fields[85]``
+     - 1.075081
+     - 1.235946
    * -
      - fast
-     - 0.600
-     - ``g_lane[1].u_lane.q_cos_low[3]``
-     - 0.558240
-     - 0.640914
+     - 0.786
+     - ``u_schedule.g_slot[0].fields[94]``
+     - 0.728664
+     - 0.841976
    * - ``mfi_top``, ``clk``
      - slow
-     - 2.053
-     - ``hyp_entry[197]``
-     - 1.925450
-     - 2.178845
+     - 2.913
+     - ``hyp_entry[347]``
+     - 2.744829
+     - 3.080816
    * -
      - typical
-     - 1.324
-     - ``hyp_entry[67]``
-     - 1.237712
-     - 1.410859
+     - 1.832
+     - ``hyp_entry[269]``
+     - 1.723144
+     - 1.940338
    * -
      - fast
-     - 0.915
-     - ``hyp_entry[425]``
-     - 0.853027
-     - 0.976884
+     - 1.229
+     - ``hyp_entry[127]``
+     - 1.149691
+     - 1.308462
    * - ``mfi_top``, ``pclk``
      - slow
-     - 0.573
-     - ``access_wdata[23]``
-     - 0.537006
-     - 0.611412
+     - 0.665
+     - ``prdata[10]``
+     - 0.627325
+     - 0.703700
    * -
      - typical
-     - 0.372
-     - ``access_write``
-     - 0.346409
-     - 0.396458
+     - 0.414
+     - ``access_wdata[9]``
+     - 0.389682
+     - 0.438448
    * -
      - fast
-     - 0.258
-     - ``access_wdata[30]``
-     - 0.240143
-     - 0.276415
+     - 0.274
+     - ``prdata[8]``
+     - 0.257013
+     - 0.290437
 
 ``scripts/write_views_sdc.sh`` writes the files in ``make views``. For each
 level, mode and corner it reads the flow's mode file as the sign-off does:
@@ -850,17 +854,16 @@ with the same endpoints timed and the same unconstrained count.
 
 Both sessions read the kit's Liberty, as the flow does and as the chip will.
 The sign-off reads the flow platform's older copy of the standard-cell
-Liberty, a known weak point of the project. Its means agree with the ones
-above to 1 ps, but it can pick another reference register. In the
-partition at the slow corner it picks ``g_lane[0].u_lane.q_sin_low[17]``,
-reached at 1.279714 ns early and 1.414421 ns late, so the budgets of the
-sign-off's own run count from arrivals up to 19 ps away from the hand-off
-files'.
+Liberty, a known weak point of the project, and it can pick another
+reference register than the hand-off files. In the partition at the slow corner it picks ``u_peak.g_cell[5].hyp[2]``
+where the hand-off file takes ``u_peak.g_cell[5].hyp[7]``, so the budgets
+of the sign-off's own run can count from slightly different arrivals than
+the hand-off files'.
 
-On the rebuild of release 1.0 every file timed as the flow's SDC. At the
-slow corner (the other corners agree as well):
+In run 20 every file timed as the flow's SDC. At the slow corner (the other
+corners agree as well):
 
-.. list-table:: Hand-off constraints against the flow's SDC, slow corner (rebuild of release 1.0)
+.. list-table:: Hand-off constraints against the flow's SDC, slow corner (run 20)
    :header-rows: 1
 
    * - Level and mode
@@ -869,29 +872,29 @@ slow corner (the other corners agree as well):
      - Endpoints timed, setup and hold
      - Largest difference at an endpoint (ps)
    * - ``mfi_part``, ``func`` and ``mbist``
-     - +0.401
-     - +0.198
-     - 4,117 and 4,117
+     - +0.136
+     - +0.261
+     - 4,158 and 4,158
      - 0.001
    * - ``mfi_part``, ``shift``
-     - +15.401
-     - +0.198
-     - 4,117 and 4,117
-     - 0.001
-   * - ``mfi_top``, ``func`` and ``mbist``
-     - +0.175
-     - +0.236
-     - 5,130 and 5,117
-     - 0.002
-   * - ``mfi_top``, ``shift``
-     - +4.289
-     - +0.236
-     - 5,130 and 3,879
+     - +15.434
+     - +0.261
+     - 4,158 and 4,158
      - 0.004
+   * - ``mfi_top``, ``func`` and ``mbist``
+     - +0.131
+     - +0.300
+     - 5,134 and 5,081
+     - 0.001
+   * - ``mfi_top``, ``shift``
+     - +3.857
+     - +0.300
+     - 5,134 and 3,883
+     - 0.003
 
 Read as the sign-off reads it, the flow's SDC of the top in ``func`` and
-``mbist`` also times two inputs of the reset bypass muxes, ``_3087_/A1``
-(+9.179 ns) and ``_3088_/B`` (+9.681 ns). The SDC asks for the clock
+``mbist`` also times two inputs of the reset bypass muxes, ``_3140_/A1``
+(+9.036 ns) and ``_3143_/B`` (+9.645 ns). The SDC asks for the clock
 arrivals midway, so OpenSTA times the design before the case analysis has
 blocked those pins and keeps them as endpoints. Read in one piece, neither
 the flow's SDC nor the hand-off file makes them endpoints. The comparison
@@ -953,19 +956,24 @@ partitions' ``rst_n``. The check prints a line for each level, mode and
 corner and ends with ``views_check: PASS`` or ``views_check: FAIL`` and the
 first reason.
 
-On the views of the rebuild of release 1.0, written by ``make views``, the
-check passes in about 20 s:
+On the views of run 20, written by ``make views RUN=20``, the check passes:
 
 .. code-block:: text
 
-   PASS mfi_part func slow: setup +0.401 ns on 4117 endpoints, hold +0.198 ns on 4117 endpoints
-   PASS mfi_top func slow: setup +0.175 ns on 5130 endpoints, hold +0.236 ns on 5117 endpoints, 4 listed by check_setup but bounded by set_max_delay
-   PASS mfi_top shift slow: setup +4.289 ns on 5130 endpoints, hold +0.236 ns on 3879 endpoints, 9 listed by check_setup but bounded by set_max_delay
-   views_check: PASS 38 files of build/views read, every mode of mfi_part and mfi_top timed at the slow, typical, fast corners
+   PASS mfi_part func slow: setup +0.136 ns on 4158 endpoints, hold +0.261 ns on 4158 endpoints
+   PASS mfi_top func slow: setup +0.131 ns on 5134 endpoints, hold +0.300 ns on 5081 endpoints, 4 listed by check_setup but bounded by set_max_delay
+   PASS mfi_top shift slow: setup +3.857 ns on 5134 endpoints, hold +0.300 ns on 3883 endpoints, 9 listed by check_setup but bounded by set_max_delay
+   views_check: PASS 38 files of build/views read, every mode of mfi_part and mfi_top timed at the slow, typical, fast corners, logs in build/checks/views_check
 
-At the fast corner the worst hold is +0.043 ns in the partition and
-+0.059 ns in the top. The top's setup of +0.175 ns ends at
-``u_table.din[9]``, as the worst path of flat timing does.
+At the fast corner the worst hold is +0.058 ns in the partition and
++0.069 ns in the top. The top's setup of +0.131 ns ends at
+``u_apb.core_rdata_q[7]``, as the worst path of flat timing does. The
+first views of run 20 carried the committed scan chain map of run 12, and
+this check failed on its flops that the new netlist no longer holds. The
+map was written again from run 20's databases (``make scan-map``) and the
+views made again, as above. ``make views`` now writes the map from the
+build before it copies it. Note that the check finds a stale map only by
+its missing flops, not by chain lengths.
 
 The constraint files of release 1.0 were copies of the flow's mode files,
 which read the shared file by its path in the project and the sign-off
@@ -976,49 +984,55 @@ hand-off constraints).
 What was run
 ------------
 
-.. list-table:: Run 12 and the checks on its databases
+.. list-table:: Run 20 and the checks on its databases
    :header-rows: 1
 
    * - Check
      - Result
    * - flow of both levels to GDS, from a clean checkout
-     - routed with no violations, with the figures of runs 10 and 11. The ECO stage
-       changed nothing in the partition. In the top it resized five cells on
-       the hub path, swapped pins on two and routed 18 nets again, with no
-       router DRC marker and no antenna violation
+     - routed with no violations. In the partition the ECO stage moved two
+       SRAM clock branches, resized one cell, inserted one hold buffer and
+       routed 6 nets again. In the top it resized five cells, swapped pins
+       on two, inserted one hold buffer and routed 19 nets again, and the
+       worst setup went from -0.309 ns (into the APB slave's read data) to
+       +0.131 ns. Neither level has a router DRC marker or an antenna
+       violation after the ECO stage
    * - whole sign-off of ``mfi_part``
-     - SIGNOFF PASS, 30 checks passed. Setup +0.502 ns, hold +0.071 ns, drc
-       and lvs clean, mutants 26 of 30 and 19 of 20 in the control draw
+     - SIGNOFF PASS, 30 checks passed. Setup +0.524 ns, hold +0.090 ns, drc
+       and lvs clean, mutants 28 of 30 and 20 of 20 in the control draw,
+       and both planted faults shown
    * - whole sign-off of ``mfi_top``
-     - SIGNOFF PASS, 32 checks passed, none failed. Setup +0.370 ns, hold
-       +0.073 ns, drc and lvs clean with the partitions as black boxes,
-       mutants 27 of 30 and 20 of 20 in the control draw, all nine planted
+     - SIGNOFF PASS, 31 checks passed, none failed. Setup +0.242 ns, hold
+       +0.095 ns, drc and lvs clean with the partitions as black boxes,
+       mutants 27 of 30 and 20 of 20 in the control draw, all 11 planted
        faults shown, and the check of levels passed on the partition's
        SIGNOFF PASS
    * - release sign-off (``--release``) of each level
-     - SIGNOFF PASS at both, 30 and 32 checks passed
-   * - hand-off views (``make views RUN=12``)
-     - 27 views and their manifest, which passed
+     - SIGNOFF PASS at both, 31 and 32 checks passed
+   * - hand-off views (``make views RUN=20``)
+     - 37 views and their manifest, which passed, and the views check
+       (``make check-views``), which passed
    * - flat timing over both levels
-     - PASS. Setup +0.175 ns at the slow corner on ``u_mbist.pin_sync`` into
-       ``u_table.din[9]``, in the functional and BIST modes, hold +0.044 ns
-       at the fast corner, and every macro ahead of the flops' mean at every
-       corner. Hold buffers take 1.17% of the partition's cell area and
-       2.67% of the top's
+     - PASS. Setup +0.131 ns at the slow corner on ``u_mbist.pin_sync`` into
+       ``u_apb.core_rdata_q[7]``, in the functional and BIST modes, hold
+       +0.058 ns at the fast corner, and every macro ahead of the flops' mean
+       at every corner. Hold buffers take 2.04% of the partition's cell area
+       and 3.51% of the top's
    * - static IR drop, functional, on the sign-off's drop check of each level
-     - PASS, worst cell 0.0427% in the partition and 0.0608% in the top,
+     - PASS, worst cell 0.0608% in the partition and 0.0554% in the top,
        against 1.5% each
    * - static IR drop with BIST activity, and the sum of both levels
-     - PASS, worst sum 0.077% (VSS, BIST activity) against 3%
+     - PASS, worst sum 0.088% (VDD, BIST activity) against 3%
    * - scan shift on the final netlists
-     - PASS, ten chains in 1,890 cycles
+     - PASS, ten chains in 1,900 cycles
    * - memory BIST on the assembled netlists
      - PASS, from the pin in 15,371 cycles and over APB in 15,361, and the
        planted faulty bank is reported in both
    * - four-state reset, broadcast latency, channels, macro read data
      - PASS
    * - strict antenna deck on the top's GDS with the partitions merged
-     - PASS, no net at or over 200
+     - PASS, two nets at or over 200 (the worst at 205.9, with its gates
+       inside a table macro) and none over the allowance of 220
 
 The following have not been run:
 
@@ -1034,9 +1048,9 @@ The following have not been run:
 Neither abstract carries antenna data for its pins, so the sign-off of
 ``mfi_top`` could not check the partition inputs for antenna, and a chip's
 antenna check will not see the gates behind the block's inputs. The strict
-antenna deck ran on run 12's top layout with the partitions merged in, where
-the gates behind the partition inputs are drawn, and finds no net at or over
-200.
+antenna deck ran on run 20's top layout with the partitions merged in, where
+the gates behind the partition inputs are drawn. It finds two nets at or
+over 200, both with their gates inside a table macro, and none over 220.
 
 Some figures rest on a typical-only or abstract model:
 
@@ -1044,15 +1058,15 @@ Some figures rest on a typical-only or abstract model:
   static IR drop, which is computed from them.
 * The top's own sign-off, including the mean clock arrivals above, sees the
   partitions as their Liberty views. In its functional power each partition
-  counts with the 20.36 mW of its own run, not with its activity in place.
+  counts with the 9.53 mW of its own run, not with its activity in place.
   The BIST drop of the top also reads the partition's typical Liberty view.
-* The Liberty views of both levels are written with the flow's nominal
-  extraction at every corner, so their slow and fast views carry nominal
-  wire capacitance.
+* The Liberty views of both levels are written on the flow's extraction
+  scaled for each corner, one corner to an OpenROAD session, so their
+  boundary wires carry the capacitance of that corner.
 * The parasitics of the slow and fast corners are the sign-off's one
   extraction with the capacitance scaled by 1.12 and 0.88. The resistance is
   the same at all three corners, and the typical file equals the flow's
-  extraction. In run 12 the slow and fast files also equal the flow's scaled
+  extraction. In run 20 the slow and fast files also equal the flow's scaled
   copies.
 * The macros are timed by the kit's Liberty views. At the fast corner these
   are characterized at -55 C against -40 C for the standard cells.

@@ -546,3 +546,40 @@ the two ways out that the partition's timing leaves: the top's flops
 earlier give the skew room and make a partition's SRAM lag at the fast
 corner; a tighter top tree gives the skew room and leaves the top's flops
 later than the partitions', so that a table macro lags.
+
+Run 20: release 1.1
+-------------------
+
+Run 20 was the release run of 1.1 from a clean checkout of commit 9b9b3da
+(``runs/release.rst``). The partition came out as in run 19, and the top
+as copy G: its final netlist is the same file. Both levels end SIGNOFF
+PASS in the whole and the release sign-off, all eleven planted faults of
+the top are shown, and every own check passes (``runs/run20_checks.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run 20
+     - ``mfi_part``
+     - ``mfi_top``
+   * - power, workload (mW)
+     - 9.533 (1.0: 20.358, goal 15.0)
+     - 42.607 (1.0: 88.671, goal 65.0), own 4.477 (1.0: 7.241, target 5.0)
+   * - setup / hold, sign-off (ns)
+     - +0.524 / +0.090
+     - +0.242 / +0.095
+   * - flat over both levels, slow corner
+     - 
+     - setup +0.131 ns, hold +0.058 ns (fast), flop skew 0.675 ns,
+       insertion 3.380 ns
+   * - SRAM lead, slow / fast (ns)
+     - 
+     - 0.055 to 0.241 / 0.012 to 0.154
+   * - hold buffers
+     - 2.04%
+     - 3.51%
+
+By class, the top's own power fell most in the tree buffers (3.844 to
+2.138 mW against 1.0) and the flop clock pins (2.304 to 1.282 mW); by
+unit, in the merge (0.663 to 0.117 mW) and the MBIST sequencer (0.258 to
+0.015 mW), both gated (``runs/power_compare_1.1.rst``).

@@ -58,6 +58,18 @@ Both general draws now meet their bar. The check still fails on the
 which it reports as stale ("nothing fails under the pending row"), so those
 two rows have to be removed.
 
+In run 20, the release run of 1.1, the partition's whole and release runs
+both catch 28 of 30 and 20 of 20; survivors 4 (bank 0's
+``read_enable_q`` stuck at 1, a power cost that no run sees) and 8 (the
+reset synchronizer's ``test_mode`` stuck at 0). The top's whole run
+catches 27 of 30, with two more proved equivalent, and 20 of 20; its
+survivors are 5 (a lane gate's test enable inverted at the pin of a table
+capture gate), 8 (bit 9 of bank 3's address register in partition 1
+inverted) and 27 (bit 8 of a schedule address sum inverted). The top's
+release run, which counts the main bench alone, catches 26 of 30: survivor
+6 (bit 8 of lane 0's ``sum_q`` in partition 2 stuck at 1) is caught only by
+the rounding bench.
+
 What changed in the bench
 -------------------------
 

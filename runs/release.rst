@@ -1,3 +1,85 @@
+Release runs
+============
+
+Run 20: the release run of 1.1
+------------------------------
+
+1. A clean checkout of commit 9b9b3da, with ``build/`` a link to an empty
+   folder and an empty HOME, and ``make signoff SIGNOFF_FLAGS=--record`` in
+   it with nothing else running. It built both levels from the RTL to GDS,
+   ran the whole sign-off command at each level and ``make -k own-checks``,
+   and ended with exit status 0 after 94 minutes (17:08 to 18:42). The flow
+   took 50 minutes for both levels at 8 threads.
+2. ``signoff run signoff/mfi_part.toml --release`` and
+   ``signoff run signoff/mfi_top.toml --release`` side by side, each with
+   its own ``--out`` (``build/signoff/release_<level>``), and at the same
+   time ``make views RUN=20`` and ``make power-breakdown RUN=20`` (from
+   another checkout, reading this build).
+3. ``make check-views`` failed: the views carried the committed scan chain
+   map of run 12, and "flop u_table.din[8]$_DFFE_PN0P_ of chain 1 is not in
+   mfi_top.v". ``make scan-map`` wrote the map from run 20's databases,
+   ``make views RUN=20`` ran again ("views_manifest: PASS 37 views of run
+   20, commit 9b9b3da, tree dirty"; the record and the map were the
+   uncommitted changes) and ``make check-views`` passed: "views_check: PASS
+   38 files of build/views read, every mode of mfi_part and mfi_top timed at
+   the slow, typical, fast corners". ``make views`` now writes the map
+   itself before it copies it.
+4. ``make flat-excerpt RUN=20``, ``make pin-table RUN=20`` and
+   ``make pictures RUN=20`` on the same build folder.
+
+Verdicts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - whole sign-off, ``mfi_part``
+     - SIGNOFF PASS mfi_part: 30 passed; not applicable: frozen, rebuilt,
+       levels, record
+   * - whole sign-off, ``mfi_top``
+     - SIGNOFF PASS mfi_top: 31 passed; not applicable: frozen, rebuilt,
+       record (all eleven planted faults shown)
+   * - release sign-off, ``mfi_part``
+     - SIGNOFF PASS mfi_part: 31 passed; not applicable: frozen, rebuilt,
+       levels
+   * - release sign-off, ``mfi_top``
+     - SIGNOFF PASS mfi_top: 32 passed; not applicable: frozen, rebuilt
+   * - own checks (``make -k own-checks``)
+     - all pass, ``run20_checks.txt``
+
+Figures of the release sign-off runs:
+
+.. code-block:: text
+
+   mfi_part: bench_load_cycles=8192 bench_integrate_cycles=4115 bench_bist_cycles=15371
+     synth_cells=17474 die_area_um2=1.6244e+06 core_area_um2=1.5677e+06 cell_area_um2=3.5866e+05
+     wire_length_um=1.1037e+06 power_mw=9.5325 period_ns=10 setup_slack_ns=0.5241
+     hold_slack_ns=0.089976 timed_endpoints=12474 exceptions=4 excepted_endpoints=0
+   mfi_top: bench_load_cycles=8192 bench_integrate_cycles=4115 bench_bist_cycles=15371
+     synth_cells=3146 die_area_um2=7.5693e+06 core_area_um2=7.2787e+06 cell_area_um2=1.6699e+05
+     wire_length_um=1.2277e+06 power_mw=42.607 period_ns=10 setup_slack_ns=0.24238
+     hold_slack_ns=0.094865 timed_endpoints=15406 exceptions=14 excepted_endpoints=3062
+     max_delays_ns=10
+
+Mutants in the release runs: ``mfi_part`` 28 of 30 (93.3%) and 20 of 20 in
+the control draw, ``mfi_top`` 26 of 30 (86.7%, two more proved equivalent)
+and 20 of 20, against bars of 85% and 70%. The top's whole run counted 27 of
+30 and its release run 26, since the release counts the bench's own
+catches alone.
+
+Repeatability: run 20's partition is run 19's (the same ECO moves and
+final figures), and its top equals copy G of ``closure14.rst`` (section
+"Before run 20"), which was built from run 19's placed top: the final
+netlist is the same file and the flow's final summary the same lines.
+
+What the release runs left out, as their notes say: the kit's extra DRC
+rules and the density rules, DRC and LVS inside the SRAM macros and inside
+the partitions at the top (passed in the partition's own run), and antenna
+rules at the partition inputs of the top, which the strict antenna deck on
+the merged top's GDS covers (two nets between 200 and 220, worst 205.9,
+``run20_checks.txt``).
+
 Runs 11 and 12: the release runs of 1.0
 =======================================
 

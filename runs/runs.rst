@@ -410,6 +410,29 @@ routing.
      - 0
      - 0
      - 178,368
+   * - 20
+     - 9b9b3da
+     - mfi_part
+     - release run of 1.1 from a clean checkout: as run 19, whole and
+       release sign-off SIGNOFF PASS, power 9.53 mW
+     - +0.136
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 357,078
+   * - 20
+     - 9b9b3da
+     - mfi_top
+     - tree buffers resized after the builder, delay chains trimmed by six
+       stages; whole and release sign-off SIGNOFF PASS, power 42.61 mW (own
+       4.48 mW), flat flop skew 0.675 ns; release 1.1
+     - +0.131
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 165,718
 
 From run 4 on the hold column is the fast corner after repair, with
 propagated clocks. From run 10 on, routed figures are on the extraction
@@ -449,32 +472,36 @@ Records:
 * ``gate_open_plants.rst``: each new clock gate held open in a copy of run
   16's routed netlists, with the unit's power in the breakdown before and
   after (``scripts/gate_open_plant.sh``).
+* ``power_breakdown_1.1.rst``: the power of run 20 (release 1.1) by class
+  and unit, and ``power_compare_1.1.rst``, release 1.1 beside 1.0, written
+  by ``make power-compare``.
 * ``power_breakdown_run19.rst``: the power of run 19 by class and unit,
   written by ``scripts/power_breakdown.py``, and ``power_compare_run19.rst``,
   run 19 beside release 1.0, written by ``scripts/power_compare.py``.
 * ``power_breakdown_1.0.rst``: the power of run 13 (release 1.0 rebuilt)
   by class and unit, written by ``scripts/power_breakdown.py``.
-* ``release.rst``: runs 11 and 12, the release runs of 1.0 from a clean checkout,
-  their release sign-off runs and the hand-off views.
+* ``release.rst``: run 20, the release run of 1.1, and runs 11 and 12, the
+  release runs of 1.0, each from a clean checkout, with their release
+  sign-off runs and hand-off views.
 * ``handoff_sdc.rst``: standalone hand-off constraints for each mode and
   corner, and the check that reads the views as a chip team does.
-* ``run11_checks.txt`` and ``run12_checks.txt``: the last lines of each
-  own check of runs 11 and 12.
-* ``views_manifest.rst``: the manifest of run 12's hand-off views, a copy
+* ``run11_checks.txt``, ``run12_checks.txt`` and ``run20_checks.txt``: the
+  last lines of each own check of runs 11, 12 and 20.
+* ``views_manifest.rst``: the manifest of run 20's hand-off views, a copy
   of the one that ``scripts/views_manifest.sh`` wrote.
-* ``flat_timing_excerpt.txt``: the worst paths of run 12's flat timing,
+* ``flat_timing_excerpt.txt``: the worst paths of run 20's flat timing,
   written by ``scripts/flat_excerpt.py``.
 * ``mutant_survivors.rst``: the mutants that no test catches, with reasons.
 * ``clock_gating.rst``: the clock gates of release 1.1 on the RTL, with the
   bench, coverage, mutant and fault runs that checked them. No flow run
   was made on it.
 * ``scan_chain_map.txt``: the chains at the top's pins with each flop's
-  clock, written by ``scripts/scan_map.sh`` from run 11 and again, the
-  same, from run 12.
+  clock, written by ``scripts/scan_map.sh``, now from run 20 (runs 11 and
+  12 gave the same map as each other).
 * ``signoff.csv``: the figures of the last recorded sign-off runs, written by
-  ``signoff run --record``, now those of run 19 (the top's run ended
-  SIGNOFF FAIL on ``faults``; its figures were recorded all the same).
+  ``signoff run --record``, now those of run 20, which the release runs
+  of 1.1 compared against and passed.
 
 Pictures of the placed levels from run 3: ``mfi_part_place.png`` and
-``mfi_top_place.png``. Pictures of the routed levels from run 12:
+``mfi_top_place.png``. Pictures of the routed levels from run 20:
 ``mfi_part_final.png`` and ``mfi_top_final.png``.

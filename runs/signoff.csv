@@ -17,16 +17,16 @@ mfi_part,wire_length_um,1.10365e+06
 mfi_top,bench_bist_cycles,15371
 mfi_top,bench_integrate_cycles,4115
 mfi_top,bench_load_cycles,8192
-mfi_top,cell_area_um2,179718
+mfi_top,cell_area_um2,166992
 mfi_top,core_area_um2,7.27872e+06
 mfi_top,die_area_um2,7.56927e+06
 mfi_top,excepted_endpoints,3062
 mfi_top,exceptions,14
-mfi_top,hold_slack_ns,0.094359
+mfi_top,hold_slack_ns,0.094865
 mfi_top,max_delays_ns,10
 mfi_top,period_ns,10
-mfi_top,power_mw,44.5587
-mfi_top,setup_slack_ns,0.31118
+mfi_top,power_mw,42.6073
+mfi_top,setup_slack_ns,0.242379
 mfi_top,synth_cells,3146
 mfi_top,timed_endpoints,15406
-mfi_top,wire_length_um,1.25157e+06
+mfi_top,wire_length_um,1.22772e+06

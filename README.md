@@ -8,114 +8,95 @@ each cell's largest magnitude and its hypothesis. It is built in IHP SG13G2 at
 100 MHz as one top level, `mfi_top`, around four placements of one hardened
 partition, `mfi_part`, with memory BIST over its 18 SRAM macros and scan.
 
-![mfi_top, final GDS of run 12](runs/mfi_top_final.png)
+![mfi_top, final GDS of run 20](runs/mfi_top_final.png)
 
 The four partitions sit either side of a horizontal spine that holds the
 sequencer, the table macros and the registers. The picture is drawn from the
 top's final GDS with the partitions merged in: partitions outlined in
 purple, table macros orange, frame banks blue.
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.0 is commit 5609ade, signed off at both levels with its figures
-from run 12 (`runs/release.rst`); the tables below are still its figures.
-The repository holds no tags, so releases are named by their commits.
+Release 1.1 is commit 9b9b3da. Run 20, `make signoff SIGNOFF_FLAGS=--record`
+on a clean checkout of it with an empty build folder and HOME and nothing
+else running, ended with exit status 0 after 94 minutes: SIGNOFF PASS at
+both levels, every own check passed, and the release sign-off runs
+(`signoff run --release`) passed at both levels too (`runs/release.rst`).
+`signoff/pending` is empty. Later commits change records, documents and
+the order of steps in `make views` only; they leave every flow stage's
+inputs as they were. Release 1.0 is commit 5609ade (run 12). The
+repository holds no tags, so releases are named by their commits.
 
-Release 1.1 recovers power at both levels without giving up a target of
-1.0: at most 15.0 mW for a partition and 65.0 mW for the whole block under
-the functional workload (goals in `signoff/mfi_part.toml` and
-`signoff/mfi_top.toml`), and at most 5.0 mW for the top's own cells and
-table macros (`scripts/power_breakdown.py`). It is not released yet. This
-commit holds its RTL, flow and checks, and the records of runs 13 to 19:
+Release 1.1 recovers power at both levels and keeps every target of 1.0.
+The RTL gained clock gates on the register groups that hold their value
+for long stretches (specification, section "Clock gating";
+`runs/clock_gating.rst`), the partition's tree is built of buffers sized
+for their loads, and the top's tree stage resizes the tree builder's
+buffers and trims its delay chains to the partitions' measured latency
+(`runs/closure14.rst`). Cycle counts and results are those of 1.0.
 
-* The power breakdown of 1.0 (`runs/power_breakdown_1.0.rst`, run 13, a
-  rebuild of commit 5609ade with the same figures as run 12): of a
-  partition's 20.36 mW, 6.58 mW go into clock tree buffers, all
-  `sg13g2_buf_16`, and 4.37 mW into flop clock pins, and the lanes take
-  15.1 mW; of the top's own 7.24 mW, 3.84 mW go into tree buffers and
-  2.30 mW into flop clock pins.
-* Clock gating in the RTL of both levels: one gate a lane and one for the
-  control pipes, the capture registers and the load data in the partition,
-  the distributor's load words, the table's write data, the result queue
-  and the BIST sequence at the top (specification, section "Clock gating";
-  `runs/clock_gating.rst`). Results and cycle counts are those of 1.0, the
-  bench and coverage pass, the mutant bars hold, and each new gate held
-  shut fails the bench.
-* Clock trees with buffers sized for their loads in the partition, skew
-  buffers and SRAM clock branches changed to suit the deeper gated tree, an
-  ECO step that moves an SRAM clock branch whose routed lead left the
-  window, and the top's global-route derating that keeps its clock root in
-  the spine with the partition views on each corner's scaled extraction
-  (`runs/closure14.rst`).
-* The ECO stage makes its SRAM clock branch moves inside the incremental
-  route (runs 16 and 17 left a moved branch's old wires, an open that the
-  sign-off's LVS found on run 17's partition), delays a macro at its clock
-  pin where no tree net is within reach, and at the top repairs setup by
-  sizing and pin swaps alone, because its buffering moves stopped on
-  RSZ-0074 in runs 16 and 18.
-* Run 14's partition drew 9.19 mW in the sign-off's power check (from
-  20.36 mW), its clock 2.58 mW.
-* Standalone hand-off SDC for each mode and corner, and `make check-views`,
-  which reads the views in an empty folder with the kit alone
-  (`runs/handoff_sdc.rst`).
-
-Runs 16 to 19 were release runs of 1.1 from clean checkouts. Run 19
-(commit 422a10d) is the first to reach the whole sign-off at both levels
-(`runs/closure14.rst`, section "Run 19"):
-
-| Level | Sign-off of run 19 | Power, workload (sign-off `power`) | Setup / hold |
+| Level | Release sign-off of run 20 | Power, workload (sign-off `power`) | Setup / hold (sign-off) |
 |---|---|---|---|
-| `mfi_part` | SIGNOFF PASS, 30 checks passed | 9.53 mW (1.0: 20.36 mW), goal 15.0 mW met | +0.524 / +0.090 ns |
-| `mfi_top` | SIGNOFF FAIL, 30 passed, `faults` failed | 44.56 mW (1.0: 88.67 mW), goal 65.0 mW met | +0.311 / +0.094 ns |
+| `mfi_part` | SIGNOFF PASS, 31 passed | 9.53 mW (1.0: 20.36 mW), goal 15.0 mW met | +0.524 / +0.090 ns |
+| `mfi_top` | SIGNOFF PASS, 32 passed, all 11 planted faults shown | 42.61 mW (1.0: 88.67 mW), goal 65.0 mW met | +0.242 / +0.095 ns |
 
-The top's `faults` check failed because flat timing over both levels
-fails with no fault planted, so the three flat-timing faults can't be
-shown: the top's flops arrive about 0.35 ns after the partitions' flops,
-which gives 0.721 ns of flop skew (limit 0.7 ns), table macros lagging
-the flops' mean by up to 0.238 ns and hold misses of up to 0.040 ns on the
-spectra inputs. The tree builder balances the top's flops against the
-latency in the partition's Liberty view, which the gated partition's
-deeper tree moved away from its flops' real mean. The fourth failed fault,
-the one-supply-pin IR drop, no longer exceeded the limit with the gated
-partition's lower current, and the fault was made stronger (it fails at
-1.72% on run 19's databases). All other own checks passed on run 19.
+The top's own cells and table macros draw 4.48 mW under the workload
+(1.0: 7.24 mW), under the target of 5.0 mW (`runs/power_breakdown_1.1.rst`,
+`make power-breakdown` on run 20). Power at the typical corner over the
+workload run, by class and by unit, from `runs/power_compare_1.1.rst`
+(written by `make power-compare` from the breakdowns of run 13, a rebuild
+of 1.0, and of run 20):
 
-After run 19 the top's tree stage takes buffers out of the tree
-builder's delay chains until its flops' mean sits at the partitions' pins
-plus the partitions' measured latency (`partition_flop_latency_ns` in
-`flow/mfi_top/clock.tcl`), and the top's route stage repairs antennas in
-up to five rounds. These are judged on a copy of run 19's placed top only
-(`runs/closure14.rst`, section "After run 19"): on a copy of run 19's
-placed top, flat timing then passed with 0.466 ns of flop skew, SRAM leads
-of 0.005 to 0.219 ns, setup +0.376 ns and hold +0.030 ns (flow's
-extraction). No release run or sign-off has been made with them. Run 19's
-power by class and unit beside 1.0's is in `runs/power_compare_run19.rst`
-(written by `scripts/power_compare.py`).
+| `mfi_part`, by class | 1.0 mW | 1.1 mW | | `mfi_part`, by unit | 1.0 mW | 1.1 mW |
+|---|---|---|---|---|---|---|
+| clock tree buffers | 6.536 | 2.872 | | lanes | 10.345 | 4.344 |
+| clock gates | 0.017 | 0.036 | | capture registers | 0.564 | 0.169 |
+| flop clock pins | 4.563 | 1.390 | | banks' interface | 1.022 | 0.805 |
+| flop data | 2.157 | 1.128 | | peak tracking | 0.291 | 0.139 |
+| other cells | 6.199 | 3.341 | | schedule | 0.570 | 0.296 |
+| macros | 0.880 | 0.758 | | collar, reset sync | 0.149 | 0.147 |
+| leakage | 0.006 | 0.006 | | bank macros | 0.881 | 0.759 |
+| | | | | clock tree | 6.536 | 2.873 |
+| total | 20.358 | 9.533 | | total | 20.358 | 9.533 |
+
+| `mfi_top`, by class | 1.0 mW | 1.1 mW | | `mfi_top`, by unit | 1.0 mW | 1.1 mW |
+|---|---|---|---|---|---|---|
+| clock tree buffers | 3.844 | 2.138 | | distributor | 1.196 | 1.082 |
+| clock gates | 0.010 | 0.020 | | table and table macros | 0.467 | 0.317 |
+| flop clock pins | 2.304 | 1.282 | | sequencer | 0.410 | 0.407 |
+| flop data | 0.233 | 0.242 | | merge | 0.663 | 0.117 |
+| other cells | 0.774 | 0.721 | | registers (APB) | 0.375 | 0.374 |
+| macros | 0.073 | 0.073 | | MBIST, reset | 0.284 | 0.041 |
+| leakage | 0.003 | 0.003 | | clock tree | 3.845 | 2.138 |
+| top's own | 7.241 | 4.477 | | top's own | 7.241 | 4.477 |
+| four partitions | 81.431 | 38.130 | | four partitions | 81.431 | 38.130 |
+| whole block | 88.671 | 42.607 | | whole block | 88.671 | 42.607 |
 
 ## Targets and results
 
-| Target | Specification | Measured (run 12, release) | Source |
+| Target | Specification | Measured (run 20, release 1.1) | Source |
 |---|---|---|---|
-| Core clock, every mode and corner | 10 ns | mfi_part: setup +0.502 ns, hold +0.071 ns (sign-off). mfi_top: setup +0.370 ns, hold +0.073 ns (sign-off). Flat over both levels on the sign-off's parasitics: setup +0.175 ns, hold +0.044 ns | sign-off `slack`, `scripts/flat_timing.sh` |
+| Core clock, every mode and corner | 10 ns | mfi_part: setup +0.524 ns, hold +0.090 ns (sign-off). mfi_top: setup +0.242 ns, hold +0.095 ns (sign-off). Flat over both levels on the sign-off's parasitics: setup +0.131 ns, hold +0.058 ns | sign-off `slack`, `scripts/flat_timing.sh` |
+| Power under the functional workload (release 1.1) | at most 15.0 mW a partition, 65.0 mW the whole block, 5.0 mW the top's own cells and table macros | 9.53 mW, 42.61 mW, 4.48 mW | sign-off `power` and `goals`, `scripts/power_breakdown.py` |
 | Load of one window | at most 8,192 cycles | 8,192 | bench run `workload` |
 | Integration of one window | at most 4,200 cycles | 4,115 | bench run `workload` |
 | Memory BIST run, all 18 macros | at most 20,000 cycles | 15,371 on the RTL and on the assembled routed netlist from the pin, 15,361 over APB; a faulty bank is reported in `BIST_FAIL` both ways | bench run `bist`, `scripts/bist_netlist.sh` |
-| Clock insertion delay, both levels | at most 5.1 ns | 2.341 ns (slow corner, flat, sign-off's parasitics); `pclk` 0.627 ns with 0.031 ns of skew | `scripts/flat_timing.sh` |
-| Clock skew, both levels | within 0.7 ns | flops 0.310 ns, flops and SRAMs 0.407 ns (slow, flat) | `scripts/flat_timing.sh` |
-| Macro clock lead | at most 0.3 ns (planned 0 to 0.3 ns) | 0.094 to 0.252 ns at the slow corner, 0.040 to 0.124 ns at the fast corner (flat) | `scripts/flat_timing.sh` |
-| Hold buffers | under 10% of cell area | 1.17% (mfi_part), 2.67% (mfi_top) | `scripts/flat_timing.sh` |
-| Port budgets (spectra 4.0 ns, results 5.0 ns, APB 10 ns, test 16 ns at shift) | as stated | held at both levels; flat, `spec_first` has +1.600 ns through 4 gates, `res_ready` +0.460 ns through 5 | sign-off `sdc`, `clocks`; port path list of `scripts/flat_timing.sh` |
+| Clock insertion delay, both levels | at most 5.1 ns | 3.380 ns (slow corner, flat, sign-off's parasitics); `pclk` 0.725 ns with 0.042 ns of skew | `scripts/flat_timing.sh` |
+| Clock skew, both levels | within 0.7 ns | flops 0.675 ns, flops and SRAMs 0.675 ns (slow, flat) | `scripts/flat_timing.sh` |
+| Macro clock lead | at most 0.3 ns (planned 0 to 0.3 ns) | 0.055 to 0.241 ns at the slow corner, 0.012 to 0.154 ns at the fast corner (flat) | `scripts/flat_timing.sh` |
+| Hold buffers | under 10% of cell area | 2.04% (mfi_part), 3.51% (mfi_top) | `scripts/flat_timing.sh` |
+| Port budgets (spectra 4.0 ns, results 5.0 ns, APB 10 ns, test 16 ns at shift) | as stated | held at both levels; flat, `spec_first` has +1.474 ns through 6 gates, `res_ready` +0.356 ns through 7 | sign-off `sdc`, `clocks`; port path list of `scripts/flat_timing.sh` |
 | One budget set for all four partitions | one set | 50% of the period on each side | `signoff/mfi_part.timing.toml` |
-| Static IR drop | 3% per rail over both levels | worst sum 0.077% (VSS, BIST activity), 0.063% with the functional workload (VDD). Each level is fed at its own supply pins (33 per rail on TopMetal2 at the top, 18 and 19 on TopMetal1 in a partition). Currents: 141.5 mA for the whole block with BIST activity, 73.9 mA with the functional workload; one partition 31.4 and 17.0 mA | `scripts/ir_drop.sh`, sign-off `ir` |
+| Static IR drop | 3% per rail over both levels | worst sum 0.088% (VDD, BIST activity), 0.070% with the functional workload (VDD). Each level is fed at its own supply pins (33 per rail on TopMetal2 at the top, 18 and 19 on TopMetal1 in a partition). Currents: 105.6 mA for the whole block with BIST activity, 35.5 mA with the functional workload; one partition 23.0 and 7.9 mA | `scripts/ir_drop.sh`, sign-off `ir` |
 | Broadcast from the table's clock edge to every bank's address pins | at most 4 cycles, equal in all four | 4 register stages in all four partitions | `scripts/broadcast_latency.sh` |
-| Scan chains | 2 per partition, 2 at the top, within 20% | 912 and 913 (mfi_part), 646 and 647 (mfi_top); all ten shifted together on the final netlists | `scripts/scan_shift.sh`, `runs/scan_chain_map.txt` |
+| Scan chains | 2 per partition, 2 at the top, within 20% | 918 and 918 (mfi_part), 646 and 647 (mfi_top); all ten shifted together on the final netlists | `scripts/scan_shift.sh`, `runs/scan_chain_map.txt` |
 | No test logic between a macro's read data and its capture register | none | none: all 18 macros' A_DOUT bits reach their capture flops through buffers only | `scripts/dout_trace.sh` |
 | No control output unknown after reset | none | none | `scripts/reset_xprop.sh` |
 | Channels between partitions | at most 60 um | 59.52 um | `scripts/check_floorplan.tcl` |
 | DRC and LVS | clean | clean at both levels (the top checks the partitions as black boxes, passed in their own run) | sign-off `drc`, `lvs` |
 | Die area | the outlines fixed at RTL freeze | 1,624,443 um2 (mfi_part), 7,569,268 um2 (mfi_top) | sign-off `size` |
-| Synthesized cells (without buffers and ties) | estimates 18,000 (mfi_part) and 11,000 (mfi_top), ceilings 36,000 and 22,000 | 17,752 and 3,075 (the sign-off's `synth_cells` figure: 17,754 and 3,077) | sign-off `size` |
-| Mutant bars | 26 of 30 general, 14 of 20 control | mfi_part 26 of 30 and 19 of 20; mfi_top 27 of 30 and 20 of 20 | sign-off `mutants` |
+| Synthesized cells (without buffers and ties) | estimates 18,000 (mfi_part) and 11,000 (mfi_top), ceilings 36,000 and 22,000 | 17,476 and 3,150 (the sign-off's `synth_cells` figure: 17,474 and 3,146) | sign-off `size` |
+| Mutant bars | 26 of 30 general, 14 of 20 control | release runs: mfi_part 28 of 30 and 20 of 20; mfi_top 26 of 30 and 20 of 20 | sign-off `mutants` |
 
 ## Status
 
@@ -135,31 +116,34 @@ stages). Results and cycle counts are unchanged (*Clock gating for release
 
 The planned sizes were the estimates of 18,000 cells for a partition and
 11,000 for the top. The locked figures of 36,000 and 22,000 are ceilings of
-twice those. The partition synthesizes to 17,752 cells and the top to
-3,075, without buffers and ties (sign-off `size`, run 12). The top holds every unit of the plan,
-and its estimate had no unit behind the difference, so the top's estimate
-is corrected to the measured count: about 3,100 cells at synthesis and
-8,139 standard cells as routed in run 12, with its buffers, clock tree and
-diodes, fill cells aside.
+twice those. The partition synthesizes to 17,476 cells and the top to
+3,150, without buffers and ties (synthesis log of run 20). The top holds
+every unit of the plan, and its estimate had no unit behind the
+difference, so the top's estimate is corrected to the measured count:
+about 3,150 cells at synthesis and 8,352 standard cells as routed in
+run 20, with its buffers, clock tree and diodes, fill cells aside.
 
 Closed: the specification (`doc/`), the reference model and its cases, the
 full RTL of both levels, the self-checking testbench (eleven runs, with
 bench models of the SRAM macros that hold the datasheet's access rules and
 plant faults for BIST), the constraints of every mode and level, and the
 flow of both levels to routed GDS with an ECO stage on the routed database.
-Run 12, the release run from a clean checkout, is signed off at both
-levels: the whole sign-off runs and the release runs end SIGNOFF PASS for
-`mfi_part` (30 checks) and `mfi_top` (32 checks, all nine planted faults
-shown), and `signoff/pending` is empty. The project's own checks all pass on
-run 12 (`runs/run12_checks.txt`): flat timing and the clock budgets of
+Run 20, the release run of 1.1 from a clean checkout, is signed off at
+both levels: the whole sign-off runs end SIGNOFF PASS for `mfi_part`
+(30 checks) and `mfi_top` (31 checks, all eleven planted faults shown),
+the release runs SIGNOFF PASS with 31 and 32 checks (the record check
+added), and `signoff/pending` is empty. The project's own checks all pass
+on run 20 (`runs/run20_checks.txt`): flat timing and the clock budgets of
 `clk` and `pclk` over both levels on the sign-off's parasitics, with every
 port's worst path (worst paths in `runs/flat_timing_excerpt.txt`), hold
 buffers, IR drop with BIST activity, the broadcast latency, channels, scan
 shift, BIST on the netlist from the pin and over APB, the four-state reset,
 the macro read-data trace and the kit's stricter antenna deck on the merged
-top (no net at or over 200). The hand-off views of run 12 build with
-`make views RUN=12` and their manifest passes; the scan chain map gives the
-clock of each chain segment.
+top (two nets between 200 and 220, the worst at 205.9). The hand-off views
+of run 20 build with `make views RUN=20`, their manifest passes, and
+`make check-views` reads all 38 files in an empty folder and times every
+mode of both levels at every corner; the scan chain map gives the clock of
+each chain segment.
 
 Run 9's top missed setup by 0.541 ns on one hub path. The flow had read it
 as -0.344 ns, because it read the nominal SPEF at every corner where the
@@ -179,45 +163,33 @@ Open:
 * The SDC files of the 1.0 views are copies of the flow's mode files,
   which read the shared file by its path in the project and the mean clock
   arrival from a procedure of the sign-off command, so a chip flow stops at
-  their first command. `make views` now writes one standalone SDC for each
-  mode and corner, with the arrivals as numbers, and checks that each times
-  as the flow's SDC does. `make check-views` reads the views in an empty
-  folder with the kit alone and passed on a rebuild of 1.0, whose
-  parasitics were the flow's corner copies, not a sign-off run's. No
-  release run has made these views yet, and no chip flow other than
-  OpenSTA, OpenROAD and KLayout has read them (integration notes, section
-  "Hand-off views").
-* Release 1.1 is not made. Run 19, the last release run, signed off the
-  partition (SIGNOFF PASS, 9.53 mW) but not the top: flat timing over both
-  levels fails with no fault planted (flop skew 0.721 ns, table macros
-  lagging the flops' mean by up to 0.238 ns, spectra input hold -0.040 ns),
-  so three of the top's planted faults can't be shown. The top's tree
-  stage now trims the tree builder's delay chains to the partitions'
-  measured latency (`runs/closure14.rst`, section "After run 19"), which
-  still needs a release run. Still to do for 1.1: that release run, the
-  release sign-off runs, the views of 1.1, the power breakdown of 1.1 and
-  its comparison with 1.0 (`make power-compare`), and the integration
-  notes' power, current and drop tables. Each new gate held open in a copy
-  of run 16's routed netlists raised its unit's power in the breakdown
-  (`runs/gate_open_plants.rst`).
-* The top's own power target of 5.0 mW is missed on what was measured
-  (6.43 mW in run 19's breakdown, `runs/power_breakdown_run19.rst`, of
-  which 4.07 mW are clock tree buffers; 6.34 mW on run 16's routed top
-  before its ECO stage): the partition's
-  gated lanes make its tree about 0.5 ns deeper, the top delays its flops
-  by as much, and smaller buffers at the top either overflowed global route
-  (run 14) or came close to the skew limit (attempt 14f), so the top keeps
-  release 1.0's tree. The sign-off's pending list can hold only its own
-  checks, so this target stands here and in the breakdown's verdict.
+  their first command. The views of 1.1 (run 20) carry one standalone SDC
+  for each mode and corner, with the arrivals as numbers, and
+  `make check-views` read them in an empty folder with the kit alone. No
+  chip flow other than OpenSTA, OpenROAD and KLayout has read them
+  (integration notes, section "Hand-off views").
 
 Known weak points:
 
+* Release 1.1 meets its clock budgets over both levels with little to
+  spare (run 20, flat, sign-off's parasitics): flop skew 0.675 ns against
+  0.7 ns at the slow corner, and one partition SRAM leads the flops' mean
+  by only 0.012 ns at the fast corner. The top's flops can move only by
+  whole delay-chain stages (0.148 ns): one stage earlier closed the skew
+  and made a partition SRAM lag at the fast corner, and a tighter top tree
+  made a table macro lag at the slow corner (copies I and J in
+  `runs/closure14.rst`, section "Before run 20"). A change to either
+  level's tree should be timed flat before it is taken.
+* Each new clock gate held open in a copy of run 16's routed netlists
+  raised its unit's power in the breakdown (`runs/gate_open_plants.rst`);
+  a gate that stays open costs power that no bench run sees. The top's
+  mutant survivor 5 (a capture gate's test enable inverted) is of that kind.
 * The flow reads the kit's standard-cell Liberty (revision 0.1.4) and the
   sign-off command the flow platform's copy (revision 0.1.3). On run 9's
   top the hub path read -0.794 ns with the first and -0.541 ns with the
   second, on the same parasitics. The flow's slack and flat timing use the
-  kit's files, so they are the stricter figures: flat setup is +0.175 ns
-  where the top's sign-off reads +0.370 ns, and flat hold +0.044 ns.
+  kit's files, so they are the stricter figures: in run 20 flat setup is +0.131 ns
+  where the top's sign-off reads +0.242 ns, and flat hold +0.058 ns.
 * Taking hold repair's delay cell off a late D pin in the ECO stage stopped
   on GRT-0703 in the incremental router, so such cells stay; the ECO
   resizes the path instead.
@@ -237,9 +209,9 @@ Known weak points:
   route read it about 0.2 ns larger in run 9, so a macro can get a delay
   buffer after global route.
 * `res_ready` still crosses the east half of the spine into the result
-  merge, through five gates and a fanout tree to 140 entry registers,
+  merge, through seven gates and a fanout tree to 140 entry registers,
   because moving the merge beside the east pins overflowed global route.
-  It has +0.460 ns flat in run 12.
+  It has +0.356 ns flat in run 20.
 
 ## Using it
 
