@@ -16,7 +16,7 @@ import re
 import sys
 
 CORNERS = ["slow", "typical", "fast"]
-MODES = ["func", "shift", "mbist"]
+MODES = ["func", "shift", "capture", "mbist"]
 SIDES = ["setup", "hold"]
 SLACK = re.compile(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)\s*$")
 

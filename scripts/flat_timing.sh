@@ -42,7 +42,7 @@ corners=${CORNERS:-"slow typical fast"}
 for corner in slow fast; do
   [[ " $corners " == *" $corner "* ]] || fail "corner $corner is not among CORNERS ($corners)"
 done
-modes="func shift mbist"
+modes="func shift capture mbist"
 threads=${THREADS:-4}
 
 # Hold buffers on each level

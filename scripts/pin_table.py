@@ -11,7 +11,7 @@ from collections import defaultdict
 
 NAME = "pin_table"
 EDGES = ("west", "north", "east", "south")
-MODES = ("func", "mbist", "shift")
+MODES = ("func", "mbist", "shift", "capture")
 
 
 def fail(message):

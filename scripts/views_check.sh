@@ -14,7 +14,7 @@ out=${OUT:-build/checks/views_check}
 threads=${THREADS:-4}
 python=${PYTHON_EXE:-python3}
 levels=${LEVELS:-"mfi_part mfi_top"}
-modes="func shift mbist"
+modes="func shift capture mbist"
 corners=${CORNERS:-"slow typical fast"}
 
 for tool in sta openroad sha256sum timeout "$python"; do

@@ -45,7 +45,7 @@ for block in mfi_part mfi_top; do
     add "${block}_$corner.spef" "$signoff/$block/parasitics/${corner_names[$corner]}.spef" \
       "parasitics, ${corner_text[$corner]%%,*}"
   done
-  for mode in func shift mbist; do
+  for mode in func shift capture mbist; do
     for corner in slow typical fast; do
       add "${block}_${mode}_$corner.sdc" "$build/views_sdc/${block}_${mode}_$corner.sdc" \
         "constraints, mode $mode, ${corner_text[$corner]%%,*}"
@@ -117,7 +117,7 @@ for block in ("mfi_part", "mfi_top"):
     # The slow corner carries the most capacitance and the fast the least
     if len(scales) == 3 and not scales["slow"] > scales["typical"] > scales["fast"]:
         misses.append(f"parasitics of {block} are not in corner order: {scales}")
-    for mode in ("func", "shift", "mbist"):
+    for mode in ("func", "shift", "capture", "mbist"):
         for corner in corners:
             text = head(f"{views}/{block}_{mode}_{corner}.sdc", 200)
             if not text.startswith(f"# Constraints of {block}, mode {mode}, {corner} corner "):

@@ -20,7 +20,7 @@ run=${RUN:-}
 threads=${THREADS:-4}
 [ -n "$run" ] || fail "RUN is not set; give the run of the final databases, for example RUN=12"
 levels=${LEVELS:-"mfi_part mfi_top"}
-modes="func shift mbist"
+modes="func shift capture mbist"
 corners="slow typical fast"
 declare -A parasitics=([slow]=slow_1p08V_125C [typical]=typ_1p20V_25C [fast]=fast_1p32V_m40C)
 

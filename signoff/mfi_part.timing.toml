@@ -9,6 +9,10 @@ name = "shift"
 sdc = ["flow/sdc/mfi_part_shift.sdc"]
 
 [[mode]]
+name = "capture"
+sdc = ["flow/sdc/mfi_part_capture.sdc"]
+
+[[mode]]
 name = "mbist"
 sdc = ["flow/sdc/mfi_part_mbist.sdc"]
 

@@ -1,6 +1,6 @@
 # Timing modes, port budgets and crossings of mfi_top
 
-# In scan shift the tester drives clk and pclk in phase
+# In scan shift and capture the tester drives clk and pclk in phase
 related_clocks = [["clk", "pclk"]]
 
 [[mode]]
@@ -10,6 +10,10 @@ sdc = ["flow/sdc/mfi_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/mfi_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/mfi_top_capture.sdc"]
 
 [[mode]]
 name = "mbist"
@@ -64,8 +68,8 @@ reason = "asynchronous resets, asserted at once and released through mfi_reset_s
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers so that the tester controls the resets directly, and it holds them inactive while shifting"
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers so that the tester controls the resets directly, and it holds them inactive while shifting and capturing"
 
 # APB byte address bits below the word
 [[allow]]

@@ -8,7 +8,7 @@ if {![info exists ::sdc_mode]} {
 }
 
 # Clock
-set clk_period [expr {$::sdc_mode eq "shift" ? 40.0 : 10.0}]
+set clk_period [expr {$::sdc_mode in {shift capture} ? 40.0 : 10.0}]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.3 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
@@ -26,6 +26,10 @@ if {$::sdc_mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
   # Shift enable is held on, as the tester drives it for the whole load.
   set_case_analysis 1 [get_ports scan_en]
+} elseif {$::sdc_mode eq "capture"} {
+  # Capture holds scan mode on. scan_en falls after the last shift edge and
+  # rises after the capture edge, so it is timed as a port with its tree.
+  set_case_analysis 1 [get_ports test_mode]
 } elseif {$::sdc_mode ne "flow"} {
   # Functional and BIST modes hold scan mode off. Only the functional D
   # paths and the synchronized reset are timed.

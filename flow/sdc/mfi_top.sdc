@@ -7,15 +7,16 @@ if {![info exists ::sdc_mode]} {
   set ::sdc_mode flow
 }
 set shift [expr {$::sdc_mode eq "shift"}]
+set tester [expr {$::sdc_mode in {shift capture}}]
 
 # Core clock
-set clk_period [expr {$shift ? 40.0 : 10.0}]
+set clk_period [expr {$tester ? 40.0 : 10.0}]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.3 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # APB clock
-set pclk_period [expr {$shift ? 40.0 : 20.0}]
+set pclk_period [expr {$tester ? 40.0 : 20.0}]
 create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_clock_uncertainty -setup 0.6 [get_clocks pclk]
 set_clock_uncertainty -hold 0.05 [get_clocks pclk]
@@ -33,6 +34,11 @@ if {$shift} {
   set_case_analysis 1 [get_ports test_mode]
   # Shift enable is held on, as the tester drives it for the whole load.
   set_case_analysis 1 [get_ports test_scan_en]
+} elseif {$::sdc_mode eq "capture"} {
+  # Capture holds scan mode on as well. The tester lowers test_scan_en after
+  # the last shift edge and raises it after the capture edge, so it is timed
+  # as an input below, with its tree to every scan mux and clock gate.
+  set_case_analysis 1 [get_ports test_mode]
 } elseif {$::sdc_mode ne "flow"} {
   # Functional and BIST modes hold scan mode off. Only the functional D
   # paths and the synchronized resets are timed.
@@ -82,14 +88,15 @@ set test_inputs [get_ports {test_scan_in*}]
 set_input_delay {*}$clk_outside -max $test_budget $test_inputs
 set_input_delay {*}$clk_outside -min 0.2 $test_inputs
 
-# Scan mode and shift enable change only at shift, where they get the 16 ns
-# budget. Outside shift they are held by case analysis, except in the flow,
-# which times them at the 10 ns clock from the flops' mean clock arrival:
-# that leaves 9.7 ns against the 23.7 ns left at shift, so what the flow
-# repairs also meets shift. With a 1 ns budget, as in release 1.0, the later
-# clock arrival of the gated design left -0.626 ns on test_mode into the
-# reset tree in run 16, where the ECO's repair then stopped on RSZ-0074.
-set control_budget [expr {$shift ? 0.4 * $clk_period : 0.0}]
+# Scan mode and shift enable change only at the tester's 40 ns clock, at
+# shift and capture, where they get the 16 ns budget. Elsewhere they are held
+# by case analysis, except in the flow, which times them at the 10 ns clock
+# from the flops' mean clock arrival: that leaves 9.7 ns against the 23.7 ns
+# left at 40 ns, so what the flow repairs also meets shift and capture. With
+# a 1 ns budget, as in release 1.0, the later clock arrival of the gated
+# design left -0.626 ns on test_mode into the reset tree in run 16, where the
+# ECO's repair then stopped on RSZ-0074.
+set control_budget [expr {$tester ? 0.4 * $clk_period : 0.0}]
 set test_controls [get_ports {test_mode test_scan_en}]
 set_input_delay {*}$clk_outside -max $control_budget $test_controls
 set_input_delay {*}$clk_outside -min 0.2 $test_controls
@@ -122,14 +129,17 @@ set_max_delay -ignore_clock_latency 10.0 -from [get_ports test_bist_start]
 # used, after two synchronizer stages.
 set_false_path -hold -from [get_ports test_bist_start]
 
-# Crossings between clk and pclk, which are asynchronous outside scan shift
+# Crossings between clk and pclk, which are asynchronous outside scan. At
+# shift and capture the tester runs both clocks in phase, so every crossing
+# is timed there as a path within one clock, with no exception.
 if {$::sdc_mode eq "flow"} {
   # The flow keeps hold between the clocks, with their edges aligned as the
-  # tester runs them at shift. The shift mode checks hold on every path from
-  # APB flops into core flops, D pins included, so repair must see them all.
+  # tester runs them at shift and capture. The capture mode checks hold on
+  # every path from APB flops into core flops, D pins included, so repair
+  # must see them all.
   set_max_delay -ignore_clock_latency 10.0 -from [get_clocks pclk] -to [get_clocks clk]
   set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk] -to [get_clocks pclk]
-} elseif {!$shift} {
+} elseif {!$tester} {
   # APB to core: the request through u_apb.u_req_sync, and the held access that
   # it qualifies, which settles a pclk cycle before the request can rise.
   set_max_delay -ignore_clock_latency 10.0 -from [get_clocks pclk] -to [get_clocks clk]
