@@ -48,7 +48,8 @@
       "+test=reset_apb +seed=6",
       "+test=reset_both +seed=7",
       "+test=apb_map +seed=8",
-      "+test=bist_faults +seed=9"
+      "+test=bist_faults +seed=9",
+      "+test=test_mode +seed=10"
     ]
   },
   "spec": "doc/interface.rst",
