@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/checks/scan_shift
+out=${OUT:-build/checks/scan_shift}
 mkdir -p "$out"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 export TMPDIR=/tmp
@@ -17,17 +17,19 @@ for tool in openroad yosys iverilog vvp; do
   command -v "$tool" >/dev/null || fail "$tool not found"
 done
 
-# Databases of the stage in STAGE, by default the placed ones
+# Databases of the stage in STAGE, by default the placed ones, from the
+# flow's build folder unless RUN_DIR points elsewhere
 stage=${STAGE:-place}
+run=${RUN_DIR:-build}
 for block in mfi_part mfi_top; do
-  for file in build/$block/$stage.odb build/$block/reports/scan_chains.rpt; do
+  for file in "$run/$block/$stage.odb" "$run/$block/reports/scan_chains.rpt"; do
     [ -s "$file" ] || fail "$file missing"
   done
 done
 
 # Netlists
 for block in mfi_part mfi_top; do
-  echo "read_db build/$block/$stage.odb" >"$out/$block.tcl"
+  echo "read_db $run/$block/$stage.odb" >"$out/$block.tcl"
   echo "write_verilog $out/$block.v" >>"$out/$block.tcl"
   openroad -no_init -no_splash -exit "$out/$block.tcl" >"$out/$block.netlist.log" 2>&1 \
     || fail "netlist of $block not written, see $out/$block.netlist.log"
@@ -41,14 +43,14 @@ write_cell_models "$out" || fail "cell models not written, see $out/cells.log"
 # 1 as chains 2p + 2 and 2p + 3
 lengths=()
 for chain in 0 1; do
-  length=$(awk -v c=$chain '$1 == "chain" && $2 == c {print $4}' build/mfi_top/reports/scan_chains.rpt)
-  [ -n "$length" ] || fail "no chain $chain in build/mfi_top/reports/scan_chains.rpt"
+  length=$(awk -v c=$chain '$1 == "chain" && $2 == c {print $4}' "$run/mfi_top/reports/scan_chains.rpt")
+  [ -n "$length" ] || fail "no chain $chain in $run/mfi_top/reports/scan_chains.rpt"
   lengths+=("+length$chain=$length")
 done
 for partition in 0 1 2 3; do
   for chain in 0 1; do
-    length=$(awk -v c=$chain '$1 == "chain" && $2 == c {print $4}' build/mfi_part/reports/scan_chains.rpt)
-    [ -n "$length" ] || fail "no chain $chain in build/mfi_part/reports/scan_chains.rpt"
+    length=$(awk -v c=$chain '$1 == "chain" && $2 == c {print $4}' "$run/mfi_part/reports/scan_chains.rpt")
+    [ -n "$length" ] || fail "no chain $chain in $run/mfi_part/reports/scan_chains.rpt"
     lengths+=("+length$((2 * partition + 2 + chain))=$length")
   done
 done
