@@ -211,6 +211,29 @@ check-gating-diff:
 check-scan-shift: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds
 	STAGE=final scripts/scan_shift.sh
 
+# Planted fault of the scan shift check: table macro 1's capture gate with
+# its test enable tied low, in a copy of the final databases under
+# build/faults. The check must fail on a chain. SCAN_RUN_DIR names the build
+# folder the copy is taken from.
+SCAN_RUN_DIR := $(BUILD)
+SCAN_FAULT := $(BUILD)/faults/scan_gate_test_enable
+check-scan-shift-fault:
+	rm -rf $(SCAN_FAULT)
+	for block in $(BLOCKS); do \
+	  mkdir -p $(SCAN_FAULT)/build/$$block/reports; \
+	  cp $(SCAN_RUN_DIR)/$$block/final.odb $(SCAN_FAULT)/build/$$block/; \
+	  cp $(SCAN_RUN_DIR)/$$block/reports/scan_chains.rpt $(SCAN_FAULT)/build/$$block/reports/; \
+	done
+	cd $(SCAN_FAULT) && openroad -no_init -no_splash -exit $(CURDIR)/tests/faults/scan_gate_test_enable.tcl >plant.log 2>&1
+	status=0; \
+	RUN_DIR=$(SCAN_FAULT)/build STAGE=final OUT=$(SCAN_FAULT)/check scripts/scan_shift.sh >$(SCAN_FAULT)/check.log 2>&1 || status=$$?; \
+	cat $(SCAN_FAULT)/check.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL chain' $(SCAN_FAULT)/check.log; then \
+	  echo "check-scan-shift-fault: the planted gate broke its chain, as it must"; \
+	else \
+	  echo "check-scan-shift-fault: FAIL: the check did not report a broken chain"; exit 1; \
+	fi
+
 check-bist-netlist: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds
 	STAGE=final scripts/bist_netlist.sh
 
@@ -286,7 +309,7 @@ power-compare:
 # The README's test command
 ci: ci-model check-reset-xprop ci-signoff-mfi_part ci-signoff-mfi_top ci-flow ci-early-mfi_part ci-early-mfi_top
 
-.PHONY: power-breakdown power-compare pictures flat-excerpt pin-table ci ci-model ci-signoff-mfi_part ci-signoff-mfi_top ci-early-mfi_part ci-early-mfi_top own-checks check-reset-xprop check-gating-diff check-scan-shift check-bist-netlist scan-map check-flat-timing check-ir-drop check-broadcast check-dout-trace check-antenna-strict
+.PHONY: power-breakdown power-compare pictures flat-excerpt pin-table ci ci-model ci-signoff-mfi_part ci-signoff-mfi_top ci-early-mfi_part ci-early-mfi_top own-checks check-reset-xprop check-gating-diff check-scan-shift check-scan-shift-fault check-bist-netlist scan-map check-flat-timing check-ir-drop check-broadcast check-dout-trace check-antenna-strict
 
 # Whole sign-off of both levels, the partition first, since the top's check
 # of levels reads the partition's verdict. The top runs even when the

@@ -27,12 +27,19 @@ for block in mfi_part mfi_top; do
   done
 done
 
-# Netlists
+# Netlists, every sg13g2_slgcp_1 with its GATE pin tied low, so that a gate
+# shifts only if its test enable opens it
 for block in mfi_part mfi_top; do
-  echo "read_db $run/$block/$stage.odb" >"$out/$block.tcl"
-  echo "write_verilog $out/$block.v" >>"$out/$block.tcl"
-  openroad -no_init -no_splash -exit "$out/$block.tcl" >"$out/$block.netlist.log" 2>&1 \
+  DATABASE=$run/$block/$stage.odb NETLIST=$out/$block.v \
+    openroad -no_init -no_splash -exit scripts/scan_shift.tcl >"$out/$block.netlist.log" 2>&1 \
     || fail "netlist of $block not written, see $out/$block.netlist.log"
+  gates=$(awk '/^clock gates tied low:/ {print $5}' "$out/$block.netlist.log")
+  cells=$(grep -c '^ sg13g2_slgcp_1 ' "$out/$block.v" || true)
+  tied=$(grep -c '^ sg13g2_slgcp_1 .*[.]GATE(scan_shift_gate_low)' "$out/$block.v" || true)
+  [ -n "$gates" ] && [ "$gates" -gt 0 ] || fail "no clock gate found in $block"
+  [ "$cells" -eq "$gates" ] && [ "$tied" -eq "$gates" ] \
+    || fail "$block: $gates gates tied in the database, $tied of $cells in the netlist"
+  echo "$block: GATE held low on $gates clock gates"
 done
 
 # Cell models
