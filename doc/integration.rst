@@ -605,10 +605,15 @@ The scan check on the final netlists of run 20 shifts random bits through all
 ten chains together for 1,900 cycles and gets every bit back in order. It
 changes the inputs and samples the outputs at the falling edge of the 25 MHz
 clock. It holds ``test_mode`` and both resets constant, so steps 1 and 5 come
-from the interface and have not been simulated. Flat timing of run 20 in the
-shift mode gives +3.324 ns of setup at the slow corner and +0.058 ns of hold at
-the fast corner. A capture cycle (``test_mode`` = 1 with ``test_scan_en`` = 0)
-is neither constrained nor simulated.
+from the interface and have not been simulated on the netlists. The check
+also ties every clock gate's functional enable low, so a gate shifts only
+because ``test_scan_en`` opens it. Run 20's final databases pass it that way
+as well. Flat timing of run 20 in the shift mode gives +3.324 ns of setup at
+the slow corner and +0.058 ns of hold at the fast corner. A capture cycle
+(``test_mode`` = 1 with ``test_scan_en`` = 0) is not constrained. The
+testbench's run ``test_mode`` simulates steps 1 to 3 and 5 and capture mode on
+the RTL, with ``clk`` and ``pclk`` on one 40 ns clock, but no netlist has
+been simulated in capture mode.
 
 Memory BIST
 ~~~~~~~~~~~

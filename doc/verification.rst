@@ -10,7 +10,7 @@ is checked by the testbench from the *Interface of lismore-mfi*. Timing,
 layout and the physical targets are checked by the ``signoff`` command and by
 a few scripts of our own.
 
-All eleven runs of the testbench pass on the RTL (``signoff run --only bench``
+All twelve runs of the testbench pass on the RTL (``signoff run --only bench``
 on both levels), and they give the measured figures of the specification.
 Both levels go through the flow to GDS, and the checks that need a clock
 tree, routing or a layout run on the final databases: the whole sign-off of
@@ -156,8 +156,22 @@ in every cycle:
        clean run without a reset must pass, because its start clears the
        flags, and so must a clean run after a core reset. 154,568 cycles.
      - memory BIST
+   * - ``test_mode``
+     - Scan capture mode as the tester sets it: ``test_mode`` raised while
+       both resets are low, ``test_scan_en`` low, and ``clk`` and ``pclk``
+       on one 40 ns tester clock in phase. Both resets rise on one edge,
+       with a window offered and an ``ID`` read set up at once. The beat
+       must be taken on the second edge and the read answered in its first
+       access cycle, where the synchronizers would hold each side in reset
+       for two more edges. Then ``rst_n`` alone in mid-load (``spec_ready``
+       low 1 ns after it falls, the next window taken from the second edge)
+       and ``presetn`` alone, with table and register accesses and both
+       windows checked against the model. Last, scan is left as the
+       integration notes give it, and a window after a functional release
+       must again start on the seventh edge. 57,593 cycles.
+     - reset bypass, capture mode
 
-The last eight runs take the seeds 2 to 9 (``+seed``), which set the
+The last nine runs take the seeds 2 to 10 (``+seed``), which set the
 random gaps, the reset points, the phase between ``clk`` and ``pclk`` and the
 planted faults.
 The three figures are held to the specification's limits by the goals of the
@@ -307,8 +321,12 @@ plants in a copy of the project and expects the script to catch.
      - a reset left out
    * - ``scripts/scan_shift.sh``
      - A pattern shifted through each of the ten chains of the final
-       netlists at once, each chain's length equal to the chain map.
-     - a chain length off by one
+       netlists at once, each chain's length equal to the chain map. The
+       functional enable (``GATE``) of every ``sg13g2_slgcp_1``, found by
+       cell type, is tied low in the simulated netlist, so a register
+       behind a clock gate shifts only if ``test_scan_en`` opens its gate.
+     - a chain length off by one, and table macro 1's capture gate with
+       its test enable tied low (``make check-scan-shift-fault``)
    * - ``scripts/bist_netlist.sh``
      - Two BIST runs on the assembled final netlist (the top with its four
        partitions and the kit's macro models), the first started from
@@ -419,7 +437,8 @@ plants in a copy of the project and expects the script to catch.
 views scripts, which ``make views`` and ``make check-views`` run, and
 ``make check-reset-xprop`` is also part of CI. The testbench itself has a
 fault too: ``reset_bypass_removed`` takes the scan bypass out of the core
-reset, which the scan capture step of bench run ``reset_core`` must catch.
+reset, which the scan capture step of bench run ``reset_core`` and bench
+run ``test_mode`` must catch.
 
 Every clock gate added for release 1.1 has a patch in ``tests/faults/`` that
 holds it shut (``gate_shut_*.patch``), and each one makes the bench fail.
@@ -485,8 +504,9 @@ Not covered
 * Metastability is not simulated. The crossings are held to their structure
   by the sign-off command and exercised by the reset runs at many phases.
 * Gate-level simulation has no delays. Timing rests on static analysis.
-* Scan is checked for shift, and the core's reset in capture mode by bench
-  run ``reset_core``. No capture patterns or fault coverage are produced.
+* Scan is checked for shift on the netlists, and capture mode on the RTL by
+  bench runs ``reset_core`` and ``test_mode``. No capture cycle is simulated
+  on a netlist, and no capture patterns or fault coverage are produced.
 * The macros are simulated with the kit's behavioural core, so BIST is shown
   to run and to report planted stuck bits and bridges, not to find real
   defects. Coupling faults between words, address decoder faults and

@@ -70,6 +70,68 @@ release run, which counts the main bench alone, catches 26 of 30: survivor
 6 (bit 8 of lane 0's ``sum_q`` in partition 2 stuck at 1) is caught only by
 the rounding bench.
 
+Scan capture mode in the bench
+------------------------------
+
+Partition survivor 8 led to a twelfth run of the main bench, ``test_mode``
+(*Verification plan of lismore-mfi*, section "Testbench"). It sets scan
+capture mode as the tester does, on one 40 ns clock for ``clk`` and
+``pclk``, and checks at the ports that both resets act straight through
+the bypassed synchronizers, then runs windows and APB accesses in test mode
+and after leaving it. We drew the mutants of both levels on the bench
+without it (commit 66bbac9) and with it (commit 0254239), each level with
+``signoff run signoff/<level>.toml --only mutants -j 2`` and its own
+``--out`` folder. The draw did not move:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Eleven runs
+     - Twelve runs
+     - Bar
+   * - ``mfi_part``
+     - general, main bench alone
+     - 28 of 30
+     - 28 of 30
+     - 26
+   * - ``mfi_part``
+     - control
+     - 20 of 20
+     - 20 of 20
+     - 14
+   * - ``mfi_top``
+     - general, main bench alone
+     - 26 of 30
+     - 26 of 30
+     - 26
+   * - ``mfi_top``
+     - control
+     - 20 of 20
+     - 20 of 20
+     - 14
+
+With the rounding bench the top's general draw catches 27 of 30, with two
+more proved equivalent, in both rounds. The survivors are the same: 4 and 8
+of the partition, 5, 8 and 27 of the top, and top mutant 6 falls only to
+the rounding bench.
+
+The new run does catch a lost bypass at the top. On copies built like the
+bench, the core bypass taken out (``tests/faults/reset_bypass_removed.patch``)
+fails it with::
+
+   BENCH FAIL cycle 16447: test mode, both resets released: the first beat was taken on edge 5 after rst_n rose, expected 2
+
+and the APB synchronizer's ``test_mode`` tied low in ``mfi_top_reset``
+fails it twice with::
+
+   BENCH FAIL cycle 16446: test mode, both resets released: ID read took 2 wait cycles, expected at most 0
+
+Partition survivor 8 passes it, also in the sign-off's own mutant build
+(``bench0/test=test_mode,seed=10.sh`` with ``+signoff_mutant=8``, 57,593
+cycles, BENCH PASS). The reason is given below under "Remaining survivors".
+
 What changed in the bench
 -------------------------
 
@@ -180,6 +242,15 @@ Top (``signoff/mfi_top.toml``)
        difference is its value after a core reset (the macro's last word
        against 0), and it is always read again before anything uses it.
        The macro pins don't change, so the models see nothing either.
+       With ``test_scan_en`` low nothing changes at the ports, and the bench
+       may not reach inside the design, so no bench run can show it. Its
+       check is the netlist shift check, ``scripts/scan_shift.sh``, which
+       ties every clock gate's ``GATE`` pin low. A gate whose test enable
+       does not follow ``test_scan_en`` then never opens, and its chain
+       breaks. With the test enable of this gate tied low in a copy of run
+       20's final databases (``make check-scan-shift-fault``) the check
+       failed on chains 0 and 1, which hold the register, with every bit
+       wrong (1,254 of 1,254 and 1,253 of 1,253).
    * - 8 (7 after the clock gating), bit 9 of the port address register of
        bank 3 in partition 1 inverted
      - Loads and lane reads share that register, so the window is stored at
@@ -212,11 +283,19 @@ Partition (``signoff/mfi_part.toml``)
        and the capture register takes the written word, which no lane
        samples because no issued step is in the lane pipeline then.
    * - 8, the scan bypass of the reset synchronizer stuck off
-     - In scan the partition then leaves reset two edges after the top. The
-       first load word reaches its registers on the third edge, and the
-       records, peak requests and BIST commands come much later. The scan
-       step of ``reset_core`` offers a window from the release and passes
-       on this mutant.
+     - In scan the partition then leaves reset two edges after the top, and
+       a reset still reaches it at once, because the synchronizer's stages
+       clear asynchronously. The earliest thing the top sends a partition
+       after a release is the first load word. The beat is taken on the
+       second edge, and its word is at the partition pins in the next cycle
+       and taken on the third edge, the first one on which the mutant's
+       partition is out of reset. Records, peak requests and BIST commands
+       come much later, and every top register that drives a partition pin
+       is cleared by the same reset. Only the banks' idle address pins
+       differ in those two cycles. Both the scan step of ``reset_core`` and
+       run ``test_mode``, which offer a window from the release, pass on
+       this mutant, and we found no legal sequence at the ports that shows
+       it.
    * - 28 (29 after the clock gating), ``bist_fail`` without reset
      - ``bist_faults`` now sets a flag and then resets the core, so the
        stale flag does exist. Every run clears the flags at its start, long
@@ -250,3 +329,11 @@ three BIST runs also pass from all ones, so the models find their macro
 numbers in the flattened names. Those
 netlists predate the distributor change, and the synthesized netlists were
 not tried.
+
+The ``gatesim`` check was not run for run ``test_mode`` either. We built the
+bench with the sign-off's build line on run 20's final netlists (written
+from ``final.odb``, with fill, decap and antenna cells dropped, the
+Liberty's cells as Yosys writes them and the sign-off's clock gate model).
+Run ``test_mode`` passed there from two random starts
+(``+verilator+rand+reset+2``, seeds 1 and 7) and from all ones, with the
+same 57,593 cycles and 96 results. The synthesized netlists were not tried.

@@ -124,7 +124,7 @@ about 3,150 cells at synthesis and 8,352 standard cells as routed in
 run 20, with its buffers, clock tree and diodes, fill cells aside.
 
 Closed: the specification (`doc/`), the reference model and its cases, the
-full RTL of both levels, the self-checking testbench (eleven runs, with
+full RTL of both levels, the self-checking testbench (twelve runs, with
 bench models of the SRAM macros that hold the datasheet's access rules and
 plant faults for BIST), the constraints of every mode and level, and the
 flow of both levels to routed GDS with an ECO stage on the routed database.
@@ -154,8 +154,8 @@ nets routed again (`runs/closure10.rst`).
 
 Open:
 
-* Scan capture is neither constrained nor simulated, and there are no test
-  patterns or fault coverage.
+* Scan capture is not constrained and is simulated on the RTL alone (bench
+  run `test_mode`). There are no test patterns or fault coverage.
 * No dynamic IR drop, electromigration or chip-grid drop analysis; power
   and IR drop rest on the typical corner.
 * The kit's extra DRC rules (left out by the sign-off command for a design
@@ -184,6 +184,9 @@ Known weak points:
   raised its unit's power in the breakdown (`runs/gate_open_plants.rst`);
   a gate that stays open costs power that no bench run sees. The top's
   mutant survivor 5 (a capture gate's test enable inverted) is of that kind.
+  In the netlist a gate that ignores `test_scan_en` breaks its scan chain,
+  which `scripts/scan_shift.sh` shows, since it holds every gate's
+  functional enable low.
 * The flow reads the kit's standard-cell Liberty (revision 0.1.4) and the
   sign-off command the flow platform's copy (revision 0.1.3). On run 9's
   top the hub path read -0.794 ns with the first and -0.541 ns with the
