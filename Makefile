@@ -211,12 +211,15 @@ check-gating-diff:
 check-scan-shift: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds
 	STAGE=final scripts/scan_shift.sh
 
-# Planted fault of the scan shift check: table macro 1's capture gate with
-# its test enable tied low, in a copy of the final databases under
-# build/faults. The check must fail on a chain. SCAN_RUN_DIR names the build
-# folder the copy is taken from.
+# Planted faults of the scan shift check, each in a copy of the final
+# databases under build/faults: table macro 1's capture gate with its test
+# enable tied low (SCAN_PLANT=scan_gate_test_enable, the default), or the
+# partition's reset bypass select tied low (SCAN_PLANT=scan_reset_bypass).
+# The check must fail on a chain. SCAN_RUN_DIR names the build folder the
+# copy is taken from.
 SCAN_RUN_DIR := $(BUILD)
-SCAN_FAULT := $(BUILD)/faults/scan_gate_test_enable
+SCAN_PLANT := scan_gate_test_enable
+SCAN_FAULT := $(BUILD)/faults/$(SCAN_PLANT)
 check-scan-shift-fault:
 	rm -rf $(SCAN_FAULT)
 	for block in $(BLOCKS); do \
@@ -224,12 +227,12 @@ check-scan-shift-fault:
 	  cp $(SCAN_RUN_DIR)/$$block/final.odb $(SCAN_FAULT)/build/$$block/; \
 	  cp $(SCAN_RUN_DIR)/$$block/reports/scan_chains.rpt $(SCAN_FAULT)/build/$$block/reports/; \
 	done
-	cd $(SCAN_FAULT) && openroad -no_init -no_splash -exit $(CURDIR)/tests/faults/scan_gate_test_enable.tcl >plant.log 2>&1
+	cd $(SCAN_FAULT) && openroad -no_init -no_splash -exit $(CURDIR)/tests/faults/$(SCAN_PLANT).tcl >plant.log 2>&1
 	status=0; \
 	RUN_DIR=$(SCAN_FAULT)/build STAGE=final OUT=$(SCAN_FAULT)/check scripts/scan_shift.sh >$(SCAN_FAULT)/check.log 2>&1 || status=$$?; \
 	cat $(SCAN_FAULT)/check.log; \
 	if [ $$status -ne 0 ] && grep -q '^FAIL chain' $(SCAN_FAULT)/check.log; then \
-	  echo "check-scan-shift-fault: the planted gate broke its chain, as it must"; \
+	  echo "check-scan-shift-fault: the planted fault broke a chain, as it must"; \
 	else \
 	  echo "check-scan-shift-fault: FAIL: the check did not report a broken chain"; exit 1; \
 	fi
