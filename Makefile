@@ -283,6 +283,22 @@ power-compare:
 	python3 scripts/power_compare.py --before runs/power_breakdown_1.0.rst --before-name 1.0 \
 	  --after runs/power_breakdown_1.1.rst --after-name 1.1 --out runs/power_compare_1.1.rst
 
+# Test generator and grader under build/tools (scripts/install_tools.sh)
+tools:
+	scripts/install_tools.sh
+
+# Stuck-at patterns, fault grading and coverage of the whole block from the
+# final netlists in ATPG_BUILD (scripts/atpg.sh); atpg-plants shows the
+# model writer and grader failing on their planted inputs
+ATPG_BUILD ?= $(BUILD)
+atpg: tools
+	ATPG_BUILD=$(ATPG_BUILD) scripts/atpg.sh
+
+atpg-plants: tools
+	ATPG_BUILD=$(ATPG_BUILD) scripts/atpg.sh --plants
+
+.PHONY: tools atpg atpg-plants
+
 # The README's test command
 ci: ci-model check-reset-xprop ci-signoff-mfi_part ci-signoff-mfi_top ci-flow ci-early-mfi_part ci-early-mfi_top
 
