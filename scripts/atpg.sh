@@ -81,7 +81,12 @@ plants() {
   # The grader against a chain map that lost one flop
   local missing
   missing=$(awk '!/^#/ && NF == 4 {print $3; exit}' "$CHAIN_MAP")
-  awk -v flop="$missing" '$3 != flop' "$CHAIN_MAP" > "$dir/chain_map_missing_flop.txt"
+  # The chain closes up behind the removed flop, so the map stays well formed
+  awk -v flop="$missing" '
+    /^#/ || NF != 4 {print; next}
+    $3 == flop {gone = $1; next}
+    $1 == gone {$2 = $2 - 1}
+    {print}' "$CHAIN_MAP" > "$dir/chain_map_missing_flop.txt"
   if [ ! -f "$OUT/block.pat" ]; then
     echo "atpg: plant off_chain_map: needs a finished run ($OUT/block.pat)"
   elif "$TOOLS/mfi_atpg" grade --models "$OUT/model" --patterns "$OUT/block.pat" \
@@ -89,7 +94,7 @@ plants() {
       --chain-map "$dir/chain_map_missing_flop.txt" --out "$dir/off_chain_map" --threads "$THREADS" \
       > "$dir/off_chain_map.log" 2>&1; then
     echo "atpg: plant off_chain_map: the grader passed it"
-  elif grep -q "on no chain of the chain map, first $missing" "$dir/off_chain_map.log"; then
+  elif grep -q -F "on no chain of the chain map, first $missing" "$dir/off_chain_map.log"; then
     echo "atpg: plant off_chain_map: shown ($(grep ERROR "$dir/off_chain_map.log"))"
     shown=$((shown + 1))
   else
@@ -128,14 +133,25 @@ if [ ${#failed[@]} -gt 0 ] || grep -q FAILED "$steps"; then
   finish
 fi
 
-# Generator per level, both at once
+# Generator per level, both at once. Beside them the grader's simulator is
+# checked against quaigh's on random patterns, and its proofs against
+# quaigh's miter of the whole top (a partition's miter takes seconds a fault).
 mkdir -p "$OUT/gen"
 cap=$((GENERATOR_CAP_GB * 1024 * 1024 * 1024))
 for level in mfi_part mfi_top; do
   step "generate_$level" timeout "$GENERATOR_LIMIT" prlimit --as=$cap "$TOOLS/quaigh" atpg "$OUT/model/${level}_gen.bench" \
     -o "$OUT/gen/$level.test" &
 done
+(
+  for level in mfi_part mfi_top block; do
+    step "selftest_$level" "$TOOLS/mfi_atpg" selftest --models "$OUT/model" --level $level --faults 2000 || exit 1
+  done
+  step proofs_mfi_top "$TOOLS/mfi_atpg" proofs --models "$OUT/model" --level mfi_top --faults 100
+) &
 wait
+for log in "$OUT"/logs/selftest_*.log "$OUT"/logs/proofs_*.log; do
+  grep -h -E "^(selftest|proofs)" "$log" | sed 's/^/atpg: /'
+done
 if grep -q FAILED "$steps"; then
   failed+=(generate)
   finish

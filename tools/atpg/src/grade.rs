@@ -359,18 +359,6 @@ fn check_chains(block: &Level, chains: &BTreeMap<usize, Vec<String>>) -> Vec<Vec
         }
         positions.push(list);
     }
-    // The chains the model writer traced in the netlist, in the same order
-    for (c, links) in &block.chains {
-        let traced: Vec<&str> = links.iter().filter(|l| l.kind == "flop").map(|l| l.name.as_str()).collect();
-        let inverted = links.iter().filter(|l| l.kind == "flop" && l.detail == "1").count();
-        let mapped: Vec<&str> = chains.get(c).map(|v| v.iter().map(|s| s.as_str()).collect()).unwrap_or_default();
-        if traced != mapped {
-            fail(&format!("chain {c}: the netlist's order differs from the chain map"));
-        }
-        if inverted > 0 {
-            fail(&format!("chain {c}: {inverted} flops sit behind an inverting scan path, which the load format does not carry"));
-        }
-    }
     let off: Vec<&str> = block
         .inputs
         .iter()
@@ -383,6 +371,18 @@ fn check_chains(block: &Level, chains: &BTreeMap<usize, Vec<String>>) -> Vec<Vec
             off.len(),
             off[0]
         ));
+    }
+    // The chains the model writer traced in the netlist, in the same order
+    for (c, links) in &block.chains {
+        let traced: Vec<&str> = links.iter().filter(|l| l.kind == "flop").map(|l| l.name.as_str()).collect();
+        let inverted = links.iter().filter(|l| l.kind == "flop" && l.detail == "1").count();
+        let mapped: Vec<&str> = chains.get(c).map(|v| v.iter().map(|s| s.as_str()).collect()).unwrap_or_default();
+        if traced != mapped {
+            fail(&format!("chain {c}: the netlist's order differs from the chain map"));
+        }
+        if inverted > 0 {
+            fail(&format!("chain {c}: {inverted} flops sit behind an inverting scan path, which the load format does not carry"));
+        }
     }
     positions
 }

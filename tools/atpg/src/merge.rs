@@ -484,7 +484,7 @@ pub fn run(args: &Args) {
     );
 
     // Add back what the merge lost
-    let rounds = 4;
+    let rounds = 3;
     for round in 0..rounds {
         if lost.is_empty() {
             break;
@@ -495,19 +495,23 @@ pub fn run(args: &Args) {
             .collect();
         wanted.sort_unstable();
         wanted.dedup();
-        let candidates: Vec<Vec<u8>> = wanted
-            .iter()
-            .map(|&(level, k)| {
-                let k = k as usize;
-                if level == 0 {
-                    let t = (k + 1 + 7 * round) % top_patterns.len();
+        // The last round pairs each level pattern with many of the other
+        // level's, for faults that need the other level's state as well
+        let pairings = if round + 1 == rounds { 64 } else { 1 };
+        let mut candidates: Vec<Vec<u8>> = Vec::new();
+        for &(level, k) in &wanted {
+            let k = k as usize;
+            for pairing in 0..pairings {
+                let offset = 1 + 7 * round + 37 * pairing;
+                candidates.push(if level == 0 {
+                    let t = (k + offset) % top_patterns.len();
                     placement.partition_wins(&block, &part_patterns[k], &top_patterns[t])
                 } else {
-                    let p = (k + 1 + 13 * round) % part_patterns.len();
+                    let p = (k + offset) % part_patterns.len();
                     placement.top_wins(&block, &part_patterns[p], &top_patterns[k])
-                }
-            })
-            .collect();
+                });
+            }
+        }
         let lost_sim: Vec<(u32, bool)> = lost.iter().map(|&f| block_sim[f]).collect();
         let by_candidate =
             detections_by_pattern(&block, &candidates, &lost_sim, &observed(&block, false, false), threads);
@@ -533,9 +537,6 @@ pub fn run(args: &Args) {
             before - lost.len()
         ));
         eprintln!("mfi_atpg: merge: {}", notes.last().unwrap());
-        if selected.is_empty() {
-            break;
-        }
     }
     notes.push(format!(
         "{} patterns in all; {lost_at_merge} faults lost at the merge, {} of them still lost",
@@ -649,11 +650,10 @@ fn sat_patterns(level: &Level, targets: &[(u32, bool)], threads: usize) -> Vec<O
     let next = AtomicUsize::new(0);
     let results: Mutex<Vec<(usize, Vec<u8>)>> = Mutex::new(Vec::new());
     std::thread::scope(|scope| {
-        for t in 0..threads {
+        for _ in 0..threads {
             let (next, results, vars) = (&next, &results, &vars);
             scope.spawn(move || {
                 let mut cones = Cones::new(level);
-                let mut state = 0x853c_49e6_748f_ea9bu64 ^ ((t as u64 + 1) << 32);
                 let mut local = Vec::new();
                 loop {
                     let k = next.fetch_add(1, Ordering::Relaxed);
@@ -666,6 +666,8 @@ fn sat_patterns(level: &Level, targets: &[(u32, bool)], threads: usize) -> Vec<O
                         continue;
                     }
                     let pattern = pattern.unwrap();
+                    // Seeded by the fault, so that the fill does not depend on the threads
+                    let mut state = 0x853c_49e6_748f_ea9bu64 ^ ((k as u64 + 1) << 20);
                     let filled: Vec<u8> = pattern
                         .iter()
                         .zip(&vars.test)
