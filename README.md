@@ -154,8 +154,8 @@ nets routed again (`runs/closure10.rst`).
 
 Open:
 
-* Scan capture is neither constrained nor simulated, and there are no test
-  patterns or fault coverage.
+* Scan capture is not constrained, and the stuck-at patterns of
+  `make atpg` have not been simulated on the netlist (`runs/atpg_run20.rst`).
 * No dynamic IR drop, electromigration or chip-grid drop analysis; power
   and IR drop rest on the typical corner.
 * The kit's extra DRC rules (left out by the sign-off command for a design
@@ -245,6 +245,18 @@ and 1.1 side by side), `make check-gating-diff` (the RTL against release
 from committed files into `build/`, and a stage reruns when the content of
 its inputs changes.
 
+Stuck-at test patterns come from `make atpg`, which writes
+`build/atpg/patterns.txt`, `faults.txt` and `coverage.txt` from the final
+netlists in `build/` (`ATPG_BUILD=DIR` reads another build folder) and
+passes at 95% test coverage of the whole block; `make atpg-plants` shows its
+checks failing on planted inputs. Both need `make tools`, which builds the
+test generator quaigh 0.0.6 and the project's grader (`tools/atpg`) into
+`build/tools` with cargo from crates.io. quaigh's SAT solver crate clones
+kissat from GitHub at its build, which this machine cannot reach, so the
+install step serves it a local repository of kissat 4.0.2 from Debian's
+source package under the tag name the build asks for (rel-3.1.1); the
+solver built is kissat 4.0.2, not 3.1.1.
+
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, integration notes, design review, verification plan |
@@ -253,5 +265,6 @@ its inputs changes.
 | `tb/` | top-level testbench |
 | `flow/` | Yosys and OpenROAD scripts, constraints by mode (`flow/sdc/`) |
 | `signoff/` | sign-off configurations and the specification's limits |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, the ATPG flow and its model writer |
+| `tools/atpg/` | the fault grader and pattern merge (Rust, on quaigh) |
 | `runs/` | table of runs, run records and layout pictures |
