@@ -217,6 +217,7 @@ class Cell:
         self.enable = None          # icg: tree over its enable pins
         self.clock_out = None
         self.clock_inputs = []      # macros
+        self.scan_enables = []      # flops and clock gates: pins that select shift
 
 
 def library_cells(stdcell_liberty, macro_liberties):
@@ -239,6 +240,8 @@ def library_cells(stdcell_liberty, macro_liberties):
             else:
                 cell.clock = clock[0]
                 cell.clock_out = gclk[0]
+                cell.scan_enables = [pin for pin in inputs
+                                     if attribute(pins[pin], 'clock_gate_test_pin') == 'true']
                 cell.enable = icg_enable(name, tables[0], clock[0])
         elif flops:
             cell = Cell(name, 'flop')
@@ -251,6 +254,8 @@ def library_cells(stdcell_liberty, macro_liberties):
             else:
                 cell.next_state = parse_function(next_state)
                 cell.clock = clocked_on.strip()
+                cell.scan_enables = [pin for pin in inputs
+                                     if attribute(pins[pin], 'nextstate_type') == 'scan_enable']
                 clear = attribute(ff, 'clear')
                 cell.clear = parse_function(clear) if clear else None
                 if attribute(ff, 'preset'):
@@ -608,7 +613,7 @@ class Model:
         self.inputs = []            # (role, name, capture value, shift value)
         self.outputs = []           # (role, name, signal)
         self.sites = []             # (instance, pin, node or None, flags)
-        self.critical = []          # (node, instance, pin)
+        self.critical = []          # (node, instance, pin, scan or reset)
         self.chains = []
         self.links = []
         self.notes = []
@@ -878,9 +883,8 @@ def build_model(level, config, partition_ports):
         cell = instance.cell
         pins = {pin: (None if pin == cell.clock else pin_node(instance, pin)) for pin in cell.inputs}
         gate_enable[instance.name] = build_tree(model, cell.enable, pins, False)
-        for pin in function_inputs(cell.enable):
-            if pin == 'SCE' or 'scan' in pin.lower() or pin.upper().startswith('SE'):
-                model.critical.append((pins[pin], instance.name, pin))
+        for pin in cell.scan_enables:
+            model.critical.append((pins[pin], instance.name, pin, 'scan'))
         model.sites.append((instance.name, cell.clock, None, 'clock'))
         model.sites.append((instance.name, cell.clock_out, None, 'clock'))
     for instance in flops:
@@ -903,10 +907,9 @@ def build_model(level, config, partition_ports):
             clear = build_tree(model, cell.clear, pins, False)
             data = model.add('AND', [data, model.add('NOT', [clear])])
             for pin in function_inputs(cell.clear):
-                model.critical.append((pins[pin], instance.name, pin))
-        for pin in function_inputs(cell.next_state):
-            if pin == 'SCE':
-                model.critical.append((pins[pin], instance.name, pin))
+                model.critical.append((pins[pin], instance.name, pin, 'reset'))
+        for pin in cell.scan_enables:
+            model.critical.append((pins[pin], instance.name, pin, 'scan'))
         model.outputs.append(('next', instance.name, data))
 
     # Macro inputs and sinks
@@ -972,7 +975,7 @@ def describe(sink):
 
 # Scan chains traced from the netlist
 
-def trace_chains(model, scan_pairs, partition_chains):
+def trace_chains(model, scan_pairs):
     """Chains from each scan out port back to its scan in port, through buffers and inverters."""
     drivers = model.drivers
     chains = []
@@ -1101,10 +1104,8 @@ def check_modes(model):
     for mode, column in (('capture', 2), ('shift', 3)):
         inputs = [int(entry[column]) if entry[0] == 'held' else 2 for entry in model.inputs]
         values, value = evaluate(model, inputs)
-        for node, instance, pin in model.critical:
-            wanted = 1
-            if pin == 'SCE' and mode == 'capture':
-                wanted = 0
+        for node, instance, pin, kind in model.critical:
+            wanted = 0 if kind == 'scan' and mode == 'capture' else 1
             if values[node] != wanted:
                 shown = 'X' if values[node] == 2 else values[node]
                 failures.append(f'{mode}: {instance}/{pin} is {shown}, not {wanted}')
@@ -1152,7 +1153,7 @@ def renumber(model, order):
     model.outputs = [(role, name, remap(signal)) for role, name, signal in model.outputs]
     model.sites = [(inst, pin, remap(node) if node is not None else None, flags)
                    for inst, pin, node, flags in model.sites]
-    model.critical = [(remap(node), inst, pin) for node, inst, pin in model.critical]
+    model.critical = [(remap(node), inst, pin, kind) for node, inst, pin, kind in model.critical]
 
 
 def keep_reader_order(model):
@@ -1251,7 +1252,7 @@ def write_map(path, model, level_name, input_index, chains, chain_map_chains, fe
         out.write(f'sites {len(model.sites)}\n')
         for instance, pin, node, flags in model.sites:
             out.write(f'site {instance} {pin} {node if node is not None else "-"} {flags or "-"}\n')
-        for node, instance, pin in model.critical:
+        for node, instance, pin, _ in model.critical:
             out.write(f'critical {node} {instance} {pin}\n')
         for chain, flops in zip(chain_map_chains, chains):
             out.write(f'chain {chain} {len(flops)}\n')
@@ -1261,7 +1262,7 @@ def write_map(path, model, level_name, input_index, chains, chain_map_chains, fe
             out.write('feed ' + ' '.join(str(field) for field in entry) + '\n')
 
 
-def trace_register(model, net, through_boundary=False):
+def trace_register(model, net):
     """Register or port behind a net through buffers and inverters: (kind, name, parity)."""
     parity = 0
     while True:
@@ -1329,7 +1330,7 @@ def main():
             map_chains = list(range(10))
             partition_ports = {'clocks': {'clk'}}
         model = build_model(level, config, partition_ports)
-        chains, scan_sites = trace_chains(model, scan_pairs, None)
+        chains, scan_sites = trace_chains(model, scan_pairs)
 
         # Chains of the netlist against the chain map
         for chain, flops in zip(map_chains, chains):
