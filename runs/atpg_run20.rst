@@ -4,9 +4,8 @@ Stuck-at patterns and coverage on run 20
 We generated and graded stuck-at patterns for the whole block on run 20's
 routed netlists (``/var/cache/lismore-mfi/rel20-build/<level>/final.v``)
 with ``make atpg ATPG_BUILD=/var/cache/lismore-mfi/rel20-build``, which runs
-``scripts/atpg.sh``. The model follows the draft section "Scan test"
-(``doc/scan_test.rst``). The run took 822 s of wall time on up to five
-threads and ended ``atpg: PASS`` at 95.82% test coverage against the goal
+``scripts/atpg.sh``. The model follows the specification, section
+"Stuck-at test". The run took 822 s of wall time on up to five threads and ended ``atpg: PASS`` at 95.82% test coverage against the goal
 of 95%.
 
 Models and generation
