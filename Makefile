@@ -325,6 +325,14 @@ atpg-plants: tools
 
 .PHONY: tools atpg atpg-plants
 
+# Stuck-at patterns of the final netlists among the own checks, on the scan
+# chain map traced from this build rather than the committed one
+check-atpg: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds tools
+	scripts/scan_map.sh $(BUILD)/checks/scan_chain_map.txt
+	ATPG_BUILD=$(BUILD) ATPG_CHAIN_MAP=$(BUILD)/checks/scan_chain_map.txt scripts/atpg.sh
+
+.PHONY: check-atpg
+
 # The README's test command
 ci: ci-model check-reset-xprop ci-signoff-mfi_part ci-signoff-mfi_top ci-flow ci-early-mfi_part ci-early-mfi_top
 
