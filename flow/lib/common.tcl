@@ -446,13 +446,14 @@ proc spread {values} {
     [expr {$sum / [llength $values]}]]
 }
 
-# Nets of the tree below a root net, through its buffers and inverters
+# Nets of the tree below a root net, through its buffers, inverters and
+# delay cells
 proc tree_nets {root} {
   set nets [list $root]
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach iterm [[lindex $nets $index] getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
         continue
       }
       foreach output [$inst getITerms] {
@@ -491,6 +492,204 @@ proc insert_macro_delay {pins buffer} {
   [$delay_cell findITerm A] connect $net
   [$delay_cell findITerm X] connect $leaf
   return $delay_cell
+}
+
+# A tree buffer with a partition's clock pin anywhere below it
+proc above_partition {inst} {
+  foreach net [tree_nets [[$inst findITerm X] getNet]] {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] && [$master getName] ni $::sram_masters} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Delay chains of the tree builder (delaybuf_*), each cell driving the next
+# alone, as lists from the first cell. Chains above a partition's clock pin
+# balance the partitions among themselves and are left out.
+proc delay_chains {} {
+  set chains {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+      continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set chain {}
+    set cell $inst
+    while {1} {
+      lappend chain $cell
+      set output [[$cell findITerm X] getNet]
+      set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] != 1 || ![string match delaybuf_* [[[lindex $loads 0] getInst] getName]]} {
+        break
+      }
+      set cell [[lindex $loads 0] getInst]
+    }
+    if {![above_partition $cell]} {
+      lappend chains $chain
+    }
+  }
+  return $chains
+}
+
+# Late clock arrival at a pin at the slow corner, and at the fast corner.
+# The fast corner's is read early (derate 0.95) and scaled to the late
+# derate of 1.05, so that both compare with flat timing.
+proc corner_arrivals {pin} {
+  set slow [get_property $pin arrival_max_rise]
+  set fast [get_property $pin arrival_min_rise]
+  if {$slow eq "" || $fast eq ""} {
+    return {}
+  }
+  return [list $slow [expr {$fast * 1.05 / 0.95}]]
+}
+
+# Delay of a chain at the slow and fast corners, from the first cell's input
+# to the last one's output
+proc chain_delay {chain} {
+  set first [corner_arrivals [get_pins [[lindex $chain 0] getName]/A]]
+  set last [corner_arrivals [get_pins [[lindex $chain end] getName]/X]]
+  if {![llength $first] || ![llength $last]} {
+    return {}
+  }
+  return [list [expr {[lindex $last 0] - [lindex $first 0]}] [expr {[lindex $last 1] - [lindex $first 1]}]]
+}
+
+# The masters for a chain of the wanted delay at the slow corner, from the
+# first cell. chain_cells gives each cell's delay as a chain stage: the
+# first is the bulk cell, and the chain is as many of those as fit and one
+# to three of the others, at least one of them a buffer, which comes last
+# and drives the tree. An empty list means that the chain goes altogether.
+proc chain_masters {wanted} {
+  set bulk [lindex $::chain_cells 0]
+  set bulk_delay [lindex $::chain_cells 1]
+  set others [lrange $::chain_cells 2 end]
+  set tails {}
+  foreach {first first_delay} $others {
+    lappend tails [list [list $first] $first_delay]
+    foreach {second second_delay} $others {
+      lappend tails [list [list $first $second] [expr {$first_delay + $second_delay}]]
+      foreach {third third_delay} $others {
+        lappend tails [list [list $first $second $third] \
+          [expr {$first_delay + $second_delay + $third_delay}]]
+      }
+    }
+  }
+  set shortest [tcl::mathfunc::min {*}[lmap tail $tails {lindex $tail 1}]]
+  if {$wanted < $shortest / 2} {
+    return {}
+  }
+  set most [expr {max(0, int(($wanted - $shortest) / $bulk_delay))}]
+  set best {}
+  set best_error 1e30
+  foreach tail $tails {
+    lassign $tail cells tail_delay
+    if {![string match sg13g2_buf_* [lindex $cells end]]} {
+      continue
+    }
+    for {set count [expr {max(0, $most - 1)}]} {$count <= $most + 1} {incr count} {
+      set delay [expr {$tail_delay + $count * $bulk_delay}]
+      set error [expr {abs($wanted - $delay) + 0.001 * ($count + [llength $cells])}]
+      if {$error < $best_error} {
+        set best [concat [lrepeat $count $bulk] $cells]
+        set best_error $error
+      }
+    }
+  }
+  return $best
+}
+
+# Rebuilds a chain on the masters given: cells beyond their number are taken
+# out from the front, and missing ones are added in front of the first
+proc rebuild_chain {chain masters} {
+  set block [ord::get_db_block]
+  while {[llength $chain] > [llength $masters]} {
+    set chain [lassign $chain cell]
+    set input [[$cell findITerm A] getNet]
+    set output [[$cell findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+  }
+  while {[llength $chain] < [llength $masters]} {
+    set head [lindex $chain 0]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $masters 0]] \
+      [unique_name delaybuf_chain]]
+    set net [odb::dbNet_create $block [$cell getName]_net]
+    $net setSigType CLOCK
+    set input [$head findITerm A]
+    set source [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$cell findITerm A] connect $source
+    [$cell findITerm X] connect $net
+    lassign [$head getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set chain [linsert $chain 0 $cell]
+  }
+  foreach cell $chain master $masters {
+    if {[[$cell getMaster] getName] ne $master} {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+  return $chain
+}
+
+# Every chain's delay at the slow corner changed by the same amount (negative
+# to make it shorter). The chains are built from chain_cells, and once the
+# parasitics are estimated again each chain is built once more on what its
+# cells then measure, since a cell's delay in a chain differs a little from
+# the table's. The parasitics are estimated by the command given.
+proc shift_delay_chains {change estimate} {
+  set plans {}
+  foreach chain [delay_chains] {
+    lassign [chain_delay $chain] slow fast
+    if {$slow eq ""} {
+      fail "delay chain at [[lindex $chain 0] getName] has no clock arrival"
+      continue
+    }
+    set wanted [expr {$slow + $change}]
+    set masters [chain_masters $wanted]
+    lappend plans [list [rebuild_chain $chain $masters] $wanted $masters]
+  }
+  {*}$estimate
+  set count 0
+  set cells 0
+  foreach plan $plans {
+    lassign $plan chain wanted masters
+    if {![llength $chain]} {
+      continue
+    }
+    set table 0.0
+    foreach master $masters {
+      set table [expr {$table + [dict get $::chain_cells $master]}]
+    }
+    lassign [chain_delay $chain] slow fast
+    if {$slow eq ""} {
+      fail "delay chain at [[lindex $chain 0] getName] has no clock arrival"
+      continue
+    }
+    set again [chain_masters [expr {$wanted + $table - $slow}]]
+    if {$again ne $masters} {
+      set chain [rebuild_chain $chain $again]
+    }
+    incr count
+    incr cells [llength $chain]
+  }
+  {*}$estimate
+  return [list $count $cells]
 }
 
 # SRAMs whose clock pin leads the flops' mean by more than limit get a delay
@@ -583,7 +782,7 @@ proc report_stage {stage} {
     set masters {}
     foreach inst [[ord::get_db_block] getInsts] {
       set master [[$inst getMaster] getName]
-      if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
         continue
       }
       set clock_input 0

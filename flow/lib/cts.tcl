@@ -119,24 +119,14 @@ while {[set split [split_wide_clock_nets $cts_root_buffer 8]]} {
 # - An inner buffer drives other tree buffers alone, runs free of the clock
 #   gates and has no partition below it: the levels of the flops' H-tree,
 #   whose buf_16 repeaters on 150 um of wire drew 22 to 25 uW each (copy D).
-proc above_partition {inst} {
-  foreach net [tree_nets [[$inst findITerm X] getNet]] {
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] && [$master getName] ni $::sram_masters} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
+
 # A buffer whose clock comes from the root through buffers alone, not
 # through a clock gate
 proc free_running {inst} {
   set net [[$inst findITerm A] getNet]
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
     set above [$driver getInst]
-    if {![regexp {^sg13g2_buf_} [[$above getMaster] getName]]} {
+    if {![regexp {^sg13g2_(buf_|dlygate)} [[$above getMaster] getName]]} {
       return 0
     }
     set net [[$above findITerm A] getNet]
@@ -209,94 +199,26 @@ report_stage cts_tree
 # and with the gated partition of release 1.1 that left the top's flops
 # 0.35 ns after the partitions' in flat timing (run 19), over the skew
 # limit. A block that sets partition_flop_latency_ns, the mean latency
-# from a partition's clock pin to its flops, takes as many buffers out of
-# each of the builder's delay chains as bring its flops' mean to the
-# partitions' pins plus that latency. Chains that lead to a partition's
-# clock pin stay.
+# from a partition's clock pin to its flops on this stage's estimates,
+# shortens each of the builder's delay chains by as much as brings its
+# flops' mean to the partitions' pins plus that latency. The chains are
+# built again from chain_cells, so the step is that of the finest cell
+# rather than a whole chain stage (0.148 ns in run 20), and a chain that is
+# short already grows. Chains that lead to a partition's clock pin stay.
 proc trim_delay_chains {latency} {
-  # Chains: delay buffers of the builder, each driving the next alone,
-  # all found before any is taken out
-  set block [ord::get_db_block]
-  set chains {}
-  foreach inst [$block getInsts] {
-    if {![string match delaybuf_* [$inst getName]]} {
-      continue
-    }
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} {
-      continue
-    }
-    set chain {}
-    set cell $inst
-    while {1} {
-      lappend chain $cell
-      set output [[$cell findITerm X] getNet]
-      set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {[llength $loads] != 1 || ![string match delaybuf_* [[[lindex $loads 0] getInst] getName]]} {
-        break
-      }
-      set cell [[lindex $loads 0] getInst]
-    }
-    # Chains above a partition's clock pin balance the partitions among
-    # themselves and stay
-    if {![above_partition $cell]} {
-      lappend chains $chain
-    }
-  }
-
-  # The delay of one stage, measured over the chains that may be trimmed:
-  # from the first buffer's input to the last one's output
-  set chain_delay 0.0
-  set chain_stages 0
-  foreach chain $chains {
-    set first [get_property [get_pins [[lindex $chain 0] getName]/A] arrival_max_rise]
-    set last [get_property [get_pins [[lindex $chain end] getName]/X] arrival_max_rise]
-    if {$first eq "" || $last eq ""} {
-      fail "delay chain at [[lindex $chain 0] getName] has no clock arrival"
-    }
-    set chain_delay [expr {$chain_delay + $last - $first}]
-    incr chain_stages [llength $chain]
-  }
-  if {!$chain_stages} {
-    puts "Cts: no delay chain to trim"
-    return 0
-  }
-  set buffer_delay [expr {$chain_delay / $chain_stages}]
-
   lassign [clock_arrivals] flops macros partitions
   lassign [spread $flops] first last mean
   lassign [spread $partitions] pin_first pin_last pin_mean
   set excess [expr {$mean - $pin_mean - $latency}]
-  set stages [expr {int(round($excess / $buffer_delay))}]
-  puts [format "Cts: flops' mean %.3f ns, partitions' pins %.3f ns, %.3f ns over the partition's latency; %.3f ns a stage, %d delay buffers out of each chain" \
-    $mean $pin_mean $excess $buffer_delay [expr {max($stages, 0)}]]
-  if {$stages <= 0} {
-    return 0
-  }
-
-  set removed 0
-  foreach chain $chains {
-    foreach cell [lrange $chain 0 [expr {min($stages, [llength $chain]) - 1}]] {
-      set input [[$cell findITerm A] getNet]
-      set output [[$cell findITerm X] getNet]
-      foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm disconnect
-          $iterm connect $input
-        }
-      }
-      odb::dbInst_destroy $cell
-      odb::dbNet_destroy $output
-      incr removed
-    }
-  }
-  puts [format "Cts: %d delay buffers taken out of %d chains" $removed [llength $chains]]
-  return $removed
+  puts [format "Cts: flops' mean %.3f ns, partitions' pins %.3f ns, %.3f ns over the partition's latency" \
+    $mean $pin_mean $excess]
+  lassign [shift_delay_chains [expr {-$excess}] {estimate_parasitics -placement}] chains cells
+  puts [format "Cts: delay chains shortened by %.3f ns, %d chains of %d cells left" $excess $chains $cells]
+  return 1
 }
 
 if {[info exists partition_flop_latency_ns]} {
   if {[trim_delay_chains $partition_flop_latency_ns]} {
-    estimate_parasitics -placement
     lassign [clock_arrivals] flops macros partitions
     lassign [spread $flops] first last mean
     lassign [spread $partitions] pin_first pin_last pin_mean
@@ -319,7 +241,7 @@ proc clock_subtree_sinks {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
         set output [[$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
         if {$output ne "NULL"} {
           lappend nets $output
@@ -337,7 +259,7 @@ proc clock_subtree_sinks {net} {
 proc clock_source {net} {
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
     set inst [$driver getInst]
-    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+    if {![regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} {
       return [$inst getName]
     }
     set net [[$inst findITerm A] getNet]
@@ -427,7 +349,7 @@ proc advance_late_subtrees {limit} {
     set candidates $::clock_tree_nets
     set ancestor $parent
     while {[set driver [$ancestor getFirstOutput]] ne "NULL" \
-        && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+        && [regexp {^sg13g2_(buf_|dlygate)} [[[$driver getInst] getMaster] getName]]} {
       set ancestor [[[$driver getInst] findITerm A] getNet]
       if {$ancestor eq "NULL"} {
         break

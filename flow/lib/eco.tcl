@@ -25,6 +25,7 @@ set eco_setup_sequence ""
 set eco_lead_low_ns 0.05
 set eco_lead_high_ns 0.27
 set eco_lead_target_ns 0.16
+set eco_macro_delays {{sg13g2_buf_4 0.14 0.058}}
 source $::env(FLOW_DIR)/$block/eco.tcl
 
 # Each net's pins, with their cells' masters and places: a net whose
@@ -139,53 +140,90 @@ puts [format "Eco: setup %.3f ns, hold %.3f ns on the routed database" $slow_sla
 # before it is routed. In run 15 a bank's lead went from 0.067 ns at the
 # clock tree stage to -0.078 ns after routing. On that database the moves
 # landed within 0.09 ns of their estimates, so the window that triggers a
-# move lies inside the specification's 0 to 0.3 ns, and the target is its
-# middle. The window and target are set with the margins above, where a
-# block's eco.tcl may change them.
+# move lies inside the specification's 0 to 0.3 ns. The window and target
+# are set with the margins above, where a block's eco.tcl may change them.
+#
+# The window is that of the slow corner. With eco_fast_lead_low_ns set, a
+# lead under it at the fast corner (early arrivals scaled to the late
+# derate) moves the branch too. Run 20's banks led their partition's flops
+# by 0.074 to 0.087 ns at the slow corner and by 0.029 to 0.043 ns at the
+# fast one in flat timing, and the tree nets within reach lie about 0.13 or
+# 0.29 ns ahead of the flops there, so a net may be taken together with up
+# to two delay buffers at the macro's clock pin (eco_macro_delays: each
+# cell with its delay there at the slow and fast corners). The present net
+# counts as a candidate too, so that a macro that leads by too much is
+# delayed at its pin (run 17's top led its first table macro by 0.360 ns
+# after routing, with no tree net within reach of its branch).
 # With apply 0 it only counts the branches that it would change.
 proc retarget_sram_branches {apply} {
   set block [ord::get_db_block]
-  lassign [clock_arrivals] flops
-  lassign [spread $flops] first last mean
+  set slow_flops {}
+  set fast_flops {}
+  foreach pin [all_registers -rise_clock [get_clocks clk] -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set arrivals [corner_arrivals $pin]
+    if {[llength $arrivals]} {
+      lappend slow_flops [lindex $arrivals 0]
+      lappend fast_flops [lindex $arrivals 1]
+    }
+  }
+  set mean [lindex [spread $slow_flops] 2]
+  set fast_mean [lindex [spread $fast_flops] 2]
+  set fast_low [expr {[info exists ::eco_fast_lead_low_ns] ? $::eco_fast_lead_low_ns : -1e30}]
   set moved 0
   foreach inst [$block getInsts] {
     if {![string match sram_branch_* [$inst getName]]} {
       continue
     }
     set output [[$inst findITerm X] getNet]
-    set arrival ""
+    set arrivals {}
     set macro_pins {}
     foreach net [tree_nets $output] {
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
           set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-          set arrival [get_property $pin arrival_max_rise]
+          set arrivals [corner_arrivals $pin]
           lappend macro_pins $iterm
         }
       }
     }
-    if {$arrival eq ""} {
+    if {![llength $arrivals]} {
       continue
     }
-    set lead [expr {$mean - $arrival}]
-    if {$lead >= $::eco_lead_low_ns && $lead <= $::eco_lead_high_ns} {
+    set lead [expr {$mean - [lindex $arrivals 0]}]
+    set fast_lead [expr {$fast_mean - [lindex $arrivals 1]}]
+    if {$lead >= $::eco_lead_low_ns && $lead <= $::eco_lead_high_ns && $fast_lead >= $fast_low} {
       continue
     }
     set input [$inst findITerm A]
     set parent [$input getNet]
     set parent_driver [$parent getFirstOutput]
     set parent_pin [get_pins [[$parent_driver getInst] getName]/[[$parent_driver getMTerm] getName]]
-    set parent_arrival [get_property $parent_pin arrival_max_rise]
+    lassign [corner_arrivals $parent_pin] parent_arrival parent_fast
     lassign [$inst getLocation] x0 y0
     lassign [[$parent_driver getInst] getLocation] x y
-    set reach [expr {abs($x - $x0) + abs($y - $y0) + [ord::microns_to_dbu 150]}]
-    set wanted [expr {$parent_arrival - ($::eco_lead_target_ns - $lead)}]
+    set parent_distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    set reach [expr {$parent_distance + [ord::microns_to_dbu 150]}]
+
+    # A macro's A_CLK and A_BIST_CLK share one net, which gets any delay
+    set macro_nets [lsort -unique [lmap iterm $macro_pins {$iterm getNet}]]
+    set delays [list {{} 0.0 0.0}]
+    if {[llength $macro_nets] == 1} {
+      foreach delay $::eco_macro_delays {
+        lassign $delay cell slow fast
+        lappend delays [list [list $cell] $slow $fast] \
+          [list [list $cell $cell] [expr {2 * $slow}] [expr {2 * $fast}]]
+      }
+    }
+
     set best ""
     set best_error 1e30
     set downstream [tree_nets $output]
-    foreach net [tree_nets [clock_root_net $parent]] {
+    foreach net [concat [list $parent] [tree_nets [clock_root_net $parent]]] {
       set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || $net eq $parent || $net in $downstream || [llength [$net getITerms]] > 8} {
+      if {$driver eq "NULL" || ($net ne $parent && ($net in $downstream || [llength [$net getITerms]] > 8))} {
         continue
       }
       set macro_load 0
@@ -194,61 +232,58 @@ proc retarget_sram_branches {apply} {
           set macro_load 1
         }
       }
-      if {$macro_load} {
+      if {$macro_load && $net ne $parent} {
         continue
       }
       lassign [[$driver getInst] getLocation] x y
-      if {abs($x - $x0) + abs($y - $y0) > $reach} {
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$distance > $reach} {
         continue
       }
       set pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-      set driver_arrival [expr {$pin eq "" ? "" : [get_property $pin arrival_max_rise]}]
-      if {$driver_arrival eq ""} {
+      set driver_arrivals [expr {$pin eq "" ? {} : [corner_arrivals $pin]}]
+      if {![llength $driver_arrivals]} {
         continue
       }
-      set error [expr {abs($driver_arrival - $wanted)}]
-      if {$error < $best_error} {
-        set best $net
-        set best_error $error
-        set new_lead [expr {$lead + $parent_arrival - $driver_arrival}]
+      set net_lead [expr {$lead + $parent_arrival - [lindex $driver_arrivals 0]}]
+      set net_fast [expr {$fast_lead + $parent_fast - [lindex $driver_arrivals 1]}]
+      foreach delay $delays {
+        lassign $delay cells slow fast
+        set new_lead [expr {$net_lead - $slow}]
+        set new_fast [expr {$net_fast - $fast}]
+        set error [expr {abs($new_lead - $::eco_lead_target_ns) + 0.01 * [llength $cells] \
+          + 0.05 * max(0, $distance - $parent_distance) / double($reach)}]
+        if {$new_lead < $::eco_lead_low_ns || $new_lead > $::eco_lead_high_ns || $new_fast < $fast_low} {
+          set error [expr {$error + 1.0}]
+        }
+        if {$error < $best_error} {
+          set best [list $net $cells $new_lead $new_fast]
+          set best_error $error
+        }
       }
     }
-    if {$best eq "" || $best_error > 0.06} {
+    if {$best eq "" || $best_error >= 1.0} {
       if {!$apply} {
-        puts [format "Eco: %s leads by %.3f ns, no tree net within reach moves it to %.2f ns" \
-          [$inst getName] $lead $::eco_lead_target_ns]
-      }
-      # A macro that leads by too much is delayed at its clock pin instead,
-      # by as many skew buffers as come nearest the target without leaving
-      # the window. Run 17's top led its first table macro by 0.360 ns after
-      # routing, with no tree net within reach of its branch.
-      # A macro's A_CLK and A_BIST_CLK share one net, which gets the delay
-      set macro_nets [lsort -unique [lmap iterm $macro_pins {$iterm getNet}]]
-      if {$lead > $::eco_lead_high_ns && [llength $macro_nets] == 1} {
-        set stages [expr {max(1, int(round(($lead - $::eco_lead_target_ns) / $::skew_buffer_delay_ns)))}]
-        while {$stages > 1 && $lead - $stages * $::skew_buffer_delay_ns < $::eco_lead_low_ns} {
-          incr stages -1
-        }
-        incr moved
-        if {!$apply} {
-          continue
-        }
-        for {set i 0} {$i < $stages} {incr i} {
-          insert_macro_delay $macro_pins $::skew_buffer
-        }
-        puts [format "Eco: %s delayed by %d x %s at its macro's clock pin, for about %.3f ns" \
-          [$inst getName] $stages $::skew_buffer [expr {$lead - $stages * $::skew_buffer_delay_ns}]]
+        puts [format "Eco: %s leads by %.3f ns (fast %.3f ns), no tree net within reach moves it into the window" \
+          [$inst getName] $lead $fast_lead]
       }
       continue
     }
+    lassign $best net cells new_lead new_fast
     incr moved
     if {!$apply} {
       continue
     }
-    $input disconnect
-    $input connect $best
-    puts [format "Eco: %s led by %.3f ns, moved from %s to %s, for about %.3f ns" [$inst getName] \
-      $lead [$parent getName] [$best getName] $new_lead]
+    if {$net ne $parent} {
+      $input disconnect
+      $input connect $net
+    }
+    foreach cell $cells {
+      insert_macro_delay $macro_pins $cell
+    }
+    puts [format "Eco: %s led by %.3f ns (fast %.3f ns), now on %s%s, for about %.3f ns (fast %.3f ns)" \
+      [$inst getName] $lead $fast_lead [$net getName] \
+      [expr {[llength $cells] ? " behind [join $cells { and }] at the macro" : ""}] $new_lead $new_fast]
   }
   return $moved
 }
@@ -257,7 +292,7 @@ proc retarget_sram_branches {apply} {
 proc clock_root_net {net} {
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
     set inst [$driver getInst]
-    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
       break
     }
     set net [[$inst findITerm A] getNet]

@@ -114,6 +114,86 @@ global_route -congestion_report_file $congestion_report -congestion_iterations 5
 estimate_parasitics -global_routing
 report_stage groute_initial
 
+# At the top, the delay chains are trimmed once more on global-route
+# parasitics. In run 20 these read the latency from the partitions' pins to
+# the top's flops' mean within 0.06 ns (slow) and 0.02 ns (fast) of flat
+# timing after routing, where the tree stage's placement estimates were
+# 0.27 ns short at the slow corner. chain_trim_targets gives that latency
+# as aimed at the slow corner and the least one allowed at the fast corner.
+# The chains' cells are slower at the slow corner, relative to the fast one,
+# than the partition's tree, so the top's flops cannot meet the partitions'
+# at every corner. They are set a little ahead at the slow corner for room
+# under the skew limit, and kept from running so far ahead at the fast
+# corner that the flops' mean leaves the SRAMs too little lead.
+proc latency_to_partitions {} {
+  set flops {}
+  set pins {}
+  foreach pin [all_registers -rise_clock [get_clocks clk] -clock_pins] {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {[$master getName] in $::sram_masters} {
+      continue
+    }
+    set arrivals [corner_arrivals $pin]
+    if {![llength $arrivals]} {
+      continue
+    }
+    if {[$master isBlock]} {
+      lappend pins $arrivals
+    } else {
+      lappend flops $arrivals
+    }
+  }
+  set latency {}
+  foreach index {0 1} {
+    set flop_mean [lindex [spread [lmap item $flops {lindex $item $index}]] 2]
+    set pin_mean [lindex [spread [lmap item $pins {lindex $item $index}]] 2]
+    lappend latency [expr {$flop_mean - $pin_mean}]
+  }
+  return $latency
+}
+
+proc reroute_changed_nets {} {
+  global_connect
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::congestion_report
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+
+proc trim_chains_to_partitions {targets} {
+  lassign [latency_to_partitions] slow fast
+  set chain_slow 0.0
+  set chain_fast 0.0
+  foreach chain [delay_chains] {
+    lassign [chain_delay $chain] chain_slow_delay chain_fast_delay
+    set chain_slow [expr {$chain_slow + $chain_slow_delay}]
+    set chain_fast [expr {$chain_fast + $chain_fast_delay}]
+  }
+  if {$chain_slow <= 0} {
+    puts "Groute: no delay chain to trim"
+    return 0
+  }
+  set ratio [expr {$chain_fast / $chain_slow}]
+  set change [expr {[dict get $targets slow] - $slow}]
+  if {$fast + $change * $ratio < [dict get $targets fast]} {
+    set change [expr {([dict get $targets fast] - $fast) / $ratio}]
+  }
+  puts [format "Groute: latency to the top's flops %.3f ns slow, %.3f ns fast; chains changed by %.3f ns (fast %.3f ns)" \
+    $slow $fast $change [expr {$change * $ratio}]]
+  if {abs($change) < 0.015} {
+    return 0
+  }
+  global_route -start_incremental
+  lassign [shift_delay_chains $change reroute_changed_nets] chains cells
+  global_connect
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::congestion_report
+  estimate_parasitics -global_routing
+  lassign [latency_to_partitions] slow fast
+  puts [format "Groute: %d chains of %d cells, latency to the top's flops %.3f ns slow, %.3f ns fast" \
+    $chains $cells $slow $fast]
+  return 1
+}
 # The tree builder balances the gated branches against the free ones only
 # coarsely, and hangs a few flops on upper levels of the tree. Leaf nets
 # whose flops all arrive early by more than the skew target get a buffer.
@@ -176,8 +256,13 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 
 # Skew last: the resizer stops on the new nets (EST-0104) if it runs after
-# them, and the few flops that are moved later only gain hold
+# them, and the few flops that are moved later only gain hold. The chains
+# are trimmed first, since the early leaves and macros are judged against
+# the flops' mean.
 estimate_parasitics -global_routing
+if {[info exists chain_trim_targets]} {
+  trim_chains_to_partitions $chain_trim_targets
+}
 global_route -start_incremental
 set delayed [delay_early_leaves $skew_buffer $skew_buffer_delay_ns]
 incr delayed [delay_early_macros $skew_buffer $skew_buffer_delay_ns $macro_lead_limit_ns \
