@@ -340,3 +340,24 @@ check-views:
 	scripts/views_check.sh $(VIEWS)
 
 .PHONY: signoff views check-views
+
+# Scan patterns: the STIL file written from build/atpg/patterns.txt, every
+# pattern simulated on the final netlists (the chain test and the first
+# SERIAL patterns through the pins, the rest loaded directly) and a sample of
+# the faults that build/atpg/faults.txt counts as detected, each tied at its
+# pin. RUN_DIR reads the netlists of another build folder. The development
+# run makes its own random patterns as a plumbing test, and the plants must
+# each make the check fail.
+SCAN_VARS := RUN_DIR PATTERNS FAULTS JOBS SERIAL SAMPLE SEED DEV_COUNT
+scan_env = $(strip $(foreach var,$(SCAN_VARS),$(if $($(var)),$(var)=$($(var)))))
+
+scan-patterns:
+	$(scan_env) scripts/scan_patterns.sh
+
+scan-patterns-dev:
+	$(scan_env) scripts/scan_patterns.sh --dev
+
+scan-patterns-plants:
+	$(scan_env) tests/faults/scan_patterns_plants.sh
+
+.PHONY: scan-patterns scan-patterns-dev scan-patterns-plants

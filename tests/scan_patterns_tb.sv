@@ -6,6 +6,9 @@ module scan_patterns_tb;
 
   `include "ports.svh"
   `include "cells.svh"
+`ifdef NET_FORCE
+  `include "net_force.svh"
+`endif
 
   localparam int TABLES = 8;
   localparam int REPORT_LIMIT = 20;
