@@ -607,8 +607,71 @@ changes the inputs and samples the outputs at the falling edge of the 25 MHz
 clock. It holds ``test_mode`` and both resets constant, so steps 1 and 5 come
 from the interface and have not been simulated. Flat timing of run 20 in the
 shift mode gives +3.324 ns of setup at the slow corner and +0.058 ns of hold at
-the fast corner. A capture cycle (``test_mode`` = 1 with ``test_scan_en`` = 0)
-is neither constrained nor simulated.
+the fast corner. The capture cycle (``test_mode`` = 1 with ``test_scan_en`` = 0)
+is simulated with the stuck-at patterns below, without delays.
+
+Scan patterns
+~~~~~~~~~~~~~
+
+The stuck-at patterns reach the tester as one STIL file (IEEE 1450-1999),
+``build/atpg/mfi_top.stil``, which ``scripts/stil_write.py`` writes from the
+ATPG's pattern list and the scan chain map. It declares every pin of
+``mfi_top`` as a signal, the ten chains with their cells in shift order from
+scan in, as in the chain map, and two waveform tables, ``shift`` and
+``capture``, with the same 40 ns cycle. The pattern block runs as follows:
+
+1. ``test_setup``: both resets low with ``test_mode`` at 0 and the clocks
+   low, then ``test_mode`` to 1, then both resets high, where they stay.
+2. The chain test: one load of 0011 repeated, with ``test_scan_en`` held at 1
+   and no capture, compared bit for bit as the first pattern's load shifts
+   it out.
+3. For each pattern, ``load_unload`` (one cycle with ``test_scan_en`` at 1
+   and the clocks still, then 918 shift cycles that load this pattern and
+   unload the previous one) and ``capture`` (one cycle in which
+   ``test_scan_en`` falls, the primary inputs take their values, the outputs
+   are strobed and ``clk`` and ``pclk`` pulse once together).
+4. A last ``load_unload`` that unloads the last pattern.
+
+Scan data follow the standard's order, so the first character of a string is
+the first one shifted in or strobed. Every string is 918 characters long.
+The top's chains of 646 and 647 flops take filler zeros at the start of their
+scan-in data, which fall out at scan out, and X at the end of their scan-out
+data. Unknown bits (behind the macros' read data, for example) are X and are
+not compared.
+
+.. list-table:: Tester cycle, both tables
+   :header-rows: 1
+
+   * - Event
+     - Time in the 40 ns cycle
+   * - every input but the clocks changes
+     - 0 ns
+   * - outputs strobed
+     - 33.5 ns
+   * - ``clk`` and ``pclk`` rise
+     - 34 ns
+   * - ``clk`` and ``pclk`` fall
+     - 39 ns
+
+The times follow from the port budgets of the shift and capture modes, which
+are those of the table under "Pins" counted from the flops' mean clock
+arrival. In run 20 that arrival is 2.745 ns early and 3.081 ns late for
+``clk``, and 0.627 and 0.704 ns for ``pclk``. An input of the spectra port
+must therefore change between 2.945 ns (0.2 ns after the early arrival) and
+7.081 ns (4.0 ns after the late one) after the clock edge at the pin, which
+is the narrowest input window. ``res_ready`` may change until 8.081 ns, the
+APB inputs from 0.827 to 10.704 ns, and the test pins until 19.081 ns.
+With the edge at 34 ns, every input changes 6 ns after the previous edge. On
+the output side ``spec_ready`` must be valid 0.919 ns before the edge (4.0 ns
+less the late arrival), and an APB output may change 0.627 ns after it, so a
+strobe 0.5 ns before the edge falls inside every output's window. The clocks
+are high for 5 ns rather than the constraints' 20 ns. No flop takes the
+falling edge, and the clock gates' enables are checked against the rising
+edge, so only the pulse width depends on it. The margins above are run 20's
+and move with the mean arrival of a later run.
+
+With 1,119 patterns the file takes 1,031,321 tester cycles, 41.25 ms at 25
+MHz.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -369,6 +369,17 @@ plants in a copy of the project and expects the script to catch.
        counts only where it joins the net below the metal judged, on the
        top's GDS with the four partitions merged in: no ratio over 220.
      - fault ``antenna_long_wire``
+   * - ``scripts/scan_patterns.sh``
+     - The STIL file of the stuck-at patterns written from the ATPG's
+       list, and every pattern in it applied to the final netlists of both
+       levels with the kit's cell and macro models: the chain test and the
+       first four patterns through the pins, the rest loaded into the flops
+       directly. Every unloaded bit and output strobe that is not X must
+       match. A seeded sample of 240 faults that the ATPG counts as detected,
+       each tied at its pin in a copy of the netlist, must each give a
+       mismatch with its pattern (section "Scan patterns" below).
+     - a broken chain, a flipped expected bit, a fault that a net force
+       misses (``tests/faults/scan_patterns_plants.sh``)
    * - ``scripts/scan_map.sh``
      - Writes the scan chain map at the top's pins (``runs/scan_chain_map.txt``)
        from the stitch reports of both levels, with the clock port of every
@@ -442,6 +453,82 @@ name of a current module, because Verilator would then build one of the two
 for both designs and compare it with itself. With the last lane stage's gate
 held shut in a copy it failed on the first window.
 
+Scan patterns
+-------------
+
+``make scan-patterns`` (``scripts/scan_patterns.sh``) checks the stuck-at
+patterns as the tester gets them. It writes the STIL file from
+``build/atpg/patterns.txt`` and reads it back with ``scripts/stil_read.py``,
+which turns it into vectors for the bench and stops on any statement it does
+not understand. The bench, ``tests/scan_patterns_tb.sv``, instantiates
+``mfi_top`` from the file's signals and runs in Icarus on the top's and the
+partition's final netlists, with the kit's Verilog models of the cells and
+the SRAM macros and no delays.
+
+With zero delays the order of events within one time step is the
+simulator's. A flop behind more clock buffers than its neighbour then takes
+the neighbour's new value, and a plain shift through the kit's models in
+Icarus lost bits on every chain (4,490 wrong of 1,900 cycles on run 20). The
+bench therefore holds the data input of every flop (``int_fwire_d``, the
+output of the model's scan mux) and of every clock gate's latch
+(``int_fwire_test``) at its settled value from 0.1 ns before each rising
+clock edge until 0.5 ns after it, when the tree has settled. Each flop thus
+takes what it had before the edge, as the static timing guarantees, and the
+clock still passes through the real tree and gates. The same shift then
+returned every bit. The models are not edited, and the held nets are
+internal to one cell each.
+
+The chain test and the first patterns (``SERIAL``, 4 by default) run through
+the ten chains from the pins, each in a process of its own that starts with
+``test_setup``, loads its pattern with the strobes off, captures and unloads
+it. Every other pattern is loaded directly: the bench forces every flop's
+data to its load bit for one clock pulse with ``test_scan_en`` high, applies
+the capture cycle from the file and reads each flop where the first unload
+shift takes it, at the next flop's scan input or at ``test_scan_out``. These
+run in 24 groups over ``JOBS`` processes (6 by default). Each
+``load_unload`` call in the file must shift the same number of cycles for
+every chain, and each chain's bits are mapped to its cells by the file's
+``ScanStructures``. Before any simulation, ``scripts/scan_netlist.py``
+checks that every link of every chain passes through buffers and delay
+cells only, so that a flop's state is the bit that leaves the chain.
+
+For the fault sample, ``scripts/scan_faults.py`` draws 240 faults of class
+``DT`` from ``build/atpg/faults.txt`` (seed 20). Each is tied in a copy of
+the netlist: an input pin takes a constant in place of its net, an output
+pin is left open and its net is driven by the constant, and a partition
+cell is tied in a renamed copy of the partition that only its own instance
+uses. Each copy runs the pattern that the list names and must give a
+mismatch. A force on the cell's input port would not do, because the
+simulator applies it to the whole net.
+
+The script ends with ``scan_patterns: PASS`` only when every pattern of the
+file was simulated with no mismatch and every sampled fault was caught, and
+it prints the wall time and peak memory of each step. Its bad inputs are in
+``tests/faults/scan_patterns_plants.sh`` (``make scan-patterns-plants``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plant
+     - Bad input
+     - Must give
+   * - ``broken_chain``
+     - the scan input of chain 1's flop 300 tied low
+       (``tests/faults/scan_broken_chain.txt``)
+     - mismatches in the chain test, and a miss of the scan path check
+   * - ``flipped_bit``
+     - one expected unload bit flipped in a copy of the STIL file
+     - exactly one mismatch
+   * - ``net_force``
+     - a detected fault forced on its cell's input port, and the same fault
+       tied at the pin (``tests/faults/scan_net_force.txt``)
+     - no mismatch with the force, and a mismatch with the tie
+
+``make scan-patterns-dev`` runs the same steps on random development
+patterns, with expected values from one direct-load run in which the macros'
+read data are held unknown. It checks the plumbing, and the serial unloads
+against the direct loads, and gives no verdict.
+
 Sign-off
 --------
 
@@ -485,8 +572,9 @@ Not covered
 * Metastability is not simulated. The crossings are held to their structure
   by the sign-off command and exercised by the reset runs at many phases.
 * Gate-level simulation has no delays. Timing rests on static analysis.
-* Scan is checked for shift, and the core's reset in capture mode by bench
-  run ``reset_core``. No capture patterns or fault coverage are produced.
+* Scan capture is simulated with the stuck-at patterns, without delays. Its
+  timing rests on static analysis, and the fault coverage is the ATPG's
+  figure, of which the scan pattern check samples 240 detected faults.
 * The macros are simulated with the kit's behavioural core, so BIST is shown
   to run and to report planted stuck bits and bridges, not to find real
   defects. Coupling faults between words, address decoder faults and

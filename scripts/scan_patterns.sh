@@ -8,14 +8,16 @@ fail() {
   exit 1
 }
 
-usage="usage: scripts/scan_patterns.sh [--dev] [--no-faults] [--plant broken_chain|flipped_bit|net_force]"
+usage="usage: scripts/scan_patterns.sh [--dev] [--no-faults] [--plant broken_chain|flipped_bit|net_force] [--find-masked]"
 dev=0
+find_masked=0
 check_faults=1
 plant=""
 while [ $# -gt 0 ]; do
   case $1 in
     --dev) dev=1 ;;
     --no-faults) check_faults=0 ;;
+    --find-masked) find_masked=1 ;;
     --plant)
       [ $# -ge 2 ] || fail "$usage"
       plant=$2
@@ -62,6 +64,9 @@ if [ $dev -eq 1 ]; then
 elif [ -n "$plant" ]; then
   work=build/checks/scan_patterns_plant_$plant
   stil=$work/mfi_top.stil
+elif [ $find_masked -eq 1 ]; then
+  work=build/checks/scan_patterns_masked
+  stil=$work/mfi_top.stil
 else
   work=build/checks/scan_patterns
   stil=build/atpg/mfi_top.stil
@@ -78,7 +83,8 @@ timed() {
   shift
   local status=0
   /usr/bin/time -f "%e %M" -o "$work/$name.time" "$@" >"$work/$name.log" 2>&1 || status=$?
-  read -r seconds kilobytes <"$work/$name.time" || true
+  # time puts a line of its own ahead of the figures when the command fails
+  read -r seconds kilobytes < <(tail -1 "$work/$name.time") || true
   printf "%-22s %10s %10s %16s\n" "$name" "${seconds:-?}" 1 "$(( ${kilobytes:-0} / 1024 ))" >>"$steps"
   return $status
 }
@@ -172,6 +178,7 @@ case $plant in
   flipped_bit) read_args=(--no-serial --shards 1 "${only[@]}") ;;
   net_force) read_args=(--no-serial --shards 1 --only 0 --singles "$work/singles") ;;
 esac
+[ $find_masked -eq 1 ] && read_args=(--no-serial --shards 1 --only 0 --singles "$work/singles")
 timed stil_read python3 scripts/stil_read.py "$stil" --out "$vectors" "${read_args[@]}" \
   || { cat "$work/stil_read.log"; fail "STIL not read"; }
 cat "$work/stil_read.log"
@@ -203,6 +210,18 @@ timed bench_tasks python3 scripts/scan_netlist.py bench --top "$top" --part "$pa
   --cells "$vectors/cells.txt" --out "$vectors/cells.svh" || fail "see $work/bench_tasks.log"
 image=$work/sim.vvp
 compile_bench compile "$vectors" "$image" "${netlists[@]}"
+
+# Candidates for the net force plant: detected faults on input pins of nets
+# with other loads, each forced on its cell's port, and those that no
+# mismatch shows tied at the pin alone
+if [ $find_masked -eq 1 ]; then
+  total=$(awk '$1 == "patterns" {print $2}' "$vectors/summary.txt")
+  timed find_masked python3 scripts/scan_faults.py masked --faults "$faults" --patterns "$total" \
+    --top "$top" --part "$part" --candidates "${CANDIDATES:-3000}" --seed "${SEED:-7}" --jobs "$jobs" \
+    --work "$work/masked" --vectors "$work/singles" --bench-dir "$vectors" || fail "see $work/find_masked.log"
+  grep -E "^(net force|masked|STEP)" "$work/find_masked.log"
+  exit 0
+fi
 
 # Net force: the planted fault once forced on its cell's input port, which
 # forces the whole net, and once tied at the pin in a netlist copy

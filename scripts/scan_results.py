@@ -71,6 +71,10 @@ def main():
 
     expected_serial = int(summary["serial"][0][0])
     expected_parallel = int(summary["parallel"][0][0])
+    cycles = int(summary["tester_cycles"][0][0])
+    period = float(summary["timing"][0][1])
+    print(f"STIL file: {summary['patterns'][0][0]} patterns and the chain test in {cycles} tester cycles, "
+          f"{cycles * period * 1e-6:.2f} ms at {period:g} ns")
     if chain_test:
         print(f"chain test: {chain_test[0]} bits compared through the pins, {chain_test[1]} mismatches")
     for mode in ("serial", "parallel"):

@@ -345,10 +345,13 @@ class Run:
         self.calls = []
         self.full = False
         self.quiet = False
+        self.tester_cycles = 0
         for node in stil.pattern:
             self.statement(node, None, None)
 
     def emit(self, node, context):
+        if not self.full:
+            self.tester_cycles += 1
         if self.quiet:
             return
         missing = [signal for signal in self.stil.order if signal not in self.state]
@@ -410,6 +413,8 @@ class Run:
             node.error(f"scan data of differing lengths {sorted(lengths)}")
         count = lengths.pop()
         # The last iteration leaves the same state as running them all
+        if not self.full:
+            self.tester_cycles += count - len({0, count - 1})
         for iteration in range(count) if self.full else sorted({0, count - 1}):
             self.quiet = not self.full and iteration > 0
             for item in node.block:
@@ -728,6 +733,7 @@ def write_outputs(stil, run, args):
     with open(os.path.join(args.out, "summary.txt"), "w") as out:
         out.write(f"patterns {len(patterns)}\nchain_test {int(chain_test)}\n")
         out.write(f"serial {len(serial)}\nparallel {len(direct)}\n")
+        out.write(f"tester_cycles {run.tester_cycles}\n")
         out.write(f"inputs {len(inputs)}\noutputs {len(outputs)}\nflops {len(flops)}\n")
         for name in tables:
             out.write(f"timing {name} " + " ".join(f"{value:g}" for value in timing[name]) + "\n")

@@ -9,6 +9,9 @@ module scan_patterns_tb;
 `ifdef NET_FORCE
   `include "net_force.svh"
 `endif
+`ifdef NET_FORCE_LIST
+  `include "net_force_list.svh"
+`endif
 
   localparam int TABLES = 8;
   localparam int REPORT_LIMIT = 20;
@@ -43,6 +46,8 @@ module scan_patterns_tb;
   int reported = 0;
   int after_load = 0;
   bit recording = 0;
+  // +no_freeze shows the race that the freeze avoids
+  bit freeze = 1;
 
   task automatic miss(input string what, input int index, input byte expected, input logic actual);
     mismatches++;
@@ -87,6 +92,7 @@ module scan_patterns_tb;
 
   task automatic apply(input cycle_kind kind);
     bit pulse = 0;
+    bit pulse_held;
     int table_number = table_index;
     if (inputs.len() != INPUTS || outputs.len() != OUTPUTS) begin
       $display("FAIL cycle %0d: %0d input and %0d output characters for %0d and %0d signals",
@@ -111,6 +117,7 @@ module scan_patterns_tb;
       endcase
       if (inputs[index] == "P") pulse = 1;
     end
+    pulse_held = pulse;
 
     #((strobe_at[table_number] - drive_at[table_number]) / 1000.0);
     if (recording && kind == NORMAL && after_load) begin
@@ -130,7 +137,8 @@ module scan_patterns_tb;
     end
 
     #((rise_at[table_number] - strobe_at[table_number]) / 1000.0 - FREEZE_LEAD);
-    if (pulse) begin
+    if (kind != LOAD && !freeze) pulse_held = 0;
+    if (pulse_held) begin
       if (kind == LOAD) begin
         for (int index = 0; index < FLOPS; index++) begin
           flop_data[index] = bits[index] == "1";
@@ -146,7 +154,7 @@ module scan_patterns_tb;
       if (inputs[index] == "P") drive[index] = 1'b1;
     end
     #(FREEZE_HOLD);
-    if (pulse) begin
+    if (pulse_held) begin
       release_flops();
       release_gates();
     end
@@ -178,6 +186,18 @@ module scan_patterns_tb;
   string vectors;
   string record_path;
 
+`ifdef NET_FORCE_LIST
+  int plant = -1;
+  int plant_start = 0;
+
+  task automatic end_plant;
+    if (plant >= 0) begin
+      release_net(plant);
+      $display("PLANT %0d mismatches %0d", plant, mismatches - plant_start);
+    end
+  endtask
+`endif
+
   initial begin
     if (!$value$plusargs("vectors=%s", vectors)) begin
       $display("FAIL no +vectors=FILE");
@@ -193,6 +213,7 @@ module scan_patterns_tb;
       record_file = $fopen(record_path, "w");
     end
     if ($test$plusargs("unknown_macros")) unknown_macros();
+    if ($test$plusargs("no_freeze")) freeze = 0;
     drive = '0;
 
     forever begin
@@ -219,6 +240,14 @@ module scan_patterns_tb;
           $display("FAIL vector file sizes differ from the compiled bench");
           $finish;
         end
+`ifdef NET_FORCE_LIST
+      // A list of net forces, each applied for the records that follow it
+      end else if (word == "plant") begin
+        end_plant();
+        plant = read_int();
+        plant_start = mismatches;
+        force_net(plant);
+`endif
       end else if (word == "pattern") begin
         pattern = read_int();
         after_load = 0;
@@ -239,6 +268,9 @@ module scan_patterns_tb;
           after_load = 0;
         end
       end else if (word == "done") begin
+`ifdef NET_FORCE_LIST
+        end_plant();
+`endif
         if (recording) $fclose(record_file);
         $display("RESULT vectors %s patterns %0d cycles %0d compared %0d mismatches %0d",
                  vectors, patterns_done, cycles, compared, mismatches);
