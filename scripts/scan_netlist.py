@@ -301,6 +301,7 @@ def main():
     parser.add_argument("--part", required=True)
     parser.add_argument("--cells", help="chain cells listed by scripts/stil_read.py")
     parser.add_argument("--out", help="bench tasks to write")
+    parser.add_argument("--signals", help="the STIL file's signals, which must be the top's pins")
     parser.add_argument("--fault", nargs=3, metavar=("INSTANCE", "PIN", "VALUE"))
     parser.add_argument("--out-top")
     parser.add_argument("--out-part")
@@ -320,6 +321,12 @@ def main():
             fail(f"{len(misses)} of {links} scan links do not pass the bit unchanged")
         print(f"scan_netlist: {links} scan links through buffers and delay cells only")
     else:
+        if args.signals:
+            signals = {line.split()[2] for line in open(args.signals) if not line.startswith("#")}
+            ports = set(top.port_bits("input") + top.port_bits("output"))
+            if signals != ports:
+                fail(f"pins of {top.path} that are no STIL signal: {sorted(ports - signals)[:5]}, "
+                     f"signals that are no pin: {sorted(signals - ports)[:5]}")
         flops, gates, macros = write_bench(top, part, chains, args.out)
         print(f"scan_netlist: bench tasks for {flops} flops, {gates} clock gates and {macros} macros")
 

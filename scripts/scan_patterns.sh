@@ -207,7 +207,8 @@ fi
 
 # Bench
 timed bench_tasks python3 scripts/scan_netlist.py bench --top "$top" --part "$part" \
-  --cells "$vectors/cells.txt" --out "$vectors/cells.svh" || fail "see $work/bench_tasks.log"
+  --cells "$vectors/cells.txt" --signals "$vectors/signals.txt" --out "$vectors/cells.svh" \
+  || { cat "$work/bench_tasks.log"; fail "bench tasks not written"; }
 image=$work/sim.vvp
 compile_bench compile "$vectors" "$image" "${netlists[@]}"
 
