@@ -263,7 +263,8 @@ check-antenna-strict: $(BUILD)/mfi_top/final.gds
 	scripts/antenna_strict.sh --gds $< --top mfi_top
 
 own-checks: check-reset-xprop check-scan-shift check-bist-netlist check-final-mfi_part check-final-mfi_top \
-	check-flat-timing check-ir-drop check-broadcast check-dout-trace check-antenna-strict
+	check-flat-timing check-ir-drop check-broadcast check-dout-trace check-antenna-strict \
+	check-atpg check-scan-patterns
 
 # Layout pictures of both levels from their final GDS, committed files; the
 # caption names the run given as RUN
@@ -331,7 +332,12 @@ check-atpg: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds tools
 	scripts/scan_map.sh $(BUILD)/checks/scan_chain_map.txt
 	ATPG_BUILD=$(BUILD) ATPG_CHAIN_MAP=$(BUILD)/checks/scan_chain_map.txt scripts/atpg.sh
 
-.PHONY: check-atpg
+# The STIL patterns of check-atpg applied to this build's routed netlists,
+# after it in own-checks; it reads the chain map that check-atpg traced
+check-scan-patterns: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds
+	SCAN_MAP=$(BUILD)/checks/scan_chain_map.txt RUN_DIR=$(BUILD) scripts/scan_patterns.sh
+
+.PHONY: check-atpg check-scan-patterns
 
 # The README's test command
 ci: ci-model check-reset-xprop ci-signoff-mfi_part ci-signoff-mfi_top ci-flow ci-early-mfi_part ci-early-mfi_top
@@ -376,6 +382,8 @@ views: $(BUILD)/mfi_part/final.gds $(BUILD)/mfi_top/final.gds $(views_mfi_top) $
 	cp $(BUILD)/mfi_top/abstract.lef $(VIEWS)/mfi_top.lef
 	scripts/scan_map.sh runs/scan_chain_map.txt
 	cp runs/scan_chain_map.txt $(VIEWS)/
+	cp $(BUILD)/atpg/mfi_top.stil $(VIEWS)/
+	cp $(BUILD)/atpg/coverage.txt $(VIEWS)/mfi_top_coverage.txt
 	for block in $(BLOCKS); do \
 	  cp $(BUILD)/$$block/final.gds $(VIEWS)/$$block.gds; \
 	  cp $(BUILD)/$$block/final.v $(VIEWS)/$$block.v; \

@@ -77,6 +77,29 @@ for name in sorted(set(os.listdir(".")) - listed - {"MANIFEST.rst"} if rows else
 print("views_check end")
 EOF
 
+# Stuck-at patterns: the STIL file through the project's strict reader, its
+# chains against the scan chain map and its pattern count against the
+# coverage report. The reader's vectors go outside the views folder.
+stil_vectors=$work/stil_vectors
+{
+  echo "views_check read mfi_top.stil"
+  echo "views_check read mfi_top_coverage.txt"
+  if ! "$python" "$scripts/stil_read.py" mfi_top.stil --out "$stil_vectors" --no-serial --shards 1 >"$stil_vectors.log" 2>&1; then
+    echo "views_check miss mfi_top.stil not read: $(tail -1 "$stil_vectors.log")"
+  else
+    stil_patterns=$(sed -n 's/^stil_read: \([0-9]*\) patterns and the chain test.*/\1/p' "$stil_vectors.log")
+    coverage_patterns=$(sed -n 's/^Patterns: \([0-9]*\) .*/\1/p' mfi_top_coverage.txt)
+    if [ -z "$stil_patterns" ] || [ "$stil_patterns" != "$coverage_patterns" ]; then
+      echo "views_check miss mfi_top.stil holds ${stil_patterns:-no count of} patterns with a chain test, mfi_top_coverage.txt ${coverage_patterns:-none}"
+    fi
+    if ! cmp -s <(grep -v '^#' "$stil_vectors/cells.txt") <(awk '$1 ~ /^[0-9]+$/ && NF == 4 {print $1, $2, $3}' scan_chain_map.txt); then
+      echo "views_check miss the chains of mfi_top.stil differ from scan_chain_map.txt"
+    fi
+    echo "views_check patterns ${stil_patterns:-none}"
+  fi
+  echo "views_check end"
+} >"$out/stil.log" 2>&1
+
 # Abstracts, in OpenROAD on the kit's technology LEF
 for level in $levels; do
   CHECK_LEVEL=$level timeout 600 openroad -no_init -no_splash -threads 1 -exit "$scripts/views_check_lef.tcl" \
@@ -209,6 +232,7 @@ step_misses() {
   done < <(complaints "$log" | head -3)
 }
 step_misses "$out/manifest.log" "manifest"
+step_misses "$out/stil.log" "patterns"
 for level in $levels; do
   step_misses "$out/lef_$level.log" "$level.lef"
   step_misses "$out/gds_$level.log" "$level.gds"

@@ -53,6 +53,8 @@ for block in mfi_part mfi_top; do
   done
 done
 add scan_chain_map.txt runs/scan_chain_map.txt "scan chains at the pins of mfi_top, in shift order"
+add mfi_top.stil "$build/atpg/mfi_top.stil" "stuck-at patterns with the chain test first, STIL (IEEE 1450-1999)"
+add mfi_top_coverage.txt "$build/atpg/coverage.txt" "stuck-at fault coverage by class, level and partition instance"
 
 # Presence, and the copy equal to its source
 declare -A expected
@@ -92,6 +94,11 @@ def head(path, size=4096):
     with open(path, errors="replace") as file:
         return file.read(size)
 
+
+if not head(f"{views}/mfi_top.stil").startswith("STIL 1.0;"):
+    misses.append("mfi_top.stil does not begin with STIL 1.0")
+if "Test coverage" not in open(f"{views}/mfi_top_coverage.txt").read():
+    misses.append("mfi_top_coverage.txt gives no test coverage")
 
 for block in ("mfi_part", "mfi_top"):
     if not re.search(rf"^MACRO {block}$", open(f"{views}/{block}.lef").read(), re.M):
