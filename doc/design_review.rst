@@ -142,3 +142,71 @@ verification plan, which says which of them are written.
      - bench runs ``bist`` and ``bist_midwindow`` for the sequence. The
        kit's macro model does not check the rule, so no simulation shows the
        fault itself
+   * - T1
+     - With ``test_scan_en`` at 0 and ``test_mode`` at 1 in the test model,
+       the faults on 8,637 scan inputs, scan enables and resets fall out as
+       blocked by a constant, while the clock pins of the same flops and
+       about 9,000 clock-tree faults have no place in the model. The same
+       netlist then reads about 92% or about 96% coverage, depending only
+       on the bookkeeping.
+     - high
+     - Scan-path and clock faults count as detected by the chain test, and
+       only when a chain-test pattern is in the STIL file and simulated.
+       Faults blocked by pins that the tester holds stay in the denominator
+       as ATPG-untestable. Only tie cells, unused pins and proven-redundant
+       faults are undetectable (specification, section "Stuck-at test").
+     - ``make check-atpg`` (coverage by class for each level, each partition
+       instance and the whole block) and ``make check-scan-patterns`` (the
+       chain test first in the STIL file, simulated through the pins)
+   * - T2
+     - The generator builds a two-copy network for every fault that it
+       targets by SAT, on one thread, and keeps a byte per fault per
+       pattern. On a whole-block model of about 8,800 pseudo-inputs and half
+       a million faults, a few thousand targets exhaust the 47 GB of memory,
+       and the macro-blocked faults each cost a rebuild. It also writes no
+       expected values, no unknowns and no fault list.
+     - high
+     - The generator runs per level, after its time and memory were measured
+       on one partition, and a three-valued fault simulator of the project's
+       own, built on the generator's library, grades the merged patterns on
+       the whole block with the macro outputs unknown and writes the
+       expected values and the fault list.
+     - ``make check-atpg``: each step's wall time and peak memory in the run
+       records, and the graded whole-block coverage
+   * - T3
+     - Chains of 918 flops make a pattern about 919 cycles, so 500 to 2,000
+       patterns are 0.5 to 1.8 million cycles of a 90,000-cell netlist,
+       where the BIST check on the same netlist is given an hour for about
+       31,000 cycles. The sample of 200 faults adds as much again.
+     - high
+     - The chain test and the first patterns are simulated serially through
+       the pins. The rest are loaded into the flops directly, captured once
+       and read back, in parallel over six processes.
+     - ``make check-scan-patterns``: the serial and direct-load figures and
+       their times in the release run
+   * - T4
+     - Forcing a sampled fault on a cell's input port forces the whole net
+       in a Verilog simulator, so a wrong claim about that one pin is not
+       seen. The RTL bench may not reach inside the design, so an RTL run
+       cannot see a clock gate that ignores ``test_scan_en``.
+     - medium
+     - Each sampled pin fault is injected in a netlist copy with only that
+       pin tied. The netlist shift check ties every clock gate's functional
+       enable low, so a gate whose test enable is broken breaks its chain.
+       The RTL run ``test_mode`` checks the reset bypass at the ports.
+     - the net-force plant of ``make scan-patterns-plants``, and
+       ``make check-scan-shift-fault`` (one gate's test enable tied low in a
+       netlist copy), each failing its check
+   * - T5
+     - Building the top's balancing chains from the partition tree's
+       ``buf_16`` brings back the 1.27 mW that the chains drew in run 19,
+       against 0.52 mW left under the top's 5.0 mW goal. The worst lead
+       (0.012 ns at the fast corner) belongs to a partition bank, which
+       moving the top's flops alone makes worse.
+     - medium
+     - The top's delay chains are rebuilt from delay cells chosen by how
+       their delay tracks over the corners and by their power, and the
+       partition's ECO moves a bank's clock branch whose lead falls under a
+       fast-corner floor.
+     - flat skew and lead at all three corners and the top's own power on
+       each copy (``runs/clock_margins.rst``) and in the release run
