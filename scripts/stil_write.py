@@ -166,7 +166,7 @@ def scan_out_data(unload, shifts):
     return "".join(strobe[bit] for bit in unload[::-1]) + "X" * (shifts - len(unload))
 
 
-def write(out, patterns, chains, ports_in, ports_out, source):
+def write(out, patterns, chains, source):
     lengths = [len(chains[chain]) for chain in range(CHAINS)]
     shifts = max(lengths)
     pi = patterns.inputs
@@ -325,7 +325,7 @@ def main():
     lengths = [len(chains[chain]) for chain in range(CHAINS)]
     patterns = Patterns(args.patterns, lengths, pattern_inputs, pattern_outputs)
     with open(args.out, "w") as out:
-        write(out, patterns, chains, ports_in, ports_out, args.patterns)
+        write(out, patterns, chains, args.patterns)
     print(f"stil_write: {len(patterns.patterns)} patterns and the chain test, "
           f"{len(patterns.inputs)} inputs, {len(patterns.outputs)} outputs, written to {args.out}")
 

@@ -239,7 +239,10 @@ them), `make own-checks` (the scripts in `scripts/`, listed in
 by class and unit, for the workload, its integration phase and BIST, from
 a finished sign-off run), `make power-compare` (the breakdowns of 1.0
 and 1.1 side by side), `make check-gating-diff` (the RTL against release
-1.0, cycle by cycle), `make scan-map`, `make flat-excerpt RUN=N`,
+1.0, cycle by cycle), `make scan-map`, `make scan-patterns` (the STIL
+file of the stuck-at patterns in `build/atpg/`, every pattern simulated on
+the final netlists and a sample of the detected faults tied at their pins;
+`runs/scan_patterns.rst`), `make flat-excerpt RUN=N`,
 `make pin-table RUN=N`, `make pictures RUN=N`, and a target per stage and level (`synth-`, `floorplan-`, `place_global-`,
 `place-`, `cts-`, `groute-`, `route-`, `eco-`, `finish-`, `gds-`). Every result is rebuilt
 from committed files into `build/`, and a stage reruns when the content of
