@@ -1099,7 +1099,9 @@ What was run
 
 The following have not been run:
 
-* scan capture, test patterns and their coverage
+* the timing of the scan capture cycle. The stuck-at patterns of run 20's
+  netlists were simulated later, without delays (*Scan patterns on run 20's
+  netlists*)
 * dynamic IR drop and electromigration, and the drop of the chip's grid
 * the density rules, the kit's extra DRC rules (which the sign-off command
   leaves out for a design of over 10,000 cells), and DRC and LVS inside the

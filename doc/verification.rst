@@ -467,16 +467,17 @@ the SRAM macros and no delays.
 
 With zero delays the order of events within one time step is the
 simulator's. A flop behind more clock buffers than its neighbour then takes
-the neighbour's new value, and a plain shift through the kit's models in
-Icarus lost bits on every chain (4,490 wrong of 1,900 cycles on run 20). The
+the neighbour's new value. On run 20's netlists the chain test through the
+kit's models in Icarus got 7,625 of its 8,637 bits wrong that way. The
 bench therefore holds the data input of every flop (``int_fwire_d``, the
 output of the model's scan mux) and of every clock gate's latch
 (``int_fwire_test``) at its settled value from 0.1 ns before each rising
 clock edge until 0.5 ns after it, when the tree has settled. Each flop thus
 takes what it had before the edge, as the static timing guarantees, and the
-clock still passes through the real tree and gates. The same shift then
-returned every bit. The models are not edited, and the held nets are
-internal to one cell each.
+clock still passes through the real tree and gates. The chain test then
+returns every bit. The models are not edited, and the held nets are
+internal to one cell each. ``+no_freeze`` turns the hold off, to show the
+race (*Scan patterns on run 20's netlists*).
 
 The chain test and the first patterns (``SERIAL``, 4 by default) run through
 the ten chains from the pins, each in a process of its own that starts with
