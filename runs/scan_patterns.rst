@@ -146,7 +146,8 @@ What was not checked
 * Timing. The simulation has no delays, and the hold around each clock
   edge stands in for the static timing. The tester cycle rests on the port
   budgets of the shift and capture modes and run 20's mean clock arrivals.
-  The capture cycle's own paths were not timed here. The tightest margin of
+  The capture cycle's paths are timed by the capture mode
+  (``runs/scan_test.rst``), not by this check. The tightest margin of
   the cycle is ``spec_ready``'s strobe, 0.419 ns inside its window.
 * The scan path in the direct loads. Only the chain test and patterns 0 to
   3 go through the chains. The other 1,115 patterns load the flops directly
