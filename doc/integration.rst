@@ -11,7 +11,11 @@ formats are given in the *Interface of lismore-mfi*, and the design and its
 budgets in the *Specification of lismore-mfi*. These notes collect what the
 chip around the block must provide and what it can rely on.
 
-Measured figures come from run 20, the release run of 1.1: ``make signoff
+The clock arrivals at every sink and the test section come from run 21,
+the release run of 1.2 (commit 4fee5de, released as cc9c1d8), which rebuilt
+both clock trees and added the capture mode and the stuck-at patterns. Its
+sign-off figures are in the README and *Runs*. Other measured figures come
+from run 20, the release run of 1.1: ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout of commit 9b9b3da into an
 empty build folder, which built both levels to GDS, ran the whole sign-off
 of each level and the project's own checks, followed by ``make views
@@ -119,7 +123,7 @@ arrival of ``clk`` at all 8,547 flops and 18 macros, measured flat over both
 levels on the sign-off's parasitics of each corner by ``make
 check-flat-timing``. Arrivals are late and rising, with the 5% late derate.
 
-.. list-table:: ``clk`` at every sink, flat over both levels (run 20)
+.. list-table:: ``clk`` at every sink, flat over both levels (run 21)
    :header-rows: 1
 
    * - Corner
@@ -130,31 +134,35 @@ check-flat-timing``. Arrivals are late and rising, with the 5% late derate.
      - All sinks within (ns)
      - Macro lead (ns)
    * - slow, 1.08 V, 125 C
-     - 2.705
-     - 2.991
-     - 3.380
-     - 0.675
-     - 0.675
-     - 0.055 to 0.241
+     - 2.662
+     - 2.913
+     - 3.318
+     - 0.656
+     - 0.656
+     - 0.058 to 0.205
    * - typical, 1.2 V, 25 C
-     - 1.757
-     - 1.932
-     - 2.089
-     - 0.332
-     - 0.332
-     - 0.040 to 0.155
+     - 1.706
+     - 1.877
+     - 2.077
+     - 0.350
+     - 0.371
+     - 0.076 to 0.171
    * - fast, 1.32 V, -40 C
-     - 1.177
-     - 1.331
-     - 1.440
-     - 0.233
-     - 0.263
-     - 0.012 to 0.154
+     - 1.145
+     - 1.287
+     - 1.397
+     - 0.227
+     - 0.252
+     - 0.063 to 0.142
+
+In run 20 (release 1.1) the flop skew was 0.675, 0.332 and 0.233 ns, and
+the macro lead 0.055 to 0.241 ns at the slow corner and 0.012 to 0.154 ns
+at the fast one.
 
 The latest sink is the insertion delay, limited to 5.1 ns, and all sinks must
 lie within 0.7 ns of each other. The macro lead is how far a macro's clock
-arrives ahead of the flops' mean, planned at 0 to 0.3 ns. In run 20 every
-macro arrives ahead of the mean at every corner. The typical parasitics are
+arrives ahead of the flops' mean, planned at 0 to 0.3 ns. In runs 20 and
+21 every macro arrives ahead of the mean at every corner. The typical parasitics are
 the flow's own extraction, and in run 20 the slow and fast files equal the
 flow's copies scaled for those corners. The flow of run 8 read its nominal
 extraction at every corner, and on it run 8 gives 2.170 ns of insertion and
@@ -562,7 +570,7 @@ map (``runs/scan_chain_map.txt``, also among the hand-off views) lists each
 chain's flops in shift order with the clock port of each flop, traced in the
 final databases.
 
-.. list-table:: Scan chains (run 20)
+.. list-table:: Scan chains (run 21)
    :header-rows: 1
 
    * - Chains
@@ -601,15 +609,16 @@ The tester shifts as follows:
    has flops, so a full load takes 918 cycles.
 5. To leave scan, lower ``rst_n`` before ``test_mode`` returns to 0.
 
-The scan check on the final netlists of run 20 shifts random bits through all
+The scan check on the final netlists of run 21 shifts random bits through all
 ten chains together for 1,900 cycles and gets every bit back in order. It
 changes the inputs and samples the outputs at the falling edge of the 25 MHz
 clock. It holds ``test_mode`` and both resets constant, so steps 1 and 5 come
 from the interface and have not been simulated on the netlists. The check
 also ties every clock gate's functional enable low, so a gate shifts only
-because ``test_scan_en`` opens it. Run 20's final databases pass it that way
-as well. Flat timing of run 20 in the shift mode gives +3.324 ns of setup at
-the slow corner and +0.058 ns of hold at the fast corner. The testbench's
+because ``test_scan_en`` opens it. Run 20's and run 21's final databases
+pass it that way. Flat timing of run 21 in the shift and capture modes gives
++3.331 ns of setup at the slow corner and +0.047 ns of hold at the fast
+corner. The testbench's
 run ``test_mode`` simulates steps 1 to 3 and 5 and capture mode on the RTL,
 with ``clk`` and ``pclk`` on one 40 ns clock. The capture cycle
 (``test_mode`` = 1 with ``test_scan_en`` = 0) is timed in the capture mode and
@@ -675,8 +684,85 @@ falling edge, and the clock gates' enables are checked against the rising
 edge, so only the pulse width depends on it. The margins above are run 20's
 and move with the mean arrival of a later run.
 
-With 1,119 patterns the file takes 1,031,321 tester cycles, 41.25 ms at 25
-MHz.
+With run 21's 1,130 patterns the file takes 1,041,441 tester cycles,
+41.66 ms at 25 MHz.
+
+Stuck-at coverage
+~~~~~~~~~~~~~~~~~
+
+The patterns were generated and graded on run 21's routed netlists by
+``make check-atpg`` (specification, section "Stuck-at test", for the model
+and the classes), and all of them were applied to the same netlists by
+``make check-scan-patterns``: the chain test and 4 patterns through the
+pins, 1,126 by direct load, with no mismatch, and 240 of 240 sampled
+detected faults caught in netlist copies with the fault's pin tied.
+
+.. list-table:: Stuck-at faults by class (run 21, ``build/atpg/coverage.txt``, also among the views)
+   :header-rows: 1
+
+   * - Scope
+     - Faults
+     - DT
+     - DC
+     - UD
+     - AU-macro
+     - AU-held
+     - ND
+     - Test coverage
+     - Fault coverage
+   * - whole block
+     - 663,932
+     - 510,526
+     - 98,565
+     - 28,223
+     - 24,169
+     - 2,441
+     - 8
+     - 95.81%
+     - 91.74%
+   * - each partition instance
+     - 153,304
+     - 121,180
+     - 20,799
+     - 6,662
+     - 4,548
+     - 115
+     - 0
+     - 96.82%
+     - 92.61%
+   * - the top's own logic
+     - 50,716
+     - 25,806
+     - 15,369
+     - 1,575
+     - 5,977
+     - 1,981
+     - 8
+     - 83.79%
+     - 81.19%
+
+DT faults are detected by the patterns and DC faults by the chain test. UD
+are the undetectable faults (16,610 on tie cells, 3,542 on unused pins and
+8,071 proven redundant, almost all in the lanes), which leave the test
+coverage's denominator. The patterns do not cover:
+
+* the SRAM macros and the logic that only they observe or feed (AU-macro):
+  the buffers and pins at the macros' inputs, the read data up to the
+  capture flops, and the clock cells that drive only macros. The memory
+  BIST tests the macros and their pins.
+* faults that show only when a held pin moves (AU-held), chiefly a
+  ``RESET_B`` stuck at 1 and the reset tree, because the tester holds both
+  resets inactive.
+* 8 faults not detected (ND), on two buffers of ``hyp_last`` towards the
+  partitions (``wire4840`` and ``max_length4841``). The partitions leave
+  ``hyp_last`` unread, so these faults cannot be seen, but the proofs run
+  on each level's model, where the partition inputs are observed, and a
+  fault that is undetectable only in the whole block stays ND.
+* every fault model other than stuck-at: transition, path delay, bridging
+  and IDDQ.
+
+The top's own logic has the lowest coverage, because a large share of its
+cells sits at the table macros' pins and on the reset and test-mode trees.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -770,7 +856,10 @@ Those of run 20 were written by ``make views RUN=20`` at commit 9b9b3da,
 where the manifest passed with 37 views. Its header notes that the working
 tree was not clean, because the sign-off's record had rewritten
 ``runs/signoff.csv`` and ``make scan-map`` had written the scan chain map
-of run 20 in that checkout.
+of run 20 in that checkout. Release 1.2 adds the capture mode's
+constraints and two test files. Its views are those of run 21, written by
+``make views RUN=21`` on a clean checkout of commit cc9c1d8, where the
+manifest passed with 45 views and named no uncommitted change.
 
 .. list-table::
    :header-rows: 1
@@ -793,10 +882,13 @@ of run 20 in that checkout.
        three corners, from the sign-off's extraction
    * - constraints
      - ``mfi_top_<mode>_<corner>.sdc`` and ``mfi_part_<mode>_<corner>.sdc``
-       for the modes ``func``, ``shift`` and ``mbist`` at each corner, nine
-       files per level
+       for the modes ``func``, ``shift``, ``capture`` and ``mbist`` at each
+       corner, twelve files per level
    * - test
-     - ``scan_chain_map.txt``, each chain's flops in shift order
+     - ``scan_chain_map.txt``, each chain's flops in shift order;
+       ``mfi_top.stil``, the stuck-at patterns with the chain test first;
+       ``mfi_top_coverage.txt``, their coverage by class, level and
+       partition instance
    * - record
      - ``MANIFEST.rst``
 
@@ -805,8 +897,8 @@ netlists and parasitics is the reference where the two disagree. The flat
 timing reports and the BIST log are not among the views: the project keeps
 an excerpt of the flat reports, the worst setup and hold path of every mode
 at each corner and the whole worst paths, in ``runs/flat_timing_excerpt.txt``,
-and the last lines of every check's log of run 20 in
-``runs/run20_checks.txt``.
+and the last lines of every check's log of run 21 in
+``runs/run21_checks.txt``.
 
 Constraints
 ~~~~~~~~~~~

@@ -131,6 +131,14 @@ fails it twice with::
 Partition survivor 8 passes it, also in the sign-off's own mutant build
 (``bench0/test=test_mode,seed=10.sh`` with ``+signoff_mutant=8``, 57,593
 cycles, BENCH PASS). The reason is given below under "Remaining survivors".
+Its netlist counterpart is caught by the shift check: in a copy of run 20's
+final databases with the select of the partition's reset bypass tied low
+(``make check-scan-shift-fault SCAN_PLANT=scan_reset_bypass``), the
+synchronizer's last stage carries scan data while shifting and resets the
+partition's registers, and the check fails on all eight partition chains
+(464 to 509 of 982 bits wrong on each). The release runs of 1.2 (run 21)
+drew the same survivors: partition 4 and 8, top 5, 6, 8 and 27, with 28 of
+30 and 26 of 30 caught.
 
 What changed in the bench
 -------------------------

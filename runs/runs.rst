@@ -433,6 +433,32 @@ routing.
      - 0
      - 0
      - 165,718
+   * - 21
+     - 4fee5de
+     - mfi_part
+     - release run of 1.2 from a clean checkout: banks moved on their clock
+       branches by the ECO when short of fast-corner lead (copy K), whole
+       and release sign-off SIGNOFF PASS with the capture mode, power
+       9.55 mW
+     - +0.136
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 357,148
+   * - 21
+     - 4fee5de
+     - mfi_top
+     - delay chains of delay cells, trimmed again at global route (copy K);
+       whole and release sign-off SIGNOFF PASS with the capture mode, power
+       42.83 mW (own 4.62 mW), flat flop skew 0.656 ns, stuck-at test
+       coverage 95.81% with 1,130 patterns; release 1.2
+     - +0.269
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 167,335
 
 From run 4 on the hold column is the fast corner after repair, with
 propagated clocks. From run 10 on, routed figures are on the extraction
@@ -480,28 +506,37 @@ Records:
   run 19 beside release 1.0, written by ``scripts/power_compare.py``.
 * ``power_breakdown_1.0.rst``: the power of run 13 (release 1.0 rebuilt)
   by class and unit, written by ``scripts/power_breakdown.py``.
-* ``release.rst``: run 20, the release run of 1.1, and runs 11 and 12, the
+* ``release.rst``: run 21, the release run of 1.2, run 20, the release run
+  of 1.1, and runs 11 and 12, the
   release runs of 1.0, each from a clean checkout, with their release
   sign-off runs and hand-off views.
 * ``handoff_sdc.rst``: standalone hand-off constraints for each mode and
   corner, and the check that reads the views as a chip team does.
-* ``run11_checks.txt``, ``run12_checks.txt`` and ``run20_checks.txt``: the
-  last lines of each own check of runs 11, 12 and 20.
-* ``views_manifest.rst``: the manifest of run 20's hand-off views, a copy
+* ``run11_checks.txt``, ``run12_checks.txt``, ``run20_checks.txt`` and
+  ``run21_checks.txt``: the last lines of each own check of runs 11, 12, 20
+  and 21.
+* ``views_manifest.rst``: the manifest of run 21's hand-off views, a copy
   of the one that ``scripts/views_manifest.sh`` wrote.
-* ``flat_timing_excerpt.txt``: the worst paths of run 20's flat timing,
+* ``flat_timing_excerpt.txt``: the worst paths of run 21's flat timing,
   written by ``scripts/flat_excerpt.py``.
 * ``mutant_survivors.rst``: the mutants that no test catches, with reasons.
+* ``scan_test.rst``: the capture mode, timed on run 20's databases.
+* ``atpg_run20.rst``: the stuck-at patterns and their coverage on run 20's
+  netlists, with the generator's time and memory.
+* ``scan_patterns.rst``: the STIL file and its simulation on run 20's
+  netlists, the fault sample and the planted faults.
+* ``clock_margins.rst``: copies K to M of run 20's build, the clock trees
+  of release 1.2.
 * ``clock_gating.rst``: the clock gates of release 1.1 on the RTL, with the
   bench, coverage, mutant and fault runs that checked them. No flow run
   was made on it.
 * ``scan_chain_map.txt``: the chains at the top's pins with each flop's
-  clock, written by ``scripts/scan_map.sh``, now from run 20 (runs 11 and
-  12 gave the same map as each other).
+  clock, written by ``scripts/scan_map.sh``, from run 20 and equal in run
+  21 (runs 11 and 12 gave the same map as each other).
 * ``signoff.csv``: the figures of the last recorded sign-off runs, written by
-  ``signoff run --record``, now those of run 20, which the release runs
-  of 1.1 compared against and passed.
+  ``signoff run --record``, now those of run 21, which the release runs
+  of 1.2 compared against and passed.
 
 Pictures of the placed levels from run 3: ``mfi_part_place.png`` and
-``mfi_top_place.png``. Pictures of the routed levels from run 20:
+``mfi_top_place.png``. Pictures of the routed levels from run 21:
 ``mfi_part_final.png`` and ``mfi_top_final.png``.

@@ -8,12 +8,66 @@ each cell's largest magnitude and its hypothesis. It is built in IHP SG13G2 at
 100 MHz as one top level, `mfi_top`, around four placements of one hardened
 partition, `mfi_part`, with memory BIST over its 18 SRAM macros and scan.
 
-![mfi_top, final GDS of run 20](runs/mfi_top_final.png)
+![mfi_top, final GDS of run 21](runs/mfi_top_final.png)
 
 The four partitions sit either side of a horizontal spine that holds the
 sequencer, the table macros and the registers. The picture is drawn from the
 top's final GDS with the partitions merged in: partitions outlined in
 purple, table macros orange, frame banks blue.
+
+## Release 1.2
+
+Release 1.2 is commit cc9c1d8, whose flow inputs are those of commit
+4fee5de. Run 21, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
+of 4fee5de with an empty build folder and HOME, ended with exit status 0:
+SIGNOFF PASS at both levels with the capture mode bound, and every own check
+passed, the stuck-at pipeline and the pattern simulation among them. The
+release sign-off runs (`signoff run --release`) passed at both levels
+(`runs/release.rst`, section "Run 21"). Commit cc9c1d8 adds documents, a
+refactor of `scripts/stil_write.py` that writes the same file from run 21's
+patterns, and run 21's scan chain map and recorded figures, and its clean
+checkout wrote the hand-off views. `signoff/pending` is empty. Later
+commits change records and documents only.
+Release 1.1 is commit 9b9b3da (run 20) and release 1.0 commit 5609ade
+(run 12). The repository holds no tags, so releases are named by their
+commits.
+
+Release 1.2 adds what a chip's test engineer needs from the ten scan chains,
+and takes back part of the clock margin that 1.1 spent:
+
+* A capture mode at both levels (`test_mode` held at 1, `test_scan_en`
+  timed as the tester drives it, `clk` and `pclk` at 40 ns in phase), in the
+  sign-off, the flat timing, the views and their check (`runs/scan_test.rst`).
+* Stuck-at patterns generated on the routed block with the crate `quaigh`
+  0.0.6 (installed by `make tools`), graded on the whole block by the
+  project's own three-valued fault simulator (`tools/atpg`), written as STIL
+  with the chain test first, and simulated on the routed netlists with the
+  kit's cell models (specification, section "Stuck-at test";
+  `runs/atpg_run20.rst`, `runs/scan_patterns.rst`).
+* A twelfth bench run, `test_mode`, and a netlist shift check that holds
+  every clock gate's functional enable low (`runs/mutant_survivors.rst`).
+* The top's delay chains rebuilt from delay cells and trimmed again at
+  global route, and the partition's ECO moving a bank's clock branch when its
+  fast-corner lead is small (`runs/clock_margins.rst`, copy K).
+
+| Goal of release 1.2 | Goal | Run 21 | |
+|---|---|---|---|
+| Stuck-at test coverage, whole block | at least 95% | 95.81% (fault coverage 91.74%), 1,130 patterns | met |
+| Patterns simulated on the routed netlists | no mismatch, every sampled fault caught | 4 serial and 1,126 direct-load patterns after the chain test, 0 mismatches; 240 of 240 sampled faults caught | met |
+| Flat flop skew at every corner | at most 0.60 ns | 0.656 / 0.350 / 0.227 ns (slow / typical / fast) | missed at the slow corner |
+| Macro clock lead at the slow and fast corners | at least 0.03 ns | 0.058 to 0.205 ns and 0.063 to 0.142 ns | met |
+| Power of release 1.1 | 15.0 / 65.0 / 5.0 mW | 9.55 / 42.83 / 4.62 mW (partition / block / top's own) | met |
+
+The skew goal is missed: copy K took the slow-corner skew from 0.675 to
+0.656 ns and every macro's lead over 0.03 ns, and copy L, the second
+attempt, failed on the flow's own reports (`runs/clock_margins.rst`). A
+third attempt had not finished when the release run started, so the goal is
+open, not a listed miss.
+
+| Level | Release sign-off of run 21 | Power, workload (sign-off `power`) | Setup / hold (sign-off) |
+|---|---|---|---|
+| `mfi_part` | SIGNOFF PASS, 31 passed | 9.55 mW (1.1: 9.53 mW), goal 15.0 mW met | +0.496 / +0.090 ns |
+| `mfi_top` | SIGNOFF PASS, 32 passed, all 11 planted faults shown | 42.83 mW (1.1: 42.61 mW), goal 65.0 mW met | +0.410 / +0.091 ns |
 
 ## Release 1.1
 
@@ -74,20 +128,20 @@ of 1.0, and of run 20):
 
 ## Targets and results
 
-| Target | Specification | Measured (run 20, release 1.1) | Source |
+| Target | Specification | Measured (run 21, release 1.2) | Source |
 |---|---|---|---|
-| Core clock, every mode and corner | 10 ns | mfi_part: setup +0.524 ns, hold +0.090 ns (sign-off). mfi_top: setup +0.242 ns, hold +0.095 ns (sign-off). Flat over both levels on the sign-off's parasitics: setup +0.131 ns, hold +0.058 ns | sign-off `slack`, `scripts/flat_timing.sh` |
-| Power under the functional workload (release 1.1) | at most 15.0 mW a partition, 65.0 mW the whole block, 5.0 mW the top's own cells and table macros | 9.53 mW, 42.61 mW, 4.48 mW | sign-off `power` and `goals`, `scripts/power_breakdown.py` |
+| Core clock, every mode and corner | 10 ns | mfi_part: setup +0.496 ns, hold +0.090 ns (sign-off). mfi_top: setup +0.410 ns, hold +0.091 ns (sign-off). Flat over both levels on the sign-off's parasitics: setup +0.136 ns, hold +0.047 ns | sign-off `slack`, `scripts/flat_timing.sh` |
+| Power under the functional workload (release 1.1) | at most 15.0 mW a partition, 65.0 mW the whole block, 5.0 mW the top's own cells and table macros | 9.55 mW, 42.83 mW, 4.62 mW (block less four partitions) | sign-off `power` and `goals`, `scripts/power_breakdown.py` |
 | Load of one window | at most 8,192 cycles | 8,192 | bench run `workload` |
 | Integration of one window | at most 4,200 cycles | 4,115 | bench run `workload` |
 | Memory BIST run, all 18 macros | at most 20,000 cycles | 15,371 on the RTL and on the assembled routed netlist from the pin, 15,361 over APB; a faulty bank is reported in `BIST_FAIL` both ways | bench run `bist`, `scripts/bist_netlist.sh` |
-| Clock insertion delay, both levels | at most 5.1 ns | 3.380 ns (slow corner, flat, sign-off's parasitics); `pclk` 0.725 ns with 0.042 ns of skew | `scripts/flat_timing.sh` |
-| Clock skew, both levels | within 0.7 ns | flops 0.675 ns, flops and SRAMs 0.675 ns (slow, flat) | `scripts/flat_timing.sh` |
-| Macro clock lead | at most 0.3 ns (planned 0 to 0.3 ns) | 0.055 to 0.241 ns at the slow corner, 0.012 to 0.154 ns at the fast corner (flat) | `scripts/flat_timing.sh` |
-| Hold buffers | under 10% of cell area | 2.04% (mfi_part), 3.51% (mfi_top) | `scripts/flat_timing.sh` |
-| Port budgets (spectra 4.0 ns, results 5.0 ns, APB 10 ns, test 16 ns at shift) | as stated | held at both levels; flat, `spec_first` has +1.474 ns through 6 gates, `res_ready` +0.356 ns through 7 | sign-off `sdc`, `clocks`; port path list of `scripts/flat_timing.sh` |
+| Clock insertion delay, both levels | at most 5.1 ns | 3.318 ns (slow corner, flat, sign-off's parasitics); `pclk` 0.795 ns with 0.076 ns of skew | `scripts/flat_timing.sh` |
+| Clock skew, both levels | within 0.7 ns (goal of release 1.2: 0.60 ns at every corner) | flops 0.656 ns at the slow corner, 0.350 ns typical, 0.227 ns fast (flat); the 1.2 goal is missed at the slow corner | `scripts/flat_timing.sh` |
+| Macro clock lead | at most 0.3 ns (planned 0 to 0.3 ns; goal of release 1.2: at least 0.03 ns at the slow and fast corners) | 0.058 to 0.205 ns at the slow corner, 0.063 to 0.142 ns at the fast corner (flat) | `scripts/flat_timing.sh` |
+| Hold buffers | under 10% of cell area | 2.03% (mfi_part), 3.40% (mfi_top) | `scripts/flat_timing.sh` |
+| Port budgets (spectra 4.0 ns, results 5.0 ns, APB 10 ns, test 16 ns at shift and capture) | as stated | held at both levels in every mode, capture included; flat, `spec_first` has +0.605 ns through 6 gates, `res_ready` +0.365 ns through 5 | sign-off `sdc`, `clocks`; port path list of `scripts/flat_timing.sh` |
 | One budget set for all four partitions | one set | 50% of the period on each side | `signoff/mfi_part.timing.toml` |
-| Static IR drop | 3% per rail over both levels | worst sum 0.088% (VDD, BIST activity), 0.070% with the functional workload (VDD). Each level is fed at its own supply pins (33 per rail on TopMetal2 at the top, 18 and 19 on TopMetal1 in a partition). Currents: 105.6 mA for the whole block with BIST activity, 35.5 mA with the functional workload; one partition 23.0 and 7.9 mA | `scripts/ir_drop.sh`, sign-off `ir` |
+| Static IR drop | 3% per rail over both levels | worst sum 0.088% (VDD, BIST activity), 0.070% with the functional workload (VDD). Each level is fed at its own supply pins (33 per rail on TopMetal2 at the top, 18 and 19 on TopMetal1 in a partition). Currents: 105.8 mA for the whole block with BIST activity, 35.7 mA with the functional workload; one partition 23.0 and 8.0 mA | `scripts/ir_drop.sh`, sign-off `ir` |
 | Broadcast from the table's clock edge to every bank's address pins | at most 4 cycles, equal in all four | 4 register stages in all four partitions | `scripts/broadcast_latency.sh` |
 | Scan chains | 2 per partition, 2 at the top, within 20% | 918 and 918 (mfi_part), 646 and 647 (mfi_top); all ten shifted together on the final netlists | `scripts/scan_shift.sh`, `runs/scan_chain_map.txt` |
 | No test logic between a macro's read data and its capture register | none | none: all 18 macros' A_DOUT bits reach their capture flops through buffers only | `scripts/dout_trace.sh` |
@@ -96,6 +150,9 @@ of 1.0, and of run 20):
 | DRC and LVS | clean | clean at both levels (the top checks the partitions as black boxes, passed in their own run) | sign-off `drc`, `lvs` |
 | Die area | the outlines fixed at RTL freeze | 1,624,443 um2 (mfi_part), 7,569,268 um2 (mfi_top) | sign-off `size` |
 | Synthesized cells (without buffers and ties) | estimates 18,000 (mfi_part) and 11,000 (mfi_top), ceilings 36,000 and 22,000 | 17,476 and 3,150 (the sign-off's `synth_cells` figure: 17,474 and 3,146) | sign-off `size` |
+| Capture mode | timed at both levels, `test_scan_en` against its 16 ns budget | sign-off `slack` passes in capture at both levels; flat capture setup +3.331 ns, hold +0.047 ns | sign-off `slack`, `scripts/flat_timing.sh` |
+| Stuck-at test coverage, whole block (release 1.2) | at least 95% | 95.81% test coverage, 91.74% fault coverage, 1,130 patterns, 41.65 ms at 25 MHz; partitions 96.82% each, the top's own logic 83.79% | `scripts/atpg.sh` (`make check-atpg`) |
+| Patterns on the routed netlists | no mismatch | chain test and 1,130 patterns, 0 mismatches; 240 of 240 sampled detected faults caught with their pin tied | `scripts/scan_patterns.sh` (`make check-scan-patterns`) |
 | Mutant bars | 26 of 30 general, 14 of 20 control | release runs: mfi_part 28 of 30 and 20 of 20; mfi_top 26 of 30 and 20 of 20 | sign-off `mutants` |
 
 ## Status
@@ -126,24 +183,26 @@ run 20, with its buffers, clock tree and diodes, fill cells aside.
 Closed: the specification (`doc/`), the reference model and its cases, the
 full RTL of both levels, the self-checking testbench (twelve runs, with
 bench models of the SRAM macros that hold the datasheet's access rules and
-plant faults for BIST), the constraints of every mode and level, and the
-flow of both levels to routed GDS with an ECO stage on the routed database.
-Run 20, the release run of 1.1 from a clean checkout, is signed off at
-both levels: the whole sign-off runs end SIGNOFF PASS for `mfi_part`
-(30 checks) and `mfi_top` (31 checks, all eleven planted faults shown),
-the release runs SIGNOFF PASS with 31 and 32 checks (the record check
-added), and `signoff/pending` is empty. The project's own checks all pass
-on run 20 (`runs/run20_checks.txt`): flat timing and the clock budgets of
-`clk` and `pclk` over both levels on the sign-off's parasitics, with every
-port's worst path (worst paths in `runs/flat_timing_excerpt.txt`), hold
-buffers, IR drop with BIST activity, the broadcast latency, channels, scan
-shift, BIST on the netlist from the pin and over APB, the four-state reset,
-the macro read-data trace and the kit's stricter antenna deck on the merged
-top (two nets between 200 and 220, the worst at 205.9). The hand-off views
-of run 20 build with `make views RUN=20`, their manifest passes, and
-`make check-views` reads all 38 files in an empty folder and times every
-mode of both levels at every corner; the scan chain map gives the clock of
-each chain segment.
+plant faults for BIST), the constraints of every mode and level, capture
+included, the flow of both levels to routed GDS with an ECO stage on the
+routed database, and the scan test (stuck-at patterns, their coverage and
+their simulation). Run 21, the release run of 1.2 from a clean checkout, is
+signed off at both levels: the whole sign-off runs end SIGNOFF PASS for
+`mfi_part` (30 checks) and `mfi_top` (31 checks, all eleven planted faults
+shown), the release runs SIGNOFF PASS with 31 and 32 checks, and
+`signoff/pending` is empty. The project's own checks all pass on run 21
+(`runs/run21_checks.txt`): flat timing and the clock budgets of `clk` and
+`pclk` over both levels on the sign-off's parasitics in every mode, with
+every port's worst path (worst paths in `runs/flat_timing_excerpt.txt`),
+hold buffers, IR drop with BIST activity, the broadcast latency, channels,
+scan shift with every clock gate's functional enable held low, BIST on the
+netlist from the pin and over APB, the four-state reset, the macro
+read-data trace, the kit's stricter antenna deck on the merged top, the
+stuck-at pipeline and the STIL pattern simulation. The hand-off views of
+run 21 build with `make views RUN=21` on a clean checkout of the release
+commit, their manifest passes, and `make check-views` reads them in an
+empty folder and times every mode of both levels at every corner
+(`runs/views_manifest.rst`, `runs/release.rst`).
 
 Run 9's top missed setup by 0.541 ns on one hub path. The flow had read it
 as -0.344 ns, because it read the nominal SPEF at every corner where the
@@ -154,9 +213,23 @@ nets routed again (`runs/closure10.rst`).
 
 Open:
 
-* The stuck-at patterns of `make atpg` (`runs/atpg_run20.rst`) have not yet
-  been simulated on the netlist. Capture mode is simulated on the RTL
-  (bench run `test_mode`) and timed on run 20's databases (`runs/scan_test.rst`).
+* The clock skew goal of release 1.2 (0.60 ns at every corner): run 21
+  has 0.656 ns at the slow corner. Copy K, which run 21 built, is the first
+  attempt and copy L the second (`runs/clock_margins.rst`). A third was
+  running on a copy when the release run started.
+* Partition mutant 8 (the reset synchronizer's `test_mode` stuck at 0)
+  still survives the main bench, which cannot see it at the ports (the
+  first load word reaches a partition on the edge on which its delayed
+  reset ends). Its netlist counterpart breaks all eight partition chains in
+  the shift check (`make check-scan-shift-fault SCAN_PLANT=scan_reset_bypass`,
+  `runs/mutant_survivors.rst`).
+* The patterns cover stuck-at faults only: no transition or path-delay
+  patterns, no IDDQ, and the macros are left to the BIST. The top's own
+  logic reaches 83.79% test coverage, because most of its faults behind the
+  table macros and on the reset tree are untestable with the macros as black
+  boxes and the resets held (specification, section "Stuck-at test").
+* The STIL file has been read only by the project's own reader and by no
+  tester's software.
 * No dynamic IR drop, electromigration or chip-grid drop analysis; power
   and IR drop rest on the typical corner.
 * The kit's extra DRC rules (left out by the sign-off command for a design
@@ -172,15 +245,22 @@ Open:
 
 Known weak points:
 
-* Release 1.1 meets its clock budgets over both levels with little to
-  spare (run 20, flat, sign-off's parasitics): flop skew 0.675 ns against
-  0.7 ns at the slow corner, and one partition SRAM leads the flops' mean
-  by only 0.012 ns at the fast corner. The top's flops can move only by
-  whole delay-chain stages (0.148 ns): one stage earlier closed the skew
-  and made a partition SRAM lag at the fast corner, and a tighter top tree
-  made a table macro lag at the slow corner (copies I and J in
-  `runs/closure14.rst`, section "Before run 20"). A change to either
-  level's tree should be timed flat before it is taken.
+* The clock budgets are met over both levels with little to spare at the
+  slow corner (run 21, flat, sign-off's parasitics): flop skew 0.656 ns
+  against 0.7 ns. No cheap cell tracks the partition's `buf_16` tree over
+  the corners, so the top's flops sit after the partitions' at the slow
+  corner and before them at the fast one (`runs/clock_margins.rst`). A
+  change to either level's tree should be timed flat before it is taken.
+* The chain-test class of the coverage is counted by rule: scan-path,
+  scan-enable and clock faults are detected because the chain test is in
+  the STIL file and passes in simulation, not by a fault simulation of the
+  chain test. A clock gate's test enable stuck at 0 counts there, although
+  the gate then follows its functional enable during the shift.
+* The pattern bench applies 4 patterns through the chains and loads the
+  other 1,126 into the flops directly, and the sampled faults use only the
+  first pattern that detects each of them (`runs/scan_patterns.rst`). The
+  simulation has no delays and holds the flops' data around each clock edge,
+  because the kit's models race behind a zero-delay clock tree.
 * Each new clock gate held open in a copy of run 16's routed netlists
   raised its unit's power in the breakdown (`runs/gate_open_plants.rst`);
   a gate that stays open costs power that no bench run sees. The top's
@@ -192,8 +272,8 @@ Known weak points:
   sign-off command the flow platform's copy (revision 0.1.3). On run 9's
   top the hub path read -0.794 ns with the first and -0.541 ns with the
   second, on the same parasitics. The flow's slack and flat timing use the
-  kit's files, so they are the stricter figures: in run 20 flat setup is +0.131 ns
-  where the top's sign-off reads +0.242 ns, and flat hold +0.058 ns.
+  kit's files, so they are the stricter figures: in run 21 flat setup is +0.136 ns
+  where the top's sign-off reads +0.410 ns, and flat hold +0.047 ns.
 * Taking hold repair's delay cell off a late D pin in the ECO stage stopped
   on GRT-0703 in the incremental router, so such cells stay; the ECO
   resizes the path instead.
@@ -208,14 +288,16 @@ Known weak points:
   clock gate with its gated register block in each gated module (a shared
   module would rename the flops that the scripts find by name), the tool
   checks at the head of several scripts, and the ports of the extra
-  benches.
+  benches. Release 1.2 adds the two planted netlists of the model writer,
+  which share their body, and a few short runs in the grader's Rust and the
+  pattern scripts.
 * The table macros' clock lead is chosen on placement estimates, and global
   route read it about 0.2 ns larger in run 9, so a macro can get a delay
   buffer after global route.
 * `res_ready` still crosses the east half of the spine into the result
   merge, through seven gates and a fanout tree to 140 entry registers,
   because moving the merge beside the east pins overflowed global route.
-  It has +0.356 ns flat in run 20.
+  It has +0.365 ns flat in run 21.
 
 ## Using it
 
