@@ -1116,7 +1116,22 @@ partitions' ``rst_n``. The check prints a line for each level, mode and
 corner and ends with ``views_check: PASS`` or ``views_check: FAIL`` and the
 first reason.
 
-On the views of run 20, written by ``make views RUN=20``, the check passes:
+On the views of run 21 (release 1.2), written by ``make views RUN=21`` on
+a clean checkout of commit cc9c1d8, the check passes with the capture mode
+and the STIL file among what it reads:
+
+.. code-block:: text
+
+   PASS mfi_part capture slow: setup +15.144 ns on 6013 endpoints, hold +0.261 ns on 6013 endpoints
+   PASS mfi_part capture fast: setup +17.896 ns on 6013 endpoints, hold +0.058 ns on 6013 endpoints
+   PASS mfi_top capture slow: setup +3.331 ns on 6444 endpoints, hold +0.272 ns on 5190 endpoints, 9 listed by check_setup but bounded by set_max_delay
+   PASS mfi_top capture fast: setup +7.516 ns on 6444 endpoints, hold +0.064 ns on 5190 endpoints, 9 listed by check_setup but bounded by set_max_delay
+   views_check: PASS 46 files of build/views read, every mode of mfi_part and mfi_top timed at the slow, typical, fast corners
+
+It reads ``mfi_top.stil`` with the project's strict reader, and fails unless
+its chains equal the scan chain map and its pattern count that of
+``mfi_top_coverage.txt``. On the views of run 20, written by ``make views
+RUN=20``, the check passed:
 
 .. code-block:: text
 

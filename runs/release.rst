@@ -1,6 +1,108 @@
 Release runs
 ============
 
+Run 21: the release run of 1.2
+------------------------------
+
+1. A clean checkout of commit 4fee5de, with ``build/`` a link to an empty
+   folder and an empty HOME, ``make tools`` (quaigh 0.0.6 and the grader,
+   built from crates.io) and ``make signoff SIGNOFF_FLAGS=--record`` in it.
+   It built both levels from the RTL to GDS, ran the whole sign-off command
+   at each level and ``make -k own-checks``, and ended with exit status
+   0 after 125 minutes (02:42 to 04:47). Other work ran beside it:
+   trials of the clock trees on copies at 8 threads, and CI on another
+   checkout for 38 minutes of it.
+2. ``signoff run signoff/mfi_part.toml --release`` and
+   ``signoff run signoff/mfi_top.toml --release`` side by side, each with
+   its own ``--out`` (``build/signoff/release_<level>``), once the whole
+   sign-off runs had ended and while the own checks ran.
+3. On a second clean checkout of the same commit whose ``build/`` is the
+   same folder, ``make views RUN=21`` once the stuck-at pipeline had
+   written its STIL file. Its manifest said "tree dirty": the top's chains
+   had been stitched anew (its synthesis took copy K's partition views), so
+   the scan chain map that ``make views`` writes from the build differed
+   from the committed map of run 20. That view and check were stopped.
+   Commit cc9c1d8 then took run 21's map and ``signoff.csv``, neither of
+   which any flow stage reads, and on a clean checkout of it ``make views
+   RUN=21`` ("views_manifest: PASS 45 views of run 21, commit cc9c1d8") and ``make check-views`` ("views_check: PASS 46 files of build/views read, every mode of mfi_part and mfi_top timed at the slow, typical, fast corners"). Commit
+   cc9c1d8 is release 1.2.
+4. ``make pictures RUN=21``, ``make flat-excerpt RUN=21`` and
+   ``make pin-table RUN=21`` on a third checkout of the same commit and build.
+
+Verdicts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - whole sign-off, ``mfi_part``
+     - SIGNOFF PASS mfi_part: 30 passed; not applicable: frozen, rebuilt,
+       levels, record
+   * - whole sign-off, ``mfi_top``
+     - SIGNOFF PASS mfi_top: 31 passed; not applicable: frozen, rebuilt,
+       record (all eleven planted faults shown)
+   * - release sign-off, ``mfi_part``
+     - SIGNOFF PASS mfi_part: 31 passed; not applicable: frozen, rebuilt,
+       levels
+   * - release sign-off, ``mfi_top``
+     - SIGNOFF PASS mfi_top: 32 passed; not applicable: frozen, rebuilt
+   * - own checks (``make -k own-checks``)
+     - all pass, ``run21_checks.txt``
+
+The capture mode is bound at both levels: the release runs' timing items
+name it at every corner (58 items in the partition's report, 57 in the
+top's), and no limit entry matches no mode.
+
+Figures of the release sign-off runs:
+
+.. code-block:: text
+
+   mfi_part: bench_load_cycles=8192 bench_integrate_cycles=4115 bench_bist_cycles=15371
+     synth_cells=17474 die_area_um2=1.6244e+06 core_area_um2=1.5677e+06 cell_area_um2=3.5874e+05
+     wire_length_um=1.1036e+06 power_mw=9.5524 period_ns=10 setup_slack_ns=0.49576
+     hold_slack_ns=0.089974 timed_endpoints=18487 exceptions=5 excepted_endpoints=0
+   mfi_top: bench_load_cycles=8192 bench_integrate_cycles=4115 bench_bist_cycles=15371
+     synth_cells=3146 die_area_um2=7.5693e+06 core_area_um2=7.2787e+06 cell_area_um2=1.687e+05
+     wire_length_um=1.2282e+06 power_mw=42.832 period_ns=10 setup_slack_ns=0.40979
+     hold_slack_ns=0.090778 timed_endpoints=21853 exceptions=15 excepted_endpoints=5576
+     max_delays_ns=10
+
+Mutants in the release runs are those of release 1.1: ``mfi_part`` 28 of
+30 (93.3%) and 20 of 20, ``mfi_top`` 26 of 30 (86.7%, two more proved
+equivalent) and 20 of 20. The survivors are partition 4 and 8 and top 5,
+6, 8 and 27 (``mutant_survivors.rst``).
+
+The own checks' figures that are new in 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 21
+   * - flat timing, capture mode
+     - setup +3.331 ns (slow), hold +0.047 ns (fast)
+   * - flat timing, clocks
+     - flop skew 0.656 / 0.350 / 0.227 ns (slow / typical / fast), SRAM lead
+       0.058 to 0.205 ns (slow) and 0.063 to 0.142 ns (fast), insertion
+       3.318 ns
+   * - stuck-at pipeline (``make check-atpg``)
+     - 1,130 patterns, test coverage 95.81%, fault coverage 91.74%, 729 s
+   * - pattern simulation (``make check-scan-patterns``)
+     - chain test (8,637 bits) and 4 patterns through the pins, 1,126 by
+       direct load, 0 mismatches; 240 of 240 sampled faults caught; 898 s of
+       simulation on six processes
+
+Repeatability: the partition and the top of run 21 are those of copy K
+(``clock_margins.rst``): the same sign-off figures (setup +0.496 and
++0.410 ns, power 9.552 and 42.832 mW) and the same flat figures.
+
+What the release runs left out, as their notes say: the kit's extra DRC
+rules and the density rules, DRC and LVS inside the SRAM macros and inside
+the partitions at the top (passed in the partition's own run), and antenna
+rules at the partition inputs of the top, which the strict antenna deck on
+the merged top's GDS covers.
+
 Run 20: the release run of 1.1
 ------------------------------
 
