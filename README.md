@@ -303,10 +303,11 @@ Known weak points:
 
 The tools are those installed on this machine kind: `signoff` (the project's
 sign-off command, required), Yosys with `read_slang`, OpenROAD, Verilator,
-Icarus Verilog, KLayout and Python 3. The IHP SG13G2 kit is read from `$PDK_ROOT` and
+Icarus Verilog, KLayout, Python 3 and cargo (Rust), from which `make tools`
+builds the test generator and the grader. The IHP SG13G2 kit is read from `$PDK_ROOT` and
 the platform files of OpenROAD-flow-scripts from `$FLOW_HOME`.
 
-The test command, which CI runs through `.ci/run`:
+The test command, which CI runs through `.ci/run` after `make tools`:
 
     make ci
 
@@ -318,14 +319,16 @@ at both levels.
 Other targets: `make signoff` (both levels to GDS, the whole sign-off
 command at each level and the project's own checks; `SIGNOFF_FLAGS=--record`
 records the main figures after a change), `make views` (GDS, LEF,
-Liberty of both levels, netlist, SPEF, SDC and the scan chain map into
-`build/views/`), `make check-views` (the views read as a chip team reads
+Liberty of both levels, netlist, SPEF, SDC of every mode, the scan chain
+map, the STIL patterns and their coverage into `build/views/`), `make check-views` (the views read as a chip team reads
 them), `make own-checks` (the scripts in `scripts/`, listed in
 `doc/verification.rst`), `make power-breakdown RUN=N` (each level's power
 by class and unit, for the workload, its integration phase and BIST, from
 a finished sign-off run), `make power-compare` (the breakdowns of 1.0
 and 1.1 side by side), `make check-gating-diff` (the RTL against release
-1.0, cycle by cycle), `make scan-map`, `make scan-patterns` (the STIL
+1.0, cycle by cycle), `make scan-map`, `make check-atpg` and `make check-scan-patterns` (the
+two scan test checks of `make own-checks`), `make check-scan-shift-fault`
+(the shift check's planted gate or reset bypass), `make scan-patterns` (the STIL
 file of the stuck-at patterns in `build/atpg/`, every pattern simulated on
 the final netlists and a sample of the detected faults tied at their pins;
 `runs/scan_patterns.rst`), `make flat-excerpt RUN=N`,
