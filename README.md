@@ -54,15 +54,23 @@ and takes back part of the clock margin that 1.1 spent:
 |---|---|---|---|
 | Stuck-at test coverage, whole block | at least 95% | 95.81% (fault coverage 91.74%), 1,130 patterns | met |
 | Patterns simulated on the routed netlists | no mismatch, every sampled fault caught | 4 serial and 1,126 direct-load patterns after the chain test, 0 mismatches; 240 of 240 sampled faults caught | met |
-| Flat flop skew at every corner | at most 0.60 ns | 0.656 / 0.350 / 0.227 ns (slow / typical / fast) | missed at the slow corner |
+| Flat flop skew at every corner | at most 0.60 ns | 0.656 / 0.350 / 0.227 ns (slow / typical / fast) | missed at the slow corner, listed miss after four attempts |
 | Macro clock lead at the slow and fast corners | at least 0.03 ns | 0.058 to 0.205 ns and 0.063 to 0.142 ns | met |
 | Power of release 1.1 | 15.0 / 65.0 / 5.0 mW | 9.55 / 42.83 / 4.62 mW (partition / block / top's own) | met |
 
-The skew goal is missed: copy K took the slow-corner skew from 0.675 to
-0.656 ns and every macro's lead over 0.03 ns, and copy L, the second
-attempt, failed on the flow's own reports (`runs/clock_margins.rst`). A
-third attempt had not finished when the release run started, so the goal is
-open, not a listed miss.
+The skew goal is a listed miss. Four attempts on copies of run 20's build
+(`runs/clock_margins.rst`) missed it: copy K took the slow-corner skew from
+0.675 to 0.656 ns and every macro's lead over 0.03 ns, and copies L, M and N,
+which reworked the top's delay chains and their trim, failed on the flow's
+own reports: a flop skew of 1.361 ns (L), a table macro 0.318 ns ahead of
+the flops' mean, over the 0.3 ns limit (M), and the top's flops spread over
+1.114 ns (N). What
+limits it: no cell that is cheap to run tracks the partition's `buf_16` tree
+over the corners, so the top's flops sit after the partitions' at the slow
+corner and before them at the fast one, and the trim that moves them
+changes the chain lengths it measures. Release 1.2 keeps copy K's trees
+rather than 1.1's, because they meet the lead goal that 1.1 missed and
+lower the skew at the slow corner, for 0.14 mW more in the top.
 
 | Level | Release sign-off of run 21 | Power, workload (sign-off `power`) | Setup / hold (sign-off) |
 |---|---|---|---|
@@ -213,10 +221,9 @@ nets routed again (`runs/closure10.rst`).
 
 Open:
 
-* The clock skew goal of release 1.2 (0.60 ns at every corner): run 21
-  has 0.656 ns at the slow corner. Copy K, which run 21 built, is the first
-  attempt and copy L the second (`runs/clock_margins.rst`). A third was
-  running on a copy when the release run started.
+* The clock skew goal of release 1.2 (0.60 ns at every corner) is a listed
+  miss: run 21 has 0.656 ns at the slow corner, the best of four attempts
+  on copies (`runs/clock_margins.rst`).
 * Partition mutant 8 (the reset synchronizer's `test_mode` stuck at 0)
   still survives the main bench, which cannot see it at the ports (the
   first load word reaches a partition on the edge on which its delayed
