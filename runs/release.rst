@@ -93,6 +93,43 @@ The own checks' figures that are new in 1.2:
        direct load, 0 mismatches; 240 of 240 sampled faults caught; 898 s of
        simulation on six processes
 
+Time and peak memory of the scan test steps in run 21 (``build/atpg/steps.txt``
+and ``build/checks/scan_patterns/steps.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time (s)
+     - Peak memory (MB)
+   * - test models of both levels and the block
+     - 11.9
+     - 369
+   * - the grader's cross-checks against quaigh and its proofs
+     - 124.7
+     - 239
+   * - quaigh on ``mfi_top`` (605 patterns)
+     - 141.2
+     - 702
+   * - quaigh on ``mfi_part`` (1,056 patterns)
+     - 678.4
+     - 2,271
+   * - merge and grade (1,130 patterns)
+     - 42.9
+     - 343
+   * - STIL written and read
+     - 8.1
+     - 198
+   * - simulation of every pattern, six processes
+     - 330.0
+     - 364 each
+   * - fault sample of 240, six processes
+     - 560.6
+     - 931 each
+
+The whole release run took 125 minutes, inside the budget of about four
+hours for the flow, the sign-off and the own checks together.
+
 Repeatability: the partition and the top of run 21 are those of copy K
 (``clock_margins.rst``): the same sign-off figures (setup +0.496 and
 +0.410 ns, power 9.552 and 42.832 mW) and the same flat figures.
