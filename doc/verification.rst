@@ -398,6 +398,16 @@ plants in a copy of the project and expects the script to catch.
        mismatch with its pattern (section "Scan patterns" below).
      - a broken chain, a flipped expected bit, a fault that a net force
        misses (``tests/faults/scan_patterns_plants.sh``)
+   * - ``scripts/atpg.sh``
+     - Test models of both levels and the whole block from the final
+       netlists and the kit's Liberty, stuck-at patterns by quaigh 0.0.6 per
+       level, the merge, and the grading of every pin fault of the whole
+       block by the project's three-valued simulator (``tools/atpg``), with
+       each step's time and peak memory. It passes at 95% test coverage of
+       the whole block and fails below it (specification, section
+       "Stuck-at test").
+     - a cell the Liberty does not define, a flop on no chain, a chain map
+       without one flop (``make atpg-plants``)
    * - ``scripts/scan_map.sh``
      - Writes the scan chain map at the top's pins (``runs/scan_chain_map.txt``)
        from the stitch reports of both levels, with the clock port of every
