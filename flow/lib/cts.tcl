@@ -323,8 +323,9 @@ proc advance_late_subtrees {limit} {
 
     # Tree nets near the buffer whose driver switches earlier than its
     # present one by at least the lateness, with room under the fanout
-    # limit. What a net gains beyond the lateness is taken up by a chain of
-    # skew buffers beside the buffer.
+    # limit. What a net gains beyond the lateness is taken up by a chain
+    # beside the buffer: skew buffers or, where chain_cells is set, a chain
+    # built from those cells.
     set input [$inst findITerm A]
     set parent [$input getNet]
     set parent_driver [$parent getFirstOutput]
@@ -363,8 +364,12 @@ proc advance_late_subtrees {limit} {
       if {$driver eq "NULL" || $net eq $parent || [llength [$net getITerms]] > 8} {
         continue
       }
+      # A net inside another subtree's chain is no hanging point. In copy K
+      # two subtrees hung on such nets, and the chain's buf_4 then drove
+      # 0.23 ns of slew after routing, behind the latest flops of both
+      # levels.
       set driver_inst [$driver getInst]
-      if {$driver_inst eq $inst} {
+      if {$driver_inst eq $inst || [string match tree_delay_* [$driver_inst getName]]} {
         continue
       }
       lassign [$driver_inst getLocation] x y
@@ -378,23 +383,32 @@ proc advance_late_subtrees {limit} {
         continue
       }
       set gain [expr {$parent_arrival - $arrival}]
-      set stages [expr {max(0, int(round(($gain - $late) / $::skew_buffer_delay_ns)))}]
-      set error [expr {abs($late - $gain + $stages * $::skew_buffer_delay_ns) \
-        + 0.1 * $distance / $reach + 0.005 * $stages}]
+      if {[info exists ::chain_cells]} {
+        set masters [chain_masters [expr {$gain - $late}]]
+        set filled 0.0
+        foreach master $masters {
+          set filled [expr {$filled + [dict get $::chain_cells $master]}]
+        }
+      } else {
+        set stages [expr {max(0, int(round(($gain - $late) / $::skew_buffer_delay_ns)))}]
+        set masters [lrepeat $stages $::skew_buffer]
+        set filled [expr {$stages * $::skew_buffer_delay_ns}]
+      }
+      set error [expr {abs($late - $gain + $filled) + 0.1 * $distance / $reach \
+        + 0.005 * [llength $masters]}]
       if {$error < $best_error} {
-        set best [list $net $stages $gain]
+        set best [list $net $masters $gain]
         set best_error $error
       }
     }
     if {$best eq ""} {
       continue
     }
-    lassign $best net stages gain
+    lassign $best net masters gain
     set target [$net getName]
     $input disconnect
-    set master [[ord::get_db] findMaster $::skew_buffer]
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      set chain [odb::dbInst_create $block $master [unique_name tree_delay]]
+    foreach master $masters {
+      set chain [odb::dbInst_create $block [[ord::get_db] findMaster $master] [unique_name tree_delay]]
       set output [odb::dbNet_create $block [$chain getName]_net]
       $output setSigType CLOCK
       $chain setLocation $x0 $y0
@@ -407,8 +421,8 @@ proc advance_late_subtrees {limit} {
     foreach sink $sinks {
       dict set moved $sink 1
     }
-    puts [format "Cts: %s, %d flops late by %.3f ns, hung on %s, %.3f ns earlier, through %d skew buffers" \
-      $name $size $late $target $gain $stages]
+    puts [format "Cts: %s, %d flops late by %.3f ns, hung on %s, %.3f ns earlier, through %d chain cells" \
+      $name $size $late $target $gain [llength $masters]]
     incr count
   }
   return $count

@@ -257,14 +257,20 @@ global_route -end_incremental -congestion_report_file $congestion_report
 
 # Skew last: the resizer stops on the new nets (EST-0104) if it runs after
 # them, and the few flops that are moved later only gain hold. The chains
-# are trimmed first, since the early leaves and macros are judged against
-# the flops' mean.
+# are trimmed after the early leaves are delayed, which raised the top's
+# flops' mean by 0.09 ns in copy K, and before the macros are judged
+# against that mean.
 estimate_parasitics -global_routing
-if {[info exists chain_trim_targets]} {
-  trim_chains_to_partitions $chain_trim_targets
-}
 global_route -start_incremental
 set delayed [delay_early_leaves $skew_buffer $skew_buffer_delay_ns]
+if {[info exists chain_trim_targets]} {
+  global_connect
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report
+  estimate_parasitics -global_routing
+  trim_chains_to_partitions $chain_trim_targets
+  global_route -start_incremental
+}
 incr delayed [delay_early_macros $skew_buffer $skew_buffer_delay_ns $macro_lead_limit_ns \
   $macro_lead_min_ns]
 global_connect

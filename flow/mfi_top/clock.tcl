@@ -62,28 +62,31 @@ set macro_lead_placed_floor_ns 0.0
 # in run 20, 0.21 ns of it by global route.
 set partition_flop_latency_ns 1.53
 
-# Cells of the delay chains that lead to no partition, with their delay as
-# a chain stage at the slow corner. Over the corners a chain stage of
-# buf_4 grows 2.42 times from fast to slow, dlygate4sd3_1 2.36 times and
-# buf_16 2.28 times, where the partition's buf_16 tree grows 2.21 times
-# (run 20 flat, and a chain of each cell with 4 fF of wire a stage). Per ns
-# of delay at the typical corner dlygate4sd3_1 draws 13 uW, buf_4 59 uW and
-# buf_16 290 uW, and buf_16 chains drew 1.27 mW in run 19. The bulk of a
-# chain is therefore dlygate4sd3_1, and the rest is made up of buf_8, buf_4
-# and the smaller delay cells to within about 0.03 ns.
+# Cells of the delay chains that lead to no partition, and of the chains
+# that hang late subtrees higher, with their delay as a chain stage at the
+# slow corner. Over the corners a chain stage of buf_4 grows 2.42 times
+# from fast to slow, dlygate4sd3_1 2.36 times and buf_16 2.28 times, where
+# the partition's buf_16 tree grows 2.21 times (run 20 flat, and a chain of
+# each cell with 4 fF of wire a stage). Per ns of delay at the typical
+# corner dlygate4sd3_1 draws 13 uW, buf_4 59 uW and buf_16 290 uW, and
+# buf_16 chains drew 1.27 mW in run 19. The bulk of a chain is therefore
+# dlygate4sd3_1, and the rest is made up of buf_8, buf_4 and the smaller
+# delay cells to within about 0.03 ns.
 set chain_cells {sg13g2_dlygate4sd3_1 0.63 sg13g2_buf_8 0.103 sg13g2_buf_4 0.138
   sg13g2_dlygate4sd1_1 0.235 sg13g2_dlygate4sd2_1 0.319}
 
 # Latency from the partitions' pins to the top's flops' mean on global-route
-# parasitics, aimed at the slow corner and the least allowed at the fast
-# corner. Flat over both levels in run 20 a partition's flops arrive 1.860
-# ns after its pin at the slow corner and 0.829 ns at the fast one, and
-# global route read the top's flops 0.062 and 0.015 ns earlier than flat
-# timing did after routing. With the top's flops 0.06 ns ahead of the
-# partitions' at the slow corner, run 20's spreads give a flop skew of
-# about 0.54 ns there. Ahead by 0.10 ns at the fast corner, they take
-# 0.014 ns off the flops' mean, which the banks' lead must cover.
-set chain_trim_targets {slow 1.74 fast 0.71}
+# parasitics, once the early leaves are delayed, aimed at the slow corner
+# and the least allowed at the fast corner. Flat over both levels a
+# partition's flops arrive 1.860 ns after its pin at the slow corner and
+# 0.829 ns at the fast one (run 20 and copy K alike), and global route read
+# the top's flops 0.062 and 0.038 ns earlier than flat timing did after
+# routing at the slow corner, and 0.015 and 0.020 ns at the fast one. With
+# the top's flops 0.06 ns ahead of the partitions' at the slow corner, run
+# 20's spreads give a flop skew of about 0.54 ns there. Ahead by 0.10 ns at
+# the fast corner, they take 0.014 ns off the flops' mean, which the banks'
+# lead must cover.
+set chain_trim_targets {slow 1.75 fast 0.71}
 
 # Buffers resized after the builder, which takes buf_16 at every level of
 # this tree (run 19: 425 tree and delay buffers, 4.07 mW of the top's own
