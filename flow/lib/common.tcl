@@ -507,6 +507,21 @@ proc above_partition {inst} {
   return 0
 }
 
+# A net inside a delay chain: driven by a delay cell, or by a cell of the
+# chain that hangs a late subtree higher (tree_delay_*). Such a net takes no
+# further load. In copy K two subtrees hung on a tree_delay net, whose buf_4
+# then drove 0.23 ns of slew after routing, behind the latest flops of both
+# levels. A delay cell is weaker still (see rebuild_chain).
+proc chain_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set inst [$driver getInst]
+  return [expr {[string match sg13g2_dlygate* [[$inst getMaster] getName]] \
+    || [string match tree_delay_* [$inst getName]]}]
+}
+
 # Delay chains of the tree builder (delaybuf_*), each cell driving the next
 # alone, as lists from the first cell. Chains above a partition's clock pin
 # balance the partitions among themselves and are left out.
@@ -644,6 +659,19 @@ proc rebuild_chain {chain masters} {
       $cell swapMaster [[ord::get_db] findMaster $master]
     }
   }
+
+  # The cells go beside the last one, for the placer to legalize, so that
+  # only the tree buffer ahead of the chain drives a long wire. The builder
+  # spreads its chains along their route, and in copy L a dlygate4sd3_1 so
+  # placed drove 0.63 ns of slew at global route, which put 25 of the top's
+  # flops 1.0 ns late.
+  if {[llength $chain]} {
+    lassign [[lindex $chain end] getLocation] x y
+    foreach cell $chain {
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+    }
+  }
   return $chain
 }
 
@@ -681,7 +709,8 @@ proc shift_delay_chains {change estimate} {
       fail "delay chain at [[lindex $chain 0] getName] has no clock arrival"
       continue
     }
-    set again [chain_masters [expr {$wanted + $table - $slow}]]
+    # The table's error is corrected by up to 0.1 ns
+    set again [chain_masters [expr {$wanted + max(-0.1, min(0.1, $table - $slow))}]]
     if {$again ne $masters} {
       set chain [rebuild_chain $chain $again]
     }

@@ -364,12 +364,8 @@ proc advance_late_subtrees {limit} {
       if {$driver eq "NULL" || $net eq $parent || [llength [$net getITerms]] > 8} {
         continue
       }
-      # A net inside another subtree's chain is no hanging point. In copy K
-      # two subtrees hung on such nets, and the chain's buf_4 then drove
-      # 0.23 ns of slew after routing, behind the latest flops of both
-      # levels.
       set driver_inst [$driver getInst]
-      if {$driver_inst eq $inst || [string match tree_delay_* [$driver_inst getName]]} {
+      if {$driver_inst eq $inst || [chain_net $net]} {
         continue
       }
       lassign [$driver_inst getLocation] x y
@@ -482,7 +478,7 @@ proc attach_sram_clocks {} {
     set best_distance 1e30
     foreach net [tree_nets [$block findNet $root]] {
       set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || [llength [$net getITerms]] + [llength $entries] > 9} {
+      if {$driver eq "NULL" || [llength [$net getITerms]] + [llength $entries] > 9 || [chain_net $net]} {
         continue
       }
       set pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
@@ -551,7 +547,7 @@ proc branch_sram_clocks {buffer tries} {
     set candidates {}
     foreach net [tree_nets [$block findNet $root]] {
       set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || [llength [$net getITerms]] > 8} {
+      if {$driver eq "NULL" || [llength [$net getITerms]] > 8 || [chain_net $net]} {
         continue
       }
       set driver_pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]

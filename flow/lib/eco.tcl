@@ -223,7 +223,8 @@ proc retarget_sram_branches {apply} {
     set downstream [tree_nets $output]
     foreach net [concat [list $parent] [tree_nets [clock_root_net $parent]]] {
       set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ($net ne $parent && ($net in $downstream || [llength [$net getITerms]] > 8))} {
+      if {$driver eq "NULL" || ($net ne $parent && ($net in $downstream || [llength [$net getITerms]] > 8
+          || [chain_net $net]))} {
         continue
       }
       set macro_load 0
