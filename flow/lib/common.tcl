@@ -565,10 +565,21 @@ proc corner_arrivals {pin} {
   return [list $slow [expr {$fast * 1.05 / 0.95}]]
 }
 
-# Delay of a chain at the slow and fast corners, from the first cell's input
-# to the last one's output
+# Delay of a chain at the slow and fast corners, from the output that drives
+# its first cell to its last cell's output. The wire into the chain counts:
+# rebuilt beside its last cell, the chain leaves that wire to the tree buffer
+# ahead of it, and measured from the first cell's input, the rebuilt chains
+# of copies L to N kept the wire's delay on top of their aim (0.2 to 0.5 ns
+# behind the top's register tree in copy N).
 proc chain_delay {chain} {
-  set first [corner_arrivals [get_pins [[lindex $chain 0] getName]/A]]
+  set input [[[lindex $chain 0] findITerm A] getNet]
+  set driver [$input getFirstOutput]
+  if {$driver eq "NULL"} {
+    set start [get_pins [[lindex $chain 0] getName]/A]
+  } else {
+    set start [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  }
+  set first [corner_arrivals $start]
   set last [corner_arrivals [get_pins [[lindex $chain end] getName]/X]]
   if {![llength $first] || ![llength $last]} {
     return {}
@@ -675,14 +686,38 @@ proc rebuild_chain {chain masters} {
   return $chain
 }
 
+# The table delay of a chain built from chain_cells, or nothing for a chain
+# with other cells (the tree builder's)
+proc chain_table_delay {chain} {
+  set delay 0.0
+  foreach cell $chain {
+    set master [[$cell getMaster] getName]
+    if {![dict exists $::chain_cells $master]} {
+      return ""
+    }
+    set delay [expr {$delay + [dict get $::chain_cells $master]}]
+  }
+  return $delay
+}
+
 # Every chain's delay at the slow corner changed by the same amount (negative
-# to make it shorter). The chains are built from chain_cells, and once the
-# parasitics are estimated again each chain is built once more on what its
-# cells then measure, since a cell's delay in a chain differs a little from
-# the table's. The parasitics are estimated by the command given.
+# to make it shorter). A chain of the tree builder's cells is measured and
+# built from chain_cells, and once the parasitics are estimated again it is
+# built once more on what it then measures, since a cell's delay in a chain
+# differs a little from the table's and the wire into the chain comes on
+# top. A chain already built from chain_cells is changed by the table alone:
+# at global route the second measure read nets that were not routed again
+# yet, and in copy N it grew the chain ahead of the top's register tree by
+# 0.37 ns where the trim asked for 0.04 ns less. The parasitics are
+# estimated by the command given.
 proc shift_delay_chains {change estimate} {
   set plans {}
   foreach chain [delay_chains] {
+    set table [chain_table_delay $chain]
+    if {$table ne ""} {
+      lappend plans [list [rebuild_chain $chain [chain_masters [expr {$table + $change}]]] {} {}]
+      continue
+    }
     lassign [chain_delay $chain] slow fast
     if {$slow eq ""} {
       fail "delay chain at [[lindex $chain 0] getName] has no clock arrival"
@@ -700,19 +735,17 @@ proc shift_delay_chains {change estimate} {
     if {![llength $chain]} {
       continue
     }
-    set table 0.0
-    foreach master $masters {
-      set table [expr {$table + [dict get $::chain_cells $master]}]
-    }
-    lassign [chain_delay $chain] slow fast
-    if {$slow eq ""} {
-      fail "delay chain at [[lindex $chain 0] getName] has no clock arrival"
-      continue
-    }
-    # The table's error is corrected by up to 0.1 ns
-    set again [chain_masters [expr {$wanted + max(-0.1, min(0.1, $table - $slow))}]]
-    if {$again ne $masters} {
-      set chain [rebuild_chain $chain $again]
+    if {$wanted ne ""} {
+      set table [chain_table_delay $chain]
+      lassign [chain_delay $chain] slow fast
+      if {$slow eq ""} {
+        fail "delay chain at [[lindex $chain 0] getName] has no clock arrival"
+        continue
+      }
+      set again [chain_masters [expr {$wanted + $table - $slow}]]
+      if {$again ne $masters} {
+        set chain [rebuild_chain $chain $again]
+      }
     }
     incr count
     incr cells [llength $chain]

@@ -65,17 +65,16 @@ set partition_flop_latency_ns 1.53
 # Cells of the delay chains that lead to no partition, and of the chains
 # that hang late subtrees higher, with their delay as a chain stage at the
 # slow corner: as many of the first as fit and one to three of the others,
-# which give the last step of about 0.04 ns. Over the corners a chain
-# stage of buf_4 grows 2.42 times from fast to slow, buf_8 2.33 times,
-# dlygate4sd3_1 2.36 times and buf_16 2.28 times, where the partition's
-# buf_16 tree grows 2.21 times (run 20 flat, and a chain of each cell with
-# 4 fF of wire a stage). Per ns of delay at the typical corner buf_4 draws
-# 59 uW, dlygate4sd3_1 13 uW and buf_16 290 uW, and buf_16 chains drew
-# 1.27 mW in run 19. Chains of dlygate4sd3_1 (copies K to M) tracked no
-# better in place, and with them the tree stage moved the late subtrees so
-# that the top's own flops spread 0.73 ns at the slow corner (copy M), so
-# the chains keep run 20's buf_4.
-set chain_cells {sg13g2_buf_4 0.148 sg13g2_buf_8 0.11 sg13g2_buf_16 0.105}
+# which give the last step to within about 0.03 ns. Over the corners a
+# chain stage of buf_4 grows 2.42 times from fast to slow, dlygate4sd3_1
+# 2.36 times and buf_16 2.28 times, where the partition's buf_16 tree grows
+# 2.21 times (run 20 flat, and a chain of each cell with 4 fF of wire a
+# stage; in copy K's top 2.43, 2.31 and 2.33). Per ns of delay at the
+# typical corner dlygate4sd3_1 draws 13 uW, buf_4 59 uW and buf_16 290 uW,
+# and buf_16 chains drew 1.27 mW in run 19. The bulk of a chain is
+# therefore dlygate4sd3_1.
+set chain_cells {sg13g2_dlygate4sd3_1 0.63 sg13g2_buf_8 0.103 sg13g2_buf_4 0.138
+  sg13g2_dlygate4sd1_1 0.235 sg13g2_dlygate4sd2_1 0.319}
 
 # Latency from the partitions' pins to the top's flops' mean on global-route
 # parasitics, once the early leaves are delayed, aimed at the slow corner
