@@ -466,6 +466,10 @@ Records:
   the scaled extraction and the top's clock root, the gated RTL at the
   clock tree stage, the SRAM clock branches and the release run of 1.1
   that stopped in the top's ECO stage.
+* ``clock_margins.rst``: after run 20, the flop skew over both levels and
+  the banks' lead at the fast corner: the partition's ECO lead window, the
+  top's delay chains of ``dlygate4sd3_1`` and their trim at global route,
+  judged on copies K to O of run 20's build.
 * ``clock_gating.rst``: the clock gates of release 1.1, their bench,
   coverage and mutant results, the planted shut gates, and the independent
   review of the extra benches.
