@@ -13,7 +13,7 @@ top's own cells and table macros), with every sign-off timing figure still
 passing.
 
 Each change was judged on a copy of run 20's build folder under
-``/var/cache/lismore-mfi`` (copies K to M), rebuilt by ``make
+``/var/cache/lismore-mfi`` (copies K to O), rebuilt by ``make
 build/mfi_top/final.gds`` at 8 threads from a checkout of the changed flow
 whose ``build`` pointed at the copy. The make stamps reran every stage
 whose inputs changed. A change in ``flow/lib`` reruns the partition too,
@@ -242,18 +242,146 @@ alone. Copies L to N thus also cannot tell whether ``dlygate4sd3_1`` or
 ``buf_4`` chains give the better tree, and copy O goes back to
 ``dlygate4sd3_1``.
 
-Release 1.2
------------
+Copy O
+------
 
-Release 1.2 takes copy K's flow: run 21, its release run from a clean
-checkout, came out as copy K, with flop skew 0.656 / 0.350 / 0.227 ns at the
-slow, typical and fast corners, SRAM lead 0.058 to 0.205 ns (slow) and
-0.063 to 0.142 ns (fast), and the top's own power 4.62 mW. The lead goal is
-met and the skew goal of 0.60 ns is missed at the slow corner. Copies L, M
-and N each failed on the flow's own reports, so the skew goal is released as
-a listed miss, with copy K's 0.656 ns as its best figure. Copy K's trees
-were kept rather than 1.1's because they meet the lead goal, which 1.1's
-missed by 0.018 ns at the fast corner, and lower the skew, for 0.14 mW more
-in the top. The flow changes of copies L to N are not in release 1.2.
-Copy O was still running on its copy when release 1.2 was made, and its
-figures are not recorded here.
+Changes: a chain is measured from the output that drives it, a chain
+already built of the chain cells is changed by their table delays alone,
+and the chains are ``dlygate4sd3_1`` again. The top's ECO window for the
+table macros stays as in copy N. The partition is copy K's (the same final
+netlist).
+
+The tree stage moved no late subtree this time, and global route evened the
+top's flops out to 0.256 ns before trimming the chains::
+
+   Groute: 152 early leaf nets delayed
+   Groute: latency to the top's flops 1.709 ns slow, 0.714 ns fast; chains changed by 0.041 ns (fast 0.018 ns)
+   Groute: 6 chains of 16 cells, latency to the top's flops 1.756 ns slow, 0.729 ns fast
+
+After routing the top's own flops spread 0.421 ns at the slow corner (run
+20: 0.538 ns) and sat 0.073 ns ahead of the partitions' there and 0.088 ns
+ahead at the fast corner. Flat over both levels on the sign-off's
+extraction::
+
+   level    kind    pins     min     max    mean       (slow)
+   top      flop    1203   2.680   3.101   2.909
+   u_part1  flop    1836   2.761   3.178   2.994
+   u_part1  sram       4   2.807   2.829   2.819
+   insertion 3.178, flop skew 0.498, SRAM lead 0.110 to 0.191 (mean 0.163), all sinks within 0.498
+
+The top's flops grow 2.32 times from the fast corner to the slow one (run
+20: 2.36), a partition's 2.24 times. The ECO stage at the top moved the
+first table macro's branch (lead 0.270 ns on the top's flops) and ended at
+setup +0.233 ns and hold +0.068 ns.
+
+Results
+-------
+
+Flat figures are from ``scripts/flat_timing.sh`` on each build (run 20:
+the release run's own check for the sign-off's extraction, and a run with
+``RUN_DIR`` at run 20's build for the flow's). Power is from ``signoff run
+... --only power``: the partition's own figure, and the top's own cells and
+table macros. The top's power check counted the partitions at nothing,
+because their ``--only`` run is no whole run that says PASS, so its figure
+is the top's own; on run 20's sign-off run the same sum over the top's
+instances gives the 4.477 mW of the whole block less four partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Change
+     - Top's own power (mW)
+     - Flop skew slow / typical / fast, flow's extraction (ns)
+     - Same, sign-off's extraction (ns)
+     - SRAM lead slow / fast, sign-off's extraction (ns)
+     - Result
+   * - run 20
+     - release 1.1
+     - 4.477
+     - 0.631 / 0.332 / 0.243
+     - 0.675 / 0.332 / 0.233
+     - 0.055 to 0.241 / 0.012 to 0.154
+     - skew and lead short of the aim
+   * - copy K
+     - banks' lead window, chains of ``dlygate4sd3_1``, trim at global
+       route
+     - 4.622
+     - 0.639 / 0.350 / 0.248
+     - 0.656 / 0.350 / 0.227
+     - 0.058 to 0.205 / 0.063 to 0.142
+     - skew fails at the slow corner
+   * - copy L
+     - trim after the early leaves, late subtrees through chain cells
+     - 4.618
+     - 1.349 / 0.791 / 0.523
+     - 1.419 / 0.791 / 0.500
+     - 0.152 to 0.180 / 0.053 to 0.126
+     - fails: a spread chain of delay cells
+   * - copy M
+     - chains beside their last cell, no load on chain nets
+     - 4.552
+     - 0.731 / 0.470 / 0.353
+     - 0.780 / 0.470 / 0.336
+     - 0.144 to 0.318 / 0.056 to 0.194
+     - fails: skew, a table macro leads by 0.318 ns
+   * - copy N
+     - ``buf_4`` chains, top's ECO window lowered
+     - not measured
+     - not run (1.114 ns on the top's own flops in the flow)
+     - not run
+     - not run
+     - fails in the flow
+   * - copy O
+     - chains measured from their driver, changed by table at global
+       route
+     - 4.461
+     - 0.488 / 0.362 / 0.308
+     - 0.498 / 0.362 / 0.298
+     - 0.110 to 0.191 / 0.056 to 0.140
+     - every aim met
+
+On copy O the partition draws 9.552 mW (run 20: 9.533 mW, goal 15.0 mW),
+and the whole block 42.67 mW (4.461 mW and four partitions; goal 65.0 mW).
+``signoff run ... --only slack,clocks,electrical`` passed at both levels:
+partition setup +0.496 ns and hold +0.090 ns (run 20: +0.524 and +0.090),
+top +0.373 and +0.093 ns (run 20: +0.242 and +0.095). Flat over both
+levels the setup slack is +0.136 ns and the hold slack +0.052 ns (run 20:
++0.131 and +0.058), and hold buffers take 3.82% of the top's cell area
+(run 20: 3.51%). The partition's four banks cost three ``buf_8`` at the
+macros' clock pins, 0.019 mW a partition.
+
+What was not checked
+--------------------
+
+Copy O has not been through the whole sign-off command (DRC, LVS, antenna,
+IR drop, the bench and mutant checks, levels and the planted faults), nor
+the project's own checks other than flat timing (scan shift and BIST on
+the assembled netlists, static IR drop with BIST activity, the strict
+antenna deck, the broadcast and read-data traces). The next release run
+makes them. No power breakdown by class was written for it.
+
+The targets of the global route trim come from two builds (run 20 and copy
+K), and the drift from global route to flat timing differed between them
+by 0.024 ns at the slow corner. The top's spread after routing depends on
+how the tree stage hangs late subtrees on placement estimates: copy O
+moved none, run 20 and copies K and M moved 6 to 15, and their top's flops
+spread 0.54 to 0.73 ns. The partition's flop skew inside itself (0.42 ns at
+the slow corner) is the largest share of the skew over both levels and was
+not changed. The leads of the four banks still rest on one routed
+database: the ECO's moves landed within 0.03 ns of their estimates here,
+where run 15's landed within 0.09 ns.
+
+Release 1.2 and copy O
+----------------------
+
+Run 21, the release run of 1.2 from a clean checkout of commit 4fee5de,
+took copy K's flow and came out as copy K: flop skew 0.656 / 0.350 /
+0.227 ns, SRAM lead 0.058 to 0.205 ns (slow) and 0.063 to 0.142 ns (fast),
+and the top's own power 4.62 mW. Copy O finished after run 21 had ended,
+and it meets every goal on its copy. Its flow is committed after the
+release candidate, so the flow of ``main`` is copy O's and not that of run
+21. Copy O has had flat timing, the sign-off's parasitics, power, slack,
+clocks and electrical checks only. The whole sign-off, the other own checks
+and the scan test on its netlists wait for the next release run from a
+clean checkout.

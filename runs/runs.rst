@@ -492,6 +492,10 @@ Records:
   the scaled extraction and the top's clock root, the gated RTL at the
   clock tree stage, the SRAM clock branches and the release run of 1.1
   that stopped in the top's ECO stage.
+* ``clock_margins.rst``: after run 20, the flop skew over both levels and
+  the banks' lead at the fast corner: the partition's ECO lead window, the
+  top's delay chains of ``dlygate4sd3_1`` and their trim at global route,
+  judged on copies K to O of run 20's build.
 * ``clock_gating.rst``: the clock gates of release 1.1, their bench,
   coverage and mutant results, the planted shut gates, and the independent
   review of the extra benches.
@@ -525,8 +529,6 @@ Records:
   netlists, with the generator's time and memory.
 * ``scan_patterns.rst``: the STIL file and its simulation on run 20's
   netlists, the fault sample and the planted faults.
-* ``clock_margins.rst``: copies K to M of run 20's build, the clock trees
-  of release 1.2.
 * ``clock_gating.rst``: the clock gates of release 1.1 on the RTL, with the
   bench, coverage, mutant and fault runs that checked them. No flow run
   was made on it.

@@ -507,6 +507,21 @@ proc above_partition {inst} {
   return 0
 }
 
+# A net inside a delay chain: driven by a delay cell, or by a cell of the
+# chain that hangs a late subtree higher (tree_delay_*). Such a net takes no
+# further load. In copy K two subtrees hung on a tree_delay net, whose buf_4
+# then drove 0.23 ns of slew after routing, behind the latest flops of both
+# levels. A delay cell is weaker still (see rebuild_chain).
+proc chain_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set inst [$driver getInst]
+  return [expr {[string match sg13g2_dlygate* [[$inst getMaster] getName]] \
+    || [string match tree_delay_* [$inst getName]]}]
+}
+
 # Delay chains of the tree builder (delaybuf_*), each cell driving the next
 # alone, as lists from the first cell. Chains above a partition's clock pin
 # balance the partitions among themselves and are left out.
@@ -550,10 +565,21 @@ proc corner_arrivals {pin} {
   return [list $slow [expr {$fast * 1.05 / 0.95}]]
 }
 
-# Delay of a chain at the slow and fast corners, from the first cell's input
-# to the last one's output
+# Delay of a chain at the slow and fast corners, from the output that drives
+# its first cell to its last cell's output. The wire into the chain counts:
+# rebuilt beside its last cell, the chain leaves that wire to the tree buffer
+# ahead of it, and measured from the first cell's input, the rebuilt chains
+# of copies L to N kept the wire's delay on top of their aim (0.2 to 0.5 ns
+# behind the top's register tree in copy N).
 proc chain_delay {chain} {
-  set first [corner_arrivals [get_pins [[lindex $chain 0] getName]/A]]
+  set input [[[lindex $chain 0] findITerm A] getNet]
+  set driver [$input getFirstOutput]
+  if {$driver eq "NULL"} {
+    set start [get_pins [[lindex $chain 0] getName]/A]
+  } else {
+    set start [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  }
+  set first [corner_arrivals $start]
   set last [corner_arrivals [get_pins [[lindex $chain end] getName]/X]]
   if {![llength $first] || ![llength $last]} {
     return {}
@@ -644,17 +670,54 @@ proc rebuild_chain {chain masters} {
       $cell swapMaster [[ord::get_db] findMaster $master]
     }
   }
+
+  # The cells go beside the last one, for the placer to legalize, so that
+  # only the tree buffer ahead of the chain drives a long wire. The builder
+  # spreads its chains along their route, and in copy L a dlygate4sd3_1 so
+  # placed drove 0.63 ns of slew at global route, which put 25 of the top's
+  # flops 1.0 ns late.
+  if {[llength $chain]} {
+    lassign [[lindex $chain end] getLocation] x y
+    foreach cell $chain {
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+    }
+  }
   return $chain
 }
 
+# The table delay of a chain built from chain_cells, or nothing for a chain
+# with other cells (the tree builder's)
+proc chain_table_delay {chain} {
+  set delay 0.0
+  foreach cell $chain {
+    set master [[$cell getMaster] getName]
+    if {![dict exists $::chain_cells $master]} {
+      return ""
+    }
+    set delay [expr {$delay + [dict get $::chain_cells $master]}]
+  }
+  return $delay
+}
+
 # Every chain's delay at the slow corner changed by the same amount (negative
-# to make it shorter). The chains are built from chain_cells, and once the
-# parasitics are estimated again each chain is built once more on what its
-# cells then measure, since a cell's delay in a chain differs a little from
-# the table's. The parasitics are estimated by the command given.
+# to make it shorter). A chain of the tree builder's cells is measured and
+# built from chain_cells, and once the parasitics are estimated again it is
+# built once more on what it then measures, since a cell's delay in a chain
+# differs a little from the table's and the wire into the chain comes on
+# top. A chain already built from chain_cells is changed by the table alone:
+# at global route the second measure read nets that were not routed again
+# yet, and in copy N it grew the chain ahead of the top's register tree by
+# 0.37 ns where the trim asked for 0.04 ns less. The parasitics are
+# estimated by the command given.
 proc shift_delay_chains {change estimate} {
   set plans {}
   foreach chain [delay_chains] {
+    set table [chain_table_delay $chain]
+    if {$table ne ""} {
+      lappend plans [list [rebuild_chain $chain [chain_masters [expr {$table + $change}]]] {} {}]
+      continue
+    }
     lassign [chain_delay $chain] slow fast
     if {$slow eq ""} {
       fail "delay chain at [[lindex $chain 0] getName] has no clock arrival"
@@ -672,18 +735,17 @@ proc shift_delay_chains {change estimate} {
     if {![llength $chain]} {
       continue
     }
-    set table 0.0
-    foreach master $masters {
-      set table [expr {$table + [dict get $::chain_cells $master]}]
-    }
-    lassign [chain_delay $chain] slow fast
-    if {$slow eq ""} {
-      fail "delay chain at [[lindex $chain 0] getName] has no clock arrival"
-      continue
-    }
-    set again [chain_masters [expr {$wanted + $table - $slow}]]
-    if {$again ne $masters} {
-      set chain [rebuild_chain $chain $again]
+    if {$wanted ne ""} {
+      set table [chain_table_delay $chain]
+      lassign [chain_delay $chain] slow fast
+      if {$slow eq ""} {
+        fail "delay chain at [[lindex $chain 0] getName] has no clock arrival"
+        continue
+      }
+      set again [chain_masters [expr {$wanted + $table - $slow}]]
+      if {$again ne $masters} {
+        set chain [rebuild_chain $chain $again]
+      }
     }
     incr count
     incr cells [llength $chain]
