@@ -12,7 +12,7 @@ budgets in the *Specification of lismore-mfi*. These notes collect what the
 chip around the block must provide and what it can rely on.
 
 The clock arrivals at every sink and the test section come from run 21,
-the release run of 1.2 (commit 4fee5de, released as cc9c1d8), which rebuilt
+the first release run of 1.2 (commit 4fee5de, release candidate cc9c1d8), which rebuilt
 both clock trees and added the capture mode and the stuck-at patterns. Its
 sign-off figures are in the README and *Runs*. Other measured figures come
 from run 20, the release run of 1.1: ``make signoff
@@ -1116,7 +1116,7 @@ partitions' ``rst_n``. The check prints a line for each level, mode and
 corner and ends with ``views_check: PASS`` or ``views_check: FAIL`` and the
 first reason.
 
-On the views of run 21 (release 1.2), written by ``make views RUN=21`` on
+On the views of run 21 (release candidate of 1.2), written by ``make views RUN=21`` on
 a clean checkout of commit cc9c1d8, the check passes with the capture mode
 and the STIL file among what it reads:
 

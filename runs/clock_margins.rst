@@ -375,7 +375,7 @@ where run 15's landed within 0.09 ns.
 Release 1.2 and copy O
 ----------------------
 
-Run 21, the release run of 1.2 from a clean checkout of commit 4fee5de,
+Run 21, the first release run of 1.2 from a clean checkout of commit 4fee5de,
 took copy K's flow and came out as copy K: flop skew 0.656 / 0.350 /
 0.227 ns, SRAM lead 0.058 to 0.205 ns (slow) and 0.063 to 0.142 ns (fast),
 and the top's own power 4.62 mW. Copy O finished after run 21 had ended,

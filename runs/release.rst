@@ -1,8 +1,8 @@
 Release runs
 ============
 
-Run 21: the release run of 1.2
-------------------------------
+Run 21: the first release run of 1.2
+------------------------------------
 
 1. A clean checkout of commit 4fee5de, with ``build/`` a link to an empty
    folder and an empty HOME, ``make tools`` (quaigh 0.0.6 and the grader,
@@ -25,7 +25,7 @@ Run 21: the release run of 1.2
    Commit cc9c1d8 then took run 21's map and ``signoff.csv``, neither of
    which any flow stage reads, and on a clean checkout of it ``make views
    RUN=21`` ("views_manifest: PASS 45 views of run 21, commit cc9c1d8") and ``make check-views`` ("views_check: PASS 46 files of build/views read, every mode of mfi_part and mfi_top timed at the slow, typical, fast corners"). Commit
-   cc9c1d8 is release 1.2.
+   cc9c1d8 is the release candidate of 1.2.
 4. ``make pictures RUN=21``, ``make flat-excerpt RUN=21`` and
    ``make pin-table RUN=21`` on a third checkout of the same commit and build.
 

@@ -436,7 +436,7 @@ routing.
    * - 21
      - 4fee5de
      - mfi_part
-     - release run of 1.2 from a clean checkout: banks moved on their clock
+     - first release run of 1.2 from a clean checkout: banks moved on their clock
        branches by the ECO when short of fast-corner lead (copy K), whole
        and release sign-off SIGNOFF PASS with the capture mode, power
        9.55 mW
@@ -452,7 +452,7 @@ routing.
      - delay chains of delay cells, trimmed again at global route (copy K);
        whole and release sign-off SIGNOFF PASS with the capture mode, power
        42.83 mW (own 4.62 mW), flat flop skew 0.656 ns, stuck-at test
-       coverage 95.81% with 1,130 patterns; release 1.2
+       coverage 95.81% with 1,130 patterns; release candidate of 1.2
      - +0.269
      - 0
      - +0.064
@@ -510,7 +510,7 @@ Records:
   run 19 beside release 1.0, written by ``scripts/power_compare.py``.
 * ``power_breakdown_1.0.rst``: the power of run 13 (release 1.0 rebuilt)
   by class and unit, written by ``scripts/power_breakdown.py``.
-* ``release.rst``: run 21, the release run of 1.2, run 20, the release run
+* ``release.rst``: run 21, the first release run of 1.2, run 20, the release run
   of 1.1, and runs 11 and 12, the
   release runs of 1.0, each from a clean checkout, with their release
   sign-off runs and hand-off views.

@@ -17,20 +17,24 @@ purple, table macros orange, frame banks blue.
 
 ## Release 1.2
 
-Release 1.2 is commit cc9c1d8, whose flow inputs are those of commit
-4fee5de. Run 21, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
-of 4fee5de with an empty build folder and HOME, ended with exit status 0:
-SIGNOFF PASS at both levels with the capture mode bound, and every own check
-passed, the stuck-at pipeline and the pattern simulation among them. The
-release sign-off runs (`signoff run --release`) passed at both levels
-(`runs/release.rst`, section "Run 21"). Commit cc9c1d8 adds documents, a
-refactor of `scripts/stil_write.py` that writes the same file from run 21's
-patterns, and run 21's scan chain map and recorded figures, and its clean
-checkout wrote the hand-off views. `signoff/pending` is empty. Later
-commits change records and documents only.
-Release 1.1 is commit 9b9b3da (run 20) and release 1.0 commit 5609ade
-(run 12). The repository holds no tags, so releases are named by their
-commits.
+The release candidate of 1.2 is commit cc9c1d8, whose flow inputs are those
+of commit 4fee5de. Run 21, `make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of 4fee5de with an empty build folder and HOME, ended with exit
+status 0: SIGNOFF PASS at both levels with the capture mode bound, and
+every own check passed, the stuck-at pipeline and the pattern simulation
+among them. The release sign-off runs (`signoff run --release`) passed at
+both levels (`runs/release.rst`, section "Run 21"). Commit cc9c1d8 adds
+documents, a refactor of `scripts/stil_write.py` that writes the same file
+from run 21's patterns, and run 21's scan chain map and recorded figures,
+and its clean checkout wrote the hand-off views. `signoff/pending` is empty.
+
+Run 21 missed one goal of 1.2, the flop skew at the slow corner. Copy O of
+the clock trees, which finished after run 21, meets every clock goal on a
+copy of run 20's build, and commit 3fcf69d put its flow on `main`. So the
+flow of `main` is no longer that of run 21, and 1.2 is released only after
+a release run of it from a clean checkout. Release 1.1 is commit 9b9b3da
+(run 20) and release 1.0 commit 5609ade (run 12). The repository holds no
+tags, so releases are named by their commits.
 
 Release 1.2 adds what a chip's test engineer needs from the ten scan chains,
 and takes back part of the clock margin that 1.1 spent:
@@ -54,23 +58,21 @@ and takes back part of the clock margin that 1.1 spent:
 |---|---|---|---|
 | Stuck-at test coverage, whole block | at least 95% | 95.81% (fault coverage 91.74%), 1,130 patterns | met |
 | Patterns simulated on the routed netlists | no mismatch, every sampled fault caught | 4 serial and 1,126 direct-load patterns after the chain test, 0 mismatches; 240 of 240 sampled faults caught | met |
-| Flat flop skew at every corner | at most 0.60 ns | 0.656 / 0.350 / 0.227 ns (slow / typical / fast) | missed at the slow corner, listed miss after four attempts |
+| Flat flop skew at every corner | at most 0.60 ns | 0.656 / 0.350 / 0.227 ns (slow / typical / fast) | missed at the slow corner; met by copy O (0.498 ns), not yet in a release run |
 | Macro clock lead at the slow and fast corners | at least 0.03 ns | 0.058 to 0.205 ns and 0.063 to 0.142 ns | met |
 | Power of release 1.1 | 15.0 / 65.0 / 5.0 mW | 9.55 / 42.83 / 4.62 mW (partition / block / top's own) | met |
 
-The skew goal is a listed miss. Four attempts on copies of run 20's build
-(`runs/clock_margins.rst`) missed it: copy K took the slow-corner skew from
-0.675 to 0.656 ns and every macro's lead over 0.03 ns, and copies L, M and N,
-which reworked the top's delay chains and their trim, failed on the flow's
-own reports: a flop skew of 1.361 ns (L), a table macro 0.318 ns ahead of
-the flops' mean, over the 0.3 ns limit (M), and the top's flops spread over
-1.114 ns (N). What
-limits it: no cell that is cheap to run tracks the partition's `buf_16` tree
-over the corners, so the top's flops sit after the partitions' at the slow
-corner and before them at the fast one, and the trim that moves them
-changes the chain lengths it measures. Release 1.2 keeps copy K's trees
-rather than 1.1's, because they meet the lead goal that 1.1 missed and
-lower the skew at the slow corner, for 0.14 mW more in the top.
+The skew goal is missed in run 21, which took copy K of the clock trees:
+copy K lowered the slow-corner skew from 0.675 to 0.656 ns and put every
+macro's lead over 0.03 ns. Copies L, M and N failed on the flow's own
+reports, partly through two faults in the chain step (a chain measured from
+its first cell's input, and a second measure on nets that the incremental
+route had not routed again). Copy O fixed both, and on its copy (flat, the
+sign-off's extraction) it gives a flop skew of 0.498 / 0.362 / 0.298 ns,
+an SRAM lead of 0.110 to 0.191 ns (slow) and 0.056 to 0.140 ns (fast), and
+the top's own power 4.461 mW, with the sign-off's slack, clocks and
+electrical checks passing at both levels (`runs/clock_margins.rst`). The
+whole sign-off, the other own checks and the scan test have not run on it.
 
 | Level | Release sign-off of run 21 | Power, workload (sign-off `power`) | Setup / hold (sign-off) |
 |---|---|---|---|
@@ -136,7 +138,7 @@ of 1.0, and of run 20):
 
 ## Targets and results
 
-| Target | Specification | Measured (run 21, release 1.2) | Source |
+| Target | Specification | Measured (run 21, release candidate of 1.2) | Source |
 |---|---|---|---|
 | Core clock, every mode and corner | 10 ns | mfi_part: setup +0.496 ns, hold +0.090 ns (sign-off). mfi_top: setup +0.410 ns, hold +0.091 ns (sign-off). Flat over both levels on the sign-off's parasitics: setup +0.136 ns, hold +0.047 ns | sign-off `slack`, `scripts/flat_timing.sh` |
 | Power under the functional workload (release 1.1) | at most 15.0 mW a partition, 65.0 mW the whole block, 5.0 mW the top's own cells and table macros | 9.55 mW, 42.83 mW, 4.62 mW (block less four partitions) | sign-off `power` and `goals`, `scripts/power_breakdown.py` |
@@ -194,7 +196,7 @@ bench models of the SRAM macros that hold the datasheet's access rules and
 plant faults for BIST), the constraints of every mode and level, capture
 included, the flow of both levels to routed GDS with an ECO stage on the
 routed database, and the scan test (stuck-at patterns, their coverage and
-their simulation). Run 21, the release run of 1.2 from a clean checkout, is
+their simulation). Run 21, the first release run of 1.2 from a clean checkout, is
 signed off at both levels: the whole sign-off runs end SIGNOFF PASS for
 `mfi_part` (30 checks) and `mfi_top` (31 checks, all eleven planted faults
 shown), the release runs SIGNOFF PASS with 31 and 32 checks, and
@@ -221,9 +223,11 @@ nets routed again (`runs/closure10.rst`).
 
 Open:
 
-* The clock skew goal of release 1.2 (0.60 ns at every corner) is a listed
-  miss: run 21 has 0.656 ns at the slow corner, the best of four attempts
-  on copies (`runs/clock_margins.rst`).
+* The clock skew goal of release 1.2 (0.60 ns at every corner): run 21
+  has 0.656 ns at the slow corner. Copy O meets it on a copy, and its flow
+  is on `main` (commit 3fcf69d), but it has not had a release run: the whole
+  sign-off, the own checks and the scan test wait for one from a clean
+  checkout (`runs/clock_margins.rst`).
 * Partition mutant 8 (the reset synchronizer's `test_mode` stuck at 0)
   still survives the main bench, which cannot see it at the ports (the
   first load word reaches a partition on the edge on which its delayed
