@@ -197,8 +197,6 @@ module mfi_top_apb (
       armed_q <= 1'b0;
       ack_q <= 1'b0;
       busy_q <= 1'b0;
-      core_error_q <= 1'b0;
-      core_rdata_q <= '0;
       bist_start_q <= 1'b0;
     end else begin
       alive_q <= 1'b1;
@@ -215,21 +213,11 @@ module mfi_top_apb (
       if (start && hold_table) begin
         if (flush) begin
           ack_q <= 1'b1;
-          core_error_q <= 1'b1;
-          core_rdata_q <= '0;
         end else begin
           busy_q <= 1'b1;
         end
       end else if (start) begin
         ack_q <= 1'b1;
-        core_error_q <= 1'b0;
-        core_rdata_q <= '0;
-        if (!hold_write_q && (hold_word == 2'd2)) begin
-          core_rdata_q <= status;
-        end
-        if (!hold_write_q && (hold_word == 2'd3)) begin
-          core_rdata_q <= {14'd0, bist_fail};
-        end
         if (hold_write_q && (hold_word == 2'd1) && hold_strb_q[0] && hold_wdata_q[0]) begin
           bist_start_q <= 1'b1;
         end
@@ -238,9 +226,36 @@ module mfi_top_apb (
       if (busy_q && (access_done || access_error)) begin
         busy_q <= 1'b0;
         ack_q <= 1'b1;
-        core_error_q <= access_error;
-        core_rdata_q <= (access_error || hold_write_q) ? 32'd0 : access_rdata;
       end
+    end
+  end
+
+  // Held response. The APB side reads it after the synchronized acknowledge,
+  // which still shows a core reset's acknowledge for up to two pclk edges,
+  // so the core reset leaves it as it is. It is loaded only when the core
+  // performs an access, and after a reset the core performs none until it
+  // has seen the request low, so an acknowledged response stays until APB
+  // has taken it.
+  always_ff @(posedge clk) begin
+    if (start && hold_table) begin
+      if (flush) begin
+        core_error_q <= 1'b1;
+        core_rdata_q <= '0;
+      end
+    end else if (start) begin
+      core_error_q <= 1'b0;
+      core_rdata_q <= '0;
+      if (!hold_write_q && (hold_word == 2'd2)) begin
+        core_rdata_q <= status;
+      end
+      if (!hold_write_q && (hold_word == 2'd3)) begin
+        core_rdata_q <= {14'd0, bist_fail};
+      end
+    end
+
+    if (busy_q && (access_done || access_error)) begin
+      core_error_q <= access_error;
+      core_rdata_q <= (access_error || hold_write_q) ? 32'd0 : access_rdata;
     end
   end
 

@@ -7,6 +7,15 @@
 // The BIST collar drives the macros' own BIST ports from the broadcast
 // command and checks read data in the capture register, which is shared
 // with the functional reads and takes A_DOUT with no logic in between.
+//
+// The macros keep their contents through a core reset, so every register
+// that drives a macro pin changes only on a clk edge: the enables, the read
+// address and the collar's command registers take the core reset on an
+// edge, and the write's address, data and mask take no reset. A write is
+// issued in two steps. Its fields are loaded first, and the write enable
+// rises on a later edge. A core reset that falls while the fields load has
+// reached the write enable's reset by then, and one that falls later finds
+// the fields held, so a write reaches the macro whole or not at all.
 module mfi_top_table (
   input  logic         clk,
   input  logic         rst_n,
@@ -38,12 +47,18 @@ module mfi_top_table (
   logic        pending_q;
   logic        waiting;
   logic        issue;
-  logic [1:0]  men_q;
-  logic        wen_q;
+  logic        commit;
+  logic [1:0]  read_men_q;
   logic        ren_q;
-  logic [7:0]  addr_q;
+  logic [7:0]  read_addr_q;
+  logic        write_ready_q;
+  logic        wen_q;
+  logic [1:0]  write_men_q;
+  logic [7:0]  write_addr_q;
   logic [31:0] din_q;
   logic [7:0]  mask_q;
+  logic [1:0]  men;
+  logic [7:0]  addr;
   logic [63:0] din;
   logic [63:0] mask;
   logic        access_clk;
@@ -72,7 +87,7 @@ module mfi_top_table (
   // Access slot
   assign waiting = access_start || pending_q;
   assign issue = waiting && !seq_read && !flush;
-  assign access_error = waiting && flush;
+  assign access_error = (waiting || write_ready_q) && flush;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -82,36 +97,49 @@ module mfi_top_table (
     end
   end
 
-  // Functional port registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Read port registers: sequencer reads and APB reads
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      men_q <= '0;
-      wen_q <= 1'b0;
+      read_men_q <= '0;
       ren_q <= 1'b0;
-      addr_q <= '0;
+      read_addr_q <= '0;
+    end else if (seq_read) begin
+      read_men_q <= 2'b11;
+      ren_q <= 1'b1;
+      read_addr_q <= seq_addr;
+    end else if (issue && !access_write) begin
+      read_men_q <= {access_frame[1], !access_frame[1]};
+      ren_q <= 1'b1;
+      read_addr_q <= access_addr;
     end else begin
-      if (seq_read) begin
-        men_q <= 2'b11;
-        wen_q <= 1'b0;
-        ren_q <= 1'b1;
-        addr_q <= seq_addr;
-      end else if (issue) begin
-        men_q <= {access_frame[1], !access_frame[1]};
-        wen_q <= access_write;
-        ren_q <= !access_write;
-        addr_q <= access_addr;
-      end else begin
-        men_q <= '0;
-        wen_q <= 1'b0;
-        ren_q <= 1'b0;
+      read_men_q <= '0;
+      ren_q <= 1'b0;
+    end
+  end
+
+  // Write enable. An issued write waits in write_ready_q for the first cycle
+  // without a sequencer read, at the earliest the next one.
+  assign commit = write_ready_q && !seq_read && !flush;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ready_q <= 1'b0;
+      wen_q <= 1'b0;
+    end else begin
+      wen_q <= commit;
+      if (issue && access_write) begin
+        write_ready_q <= 1'b1;
+      end else if (commit || flush) begin
+        write_ready_q <= 1'b0;
       end
     end
   end
 
-  // Write data and mask
+  // Write fields
   // They are clocked only while an access waits, and take its fields on
-  // every such edge. An access that waits behind a sequencer read loads
-  // them early, which the macros ignore because that cycle is a read.
+  // every such edge, so they hold from the write's issue to its end. An
+  // access that waits behind a sequencer read loads them early, and a read
+  // loads them without use.
   mfi_clock_gate u_access_gate (
     .clk(clk),
     .enable(waiting),
@@ -119,15 +147,15 @@ module mfi_top_table (
     .gated_clk(access_clk)
   );
 
-  always_ff @(posedge access_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      din_q <= '0;
-      mask_q <= '0;
-    end else begin
-      din_q <= access_wdata;
-      mask_q <= access_frame[0] ? {access_strb, 4'b0000} : {4'b0000, access_strb};
-    end
+  always_ff @(posedge access_clk) begin
+    write_men_q <= {access_frame[1], !access_frame[1]};
+    write_addr_q <= access_addr;
+    din_q <= access_wdata;
+    mask_q <= access_frame[0] ? {access_strb, 4'b0000} : {4'b0000, access_strb};
   end
+
+  assign men = wen_q ? write_men_q : read_men_q;
+  assign addr = wen_q ? write_addr_q : read_addr_q;
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
@@ -142,7 +170,7 @@ module mfi_top_table (
       write_done_q <= 1'b0;
       read_q <= '0;
     end else begin
-      write_done_q <= issue && access_write;
+      write_done_q <= commit;
       read_q <= {read_q[1:0], issue && !access_write};
     end
   end
@@ -151,8 +179,8 @@ module mfi_top_table (
   // The access fields are held until the access completes
   assign access_rdata = captured[access_frame[1]][32 * access_frame[0] +: 32];
 
-  // Collar command registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Collar command registers, driving the macros' BIST pins
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_en_q <= 1'b0;
       bist_men_q <= 1'b0;
@@ -182,10 +210,10 @@ module mfi_top_table (
   for (genvar m = 0; m < 2; m++) begin : g_macro
     mfi_sram_256x64 u_macro (
       .clk(clk),
-      .men(men_q[m]),
+      .men(men[m]),
       .wen(wen_q),
-      .ren(ren_q),
-      .addr(addr_q),
+      .ren(ren_q && !wen_q),
+      .addr(addr),
       .din(din),
       .bm(mask),
       .dout(dout[m]),
@@ -222,8 +250,8 @@ module mfi_top_table (
     if (!rst_n) begin
       capture_en_q <= '0;
     end else begin
-      capture_en_q[0] <= (men_q[0] && ren_q) || (bist_men_q && bist_ren_q);
-      capture_en_q[1] <= (men_q[1] && ren_q) || (bist_men_q && bist_ren_q);
+      capture_en_q[0] <= (read_men_q[0] && ren_q && !wen_q) || (bist_men_q && bist_ren_q);
+      capture_en_q[1] <= (read_men_q[1] && ren_q && !wen_q) || (bist_men_q && bist_ren_q);
     end
   end
 
