@@ -251,15 +251,12 @@ may be applied alone at any time.
      - What the other domain sees
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - every core flop on both levels, so the window in progress, the
-       undelivered results, ``STATUS``, ``BIST_FAIL`` and a BIST run. The
+     - the state of the core on both levels (the window in progress, the
+       undelivered results, ``STATUS``, ``BIST_FAIL`` and a BIST run). The
        macros keep their contents, the table included
-     - An APB access to a core register or the table that is open when
-       ``rst_n`` falls completes within four ``pclk`` cycles, normally if the
-       core had already carried it out and otherwise with ``pslverr``. One
-       that starts after the core has been in reset for four ``pclk`` cycles
-       completes in its first access cycle with ``pslverr``. ``ID`` and
-       unmapped addresses answer as usual
+     - APB accesses to the core registers and the table that are open at
+       the fall end as the interface's section "Resets" gives, some with
+       ``pslverr``. ``ID`` and unmapped addresses answer as usual
    * - ``presetn``
      - 4 ``pclk`` cycles
      - the APB slave and its side of the crossing

@@ -328,17 +328,17 @@ flip-flops. Both clocks must run while either reset is low.
      - What the other side sees
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - every core flip-flop on both levels; the window in progress, the
-       undelivered results, ``STATUS``, ``BIST_FAIL`` and a BIST run. The
+     - the state of the core on both levels (the window in progress, the
+       undelivered results, ``STATUS``, ``BIST_FAIL`` and a BIST run). The
        macros keep their contents
      - an APB access to a core register or the table that is open when
        ``rst_n`` falls completes within four ``pclk`` cycles, normally if
-       the core had already carried it out and otherwise with ``pslverr`` =
-       1 and ``prdata`` = 0. An access that starts after the core has been
-       in reset for four ``pclk`` cycles completes in its first access
-       cycle with ``pslverr`` = 1. A table write in such an access has been
-       done whole or not at all. ``ID`` and unmapped addresses
-       answer as usual
+       the core had already answered it, and otherwise with ``pslverr`` = 1
+       and ``prdata`` = 0. A write that ends with ``pslverr`` may have been
+       done, a table write whole or not at all. An access that starts after
+       the core has been in reset for four ``pclk`` cycles completes in its
+       first access cycle with ``pslverr`` = 1. ``ID`` and unmapped
+       addresses answer as usual
    * - ``presetn``
      - 4 ``pclk`` cycles
      - the APB slave and its side of the crossing

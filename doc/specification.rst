@@ -416,14 +416,11 @@ and each clears only its own domain's flops. A reset of one side alone is
 safe because the other side sees only a level fall through its synchronizer,
 never a cleared flop. After its own reset the core acts on a request only once
 it has seen the request low, so a request that was open across a core reset is
-never carried out after it. An access that is open when ``rst_n`` falls
-completes within four ``pclk`` cycles, normally if the core had already
-carried it out and otherwise with ``pslverr``. An access that starts after
-the core has been in reset for four ``pclk`` cycles completes in its first
-access cycle with ``pslverr``.
-The minimum reset lengths in the interface's section "Resets" cover the
-synchronizers, the registered copy for the partitions and the return of the
-crossing to idle on the side that was not reset.
+never carried out after it. How an APB access ends around a core reset is
+given in the interface's section "Resets", together with the minimum reset
+lengths. These cover the synchronizers, the registered copy for the
+partitions and the return of the crossing to idle on the side that was not
+reset.
 
 The top registers its synchronized core reset once more for the partitions,
 which release it through their own synchronizer. The top's own core logic
