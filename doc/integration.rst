@@ -255,8 +255,9 @@ may be applied alone at any time.
        undelivered results, ``STATUS``, ``BIST_FAIL`` and a BIST run). The
        macros keep their contents, the table included
      - APB accesses to the core registers and the table that are open at
-       the fall end as the interface's section "Resets" gives, some with
-       ``pslverr``. ``ID`` and unmapped addresses answer as usual
+       the fall, or start soon after the rise, may end with ``pslverr`` as
+       the interface's section "Resets" gives. ``ID`` and unmapped
+       addresses answer as usual
    * - ``presetn``
      - 4 ``pclk`` cycles
      - the APB slave and its side of the crossing

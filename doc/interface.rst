@@ -337,8 +337,11 @@ flip-flops. Both clocks must run while either reset is low.
        and ``prdata`` = 0. A write that ends with ``pslverr`` may have been
        done, a table write whole or not at all. An access that starts after
        the core has been in reset for four ``pclk`` cycles completes in its
-       first access cycle with ``pslverr`` = 1. ``ID`` and unmapped
-       addresses answer as usual
+       first access cycle with ``pslverr`` = 1. One whose setup cycle
+       starts less than 6 ``clk`` and 1 ``pclk`` cycles after ``rst_n``
+       rises may end with ``pslverr`` = 1 and ``prdata`` = 0, and then has
+       no effect. Later ones are carried out. ``ID`` and unmapped addresses
+       answer as usual
    * - ``presetn``
      - 4 ``pclk`` cycles
      - the APB slave and its side of the crossing
@@ -348,14 +351,24 @@ flip-flops. Both clocks must run while either reset is low.
 
 While ``rst_n`` is low, ``spec_ready``, ``res_valid``, ``test_bist_done``
 and ``test_bist_pass`` are 0. While ``presetn`` is low, ``pready`` and
-``pslverr`` are 0. Both levels of the core leave reset on the same
-``clk`` edge, the fifth after ``rst_n`` rises. ``spec_ready`` rises on the
-sixth edge, so a beat offered from the first cycle after the release is
-taken on the seventh edge and stored correctly. In scan (``test_mode`` =
-1) the reset synchronizers are bypassed and ``rst_n`` acts directly. The
-core then leaves reset as ``rst_n`` rises, ``spec_ready`` rises on the first
-``clk`` edge after that, and a beat offered at once is taken on the second
-edge. ``test_mode`` may change only while ``rst_n`` is low.
+``pslverr`` are 0.
+
+Both levels of the core leave reset on the same ``clk`` edge, the fifth
+after ``rst_n`` rises. ``spec_ready`` rises on the sixth edge, so a beat
+offered from the first cycle after the release is taken on the seventh
+edge and stored correctly. In scan (``test_mode`` = 1) the reset
+synchronizers are bypassed and both resets act directly. The core then
+leaves reset as ``rst_n`` rises, ``spec_ready`` rises on the first ``clk``
+edge after that, and a beat offered at once is taken on the second edge.
+``test_mode`` may change only while ``rst_n`` is low.
+
+Outside scan, the APB slave leaves reset on the second ``pclk`` edge after
+``presetn`` rises and answers nothing before the third. An access that is
+open then is taken as if its setup cycle began on the second edge, so an
+``ID`` read or an access to an unmapped address has ``pready`` high from
+the third edge and ends on the fourth. Both periods of four ``pclk``
+cycles in the ``rst_n`` row count from the second edge when ``rst_n`` fell
+before it.
 
 APB crossing
 ~~~~~~~~~~~~
