@@ -343,8 +343,8 @@ Software sequence
 The register map has the registers at 0x000 to 0x00C and the table at 0x1000,
 with the entry for hypothesis ``h`` and frame ``f`` at ``0x1000 + 16h + 4f``.
 ``ID`` answers in the first access cycle. The other registers and the table are
-in the core domain, and an access to them takes about five to seven ``pclk``
-cycles.
+in the core domain, and an access to them takes the number of ``pclk`` cycles
+that the interface gives in its section "Registers".
 
 Bring-up
    Release both resets, read ``ID`` and check that bits 31:16 are 0x4D46. Bits

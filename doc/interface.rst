@@ -290,8 +290,12 @@ Registers
        table macro 0; bit 17 table macro 1. Cleared when a run starts
 
 ``ID`` and the unmapped addresses answer in the first access cycle. The
-other registers and the table are in the core domain: the access crosses
-to ``clk`` and back and takes about five to seven ``pclk`` cycles.
+other registers and the table are in the core domain, so an access to them
+crosses to ``clk`` and back. With ``clk`` at 100 MHz and ``pclk`` at 50 MHz,
+or up to 3% slower or faster, it takes 5 to 10 ``pclk`` cycles, setup cycle
+included. With both clocks at 25 MHz in test mode it takes 8 to 16. The
+longest are an access that follows another core access at once and a table
+access that waits for a sequencer read.
 
 Hypothesis table
 ~~~~~~~~~~~~~~~~
