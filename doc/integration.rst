@@ -795,10 +795,11 @@ again and clears ``SPEC_RESYNC``, and the spectra port waits for the next
      - a run is active
    * -
      - 1, ``BIST_DONE``
-     - the last run has ended, also on ``test_bist_done``
+     - a run has ended and none has started since, also on
+       ``test_bist_done``
    * -
      - 2, ``BIST_PASS``
-     - the last run found no failing macro, also on ``test_bist_pass``
+     - that run found no failing macro, also on ``test_bist_pass``
    * - ``BIST_FAIL`` (0x00C)
      - 15:0
      - bank ``f`` of partition ``p`` failed, at bit ``4p + f``

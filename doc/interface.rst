@@ -180,12 +180,12 @@ Ports of ``mfi_top``
      - out
      - 1
      - clk
-     - the last run has ended
+     - a memory BIST run has ended, and none has started since
    * - ``test_bist_pass``
      - out
      - 1
      - clk
-     - the last run has ended with no failing macro
+     - as ``test_bist_done``, and that run found no failing macro
 
 The spectra and results ports are valid/ready interfaces. A source keeps
 its valid high and its data unchanged until the transfer. The block never
@@ -251,7 +251,8 @@ decodes by base and mask: a window matches when ``(paddr & mask) == base``.
 Any other address completes in its first access cycle with ``prdata`` = 0
 and ``pslverr`` = 0, and a write there has no effect. So does an unused
 word in the register window. A write to a read-only register or field is
-ignored without an error.
+ignored without an error. Unused bits read 0, and writes to them are
+ignored.
 
 Registers
 ~~~~~~~~~
@@ -281,7 +282,10 @@ Registers
      - clk
      - bit 0 ``BIST_RUNNING``, bit 1 ``BIST_DONE``, bit 2 ``BIST_PASS``,
        bit 3 ``INTEGRATING``, bit 8 ``SPEC_RESYNC`` (sticky, write 1 to
-       clear)
+       clear). ``BIST_DONE`` and ``BIST_PASS`` are cleared when a run
+       starts. ``INTEGRATING`` is 1 from the start of a window's
+       integration until its peaks are final, and 0 while a loaded window
+       waits for the previous window's results
    * - 0x00C
      - ``BIST_FAIL``
      - RO
@@ -396,7 +400,9 @@ sees the edge. It ends any window as a core reset of the
 datapath does: the load in progress, the integration and the undelivered
 results are dropped. During the run ``spec_ready`` and ``res_valid`` are
 low, no integration starts and table accesses complete with ``pslverr``.
-A start while a run is active is ignored.
+A start while a run is active is ignored. A start clears ``BIST_DONE``,
+``BIST_PASS``, ``test_bist_done`` and ``test_bist_pass``, as well as
+``BIST_FAIL``.
 
 The run applies March C- with solid data, then a five-operation march with
 checkerboard data, to all 18 macros at once, one operation a cycle over
