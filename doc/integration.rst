@@ -365,7 +365,8 @@ Windows
    Write 0x100 to ``STATUS`` to clear ``SPEC_RESYNC``, then let the Doppler
    engine send windows. Results follow on the results port without further
    software action. A set ``SPEC_RESYNC`` later means that beats were dropped
-   or a window was abandoned.
+   or that a ``spec_first`` abandoned a partly loaded window. A window that a
+   BIST run abandons does not set it (interface, section "Memory BIST").
 
 Memory BIST
    See the section "Test".

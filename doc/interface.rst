@@ -216,6 +216,8 @@ The block accepts beats as follows.
   the cycle after that window's last bank read. The next window can then
   load while the results of this one drain.
 
+A beat dropped in cycle n sets ``SPEC_RESYNC`` from edge n + 2.
+
 Results
 -------
 
@@ -396,13 +398,18 @@ Memory BIST
 A run starts on a rising edge of the synchronized ``test_bist_start`` or on
 a write of ``CTRL.BIST_START``. The pin must stay low for at least three
 ``clk`` cycles and then high for at least three, so that the synchronizer
-sees the edge. It ends any window as a core reset of the
-datapath does: the load in progress, the integration and the undelivered
-results are dropped. During the run ``spec_ready`` and ``res_valid`` are
-low, no integration starts and table accesses complete with ``pslverr``.
-A start while a run is active is ignored. A start clears ``BIST_DONE``,
-``BIST_PASS``, ``test_bist_done`` and ``test_bist_pass``, as well as
-``BIST_FAIL``.
+sees the edge. The low cycles count from the fifth ``clk`` edge after
+``rst_n`` rises, so a pin held high through a core reset starts no run. A
+pin rise starts a run on the third ``clk`` edge after it, the edge on
+which ``BIST_RUNNING`` rises and ``spec_ready`` falls.
+
+A run ends any window as a core reset of the datapath does. The load in
+progress, the integration and the undelivered results are dropped. A run
+does not set ``SPEC_RESYNC``, although it abandons a partly loaded window.
+During the run ``spec_ready`` and ``res_valid`` are low, no integration
+starts and table accesses complete with ``pslverr``. A start while a run is
+active is ignored. A start clears ``BIST_DONE``, ``BIST_PASS``,
+``test_bist_done`` and ``test_bist_pass``, as well as ``BIST_FAIL``.
 
 The run applies March C- with solid data, then a five-operation march with
 checkerboard data, to all 18 macros at once, one operation a cycle over
@@ -448,9 +455,10 @@ even addresses and 0xAAAA_AAAA at odd ones (repeated in both halves of a
 table word). At the end ``BIST_DONE`` and ``test_bist_done`` are set,
 ``BIST_PASS`` and ``test_bist_pass`` are set if no macro failed, and
 ``BIST_FAIL`` holds the fail map. A run takes at most 16,000 cycles from
-the start to ``test_bist_done`` (limit 20,000). The banks and the table hold
-march data afterwards, so software writes the table again, and the
-spectra port then waits for a first beat.
+the start to ``test_bist_done`` (limit 20,000). ``test_bist_done`` rises on
+the edge on which ``BIST_RUNNING`` falls, and ``spec_ready`` rises on the
+next. The banks and the table hold march data afterwards, so software
+writes the table again, and the spectra port then waits for a first beat.
 
 Ports of ``mfi_part``
 ---------------------
