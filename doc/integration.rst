@@ -317,7 +317,9 @@ cell order, 0 to 31, and the detector may hold ``res_ready`` low for any time.
 No result is lost while it does, because the next integration waits until the
 32nd result has been taken. The first result of a window comes at most 4,200
 cycles after the window's last beat, when the previous window has drained
-(4,115 cycles in the testbench's ``workload`` run, sign-off of run 20).
+(4,115 cycles in the testbench's ``workload`` run, sign-off of run 20). For a
+window that waits for the previous one to drain, the interface's section
+"Results" gives where the count starts.
 
 .. list-table::
    :header-rows: 1

@@ -221,11 +221,18 @@ A beat dropped in cycle n sets ``SPEC_RESYNC`` from edge n + 2.
 Results
 -------
 
-The 32 results of a window leave in cell order. Integration of a window
-starts once it is loaded and the previous window's 32nd result has been
-taken, so the peaks of a window are never overwritten before they are sent.
+The 32 results of a window leave in cell order. With ``res_ready`` high,
+results leave in four of every five cycles, so a window's 32 results take
+39 cycles from the first ``res_valid`` to the last transfer. Integration of
+a window starts once it is loaded and the previous window's 32nd result has
+been taken, so the peaks of a window are never overwritten before they are
+sent.
+
 ``integrate_cycles``, from the cycle after a window's last beat to its first
-``res_valid``, is at most 4,200 cycles with the previous window drained.
+``res_valid``, inclusive, is at most 4,200 cycles with the previous window
+drained. If the previous window has not drained when this one is loaded, it
+counts from the cycle after the previous window's 32nd result is taken,
+under the same limit.
 
 APB
 ---

@@ -323,7 +323,8 @@ which is 2,048 per partition.
      - at most 8,192
    * - ``integrate_cycles``
      - cycle after the last beat of a window to the first ``res_valid`` of
-       that window, with the previous window drained
+       that window, inclusive, with the previous window drained (for a
+       window that waits, see the interface's section "Results")
      - 4,115 with 2 lanes (``workload``)
      - at most 4,200
    * - ``bist_cycles``
