@@ -282,6 +282,28 @@ drives the mask from the addressed half (``paddr[2]``) and ``pstrb``, so one
 macro write stores only the selected bytes of one frame and keeps the rest of
 the word.
 
+The table keeps its contents through a core reset, so every register that
+drives a table macro pin changes only on a ``clk`` edge, never when the
+reset asserts. The read port registers (macro enables, read enable and read
+address), the write enable and the collar's command registers take the core
+reset on an edge. The write fields (macro select, address, data and byte
+mask) take no reset. While the write enable is high, the macro enables and
+the address come from the write fields, and otherwise from the read port
+registers, through one multiplexer level. A table write is issued in two
+steps. Its fields are loaded while the access waits in the table's access
+slot, and the write enable rises on a later edge, the first without a
+sequencer read. A core reset that falls while the fields load has reached
+the write enable's reset by then, and one that falls later finds the fields
+held, so a write reaches the macro whole or not at all.
+
+As an example, take an APB write that the core starts in cycle n, with no
+sequencer read in cycles n and n + 1. The fields are loaded on edge n + 1,
+the write enable is at the macro pins in cycle n + 2, and the macro writes
+on edge n + 3, the edge on which the core raises the acknowledge. A
+sequencer read in either cycle delays the write by one cycle. A read issued
+in cycle n is at the pins in cycle n + 1, its data is captured on edge n + 3
+and the acknowledge rises on edge n + 4.
+
 All signal pins are on the macro's bottom edge on Metal2, and the macro blocks
 Metal1 to Metal4 over its whole area. At the slow corner a 1024x32 read takes
 7.25 to 7.39 ns from ``A_CLK`` to ``A_DOUT``, which leaves little more than
@@ -295,7 +317,8 @@ and BIST reads, and the BIST compare comes after it.
 Input hold at the macro is about 0.9 ns at the slow corner and 0.34 ns at the
 fast corner. The macros are clocked up to 0.3 ns ahead of the flops that drive
 them, which helps both that hold and the read path. It costs the same 0.3 ns on
-the setup of the macro inputs, which come straight from registers at the pins.
+the setup of the macro inputs, which come from registers at the pins (through
+the one multiplexer level for the table's enables and address).
 The rest of the input hold is met with delay cells (see "Clock and power
 budgets").
 
@@ -406,7 +429,13 @@ handshake. The APB side holds address, data, strobes and direction in
 registers that change only while both the request and the synchronized
 acknowledge are low, and then raises the request. The core performs the access
 once and raises the acknowledge with the read data held. The APB side ends the
-access and lowers the request, and the core lowers the acknowledge. Every
+access and lowers the request, and the core lowers the acknowledge. The held
+response (read data and error flag) takes no core reset. The APB side takes it
+after the synchronized acknowledge, which still shows an acknowledge for up to
+two ``pclk`` edges after the core reset has cleared it. The core loads the
+response only when it performs an access, and after a reset it performs none
+until it has seen the request low, so an acknowledged response stays until the
+APB side has taken it. Every
 synchronizer is an ``mfi_sync``. ``test_bist_start`` is synchronized into the
 core, and a synchronized flag tells the APB side whether the core is out of
 reset. The partitions have one clock and no crossing.
@@ -464,8 +493,8 @@ The gating follows a few rules:
   the bank address pins keeps its four register stages.
 
 The flop counts below are from synthesis with the flow's script. Of the
-partition's 1,836 flops, 1,711 sit behind a gate, and of the top's 1,293,
-999 do. The rest run on the ungated clock (see "Left on the free clock").
+partition's 1,836 flops, 1,711 sit behind a gate, and of the top's 1,305,
+1,009 do. The rest run on the ungated clock (see "Left on the free clock").
 
 Partition
 ~~~~~~~~~
@@ -556,8 +585,9 @@ Top
      - 90
    * - ``u_table.u_access_gate``
      - ``waiting`` (``access_start`` or ``pending_q``)
-     - write data and byte mask of the table port
-     - 40
+     - write fields of the table port (macro select, address, data, byte
+       mask)
+     - 50
    * - ``u_merge.u_entry_gate``
      - ``queue_busy``: a credit out and no flush
      - the four entries of the result queue
@@ -578,10 +608,11 @@ Top
 The last two rows are the gates of release 1.0. The distributor takes a beat
 only while ``spec_ready`` is high, so the count and the load words can change
 only then, and a load strobe always finds the words of its beat. A table
-access issues only while it waits in the access slot. The gated registers
-take the access fields on every open edge, so an access that waits behind a
-sequencer read loads them a cycle early, which the macros ignore because that
-cycle is a read. The merge has ``DEPTH`` credits less one per request in
+access issues only while it waits in the access slot, and the slot is empty
+from the issue on. The write fields take the access fields on every open
+edge, so they hold from a write's issue until its write enable has fallen. A
+read loads them too, which the macros ignore because the write enable stays
+low. The merge has ``DEPTH`` credits less one per request in
 flight and one per full entry. With all of them home no answer can arrive and
 the queue is empty, and during a flush the entries hold as in release 1.0.
 The BIST controller's sequence and result registers hold from the end of a
@@ -597,13 +628,14 @@ and capture enables, the collar, the peak readout request and the reset
 synchronizer. The bank address registers (40 flops) are among them. They
 follow the schedule's free-running step and item counters while idle, but an
 enable for them would be the read-enable decode and the load strobe, and they
-are the last stage of the broadcast to the bank pins. At the top, 204 flops run on ``clk`` and 90 on ``pclk``. The
+are the last stage of the broadcast to the bank pins. At the top, 206 flops
+run on ``clk`` and 90 on ``pclk``. The
 sequencer's counters and record sideband run through every integration. The
 APB side loads from the APB pins, so its enable would come straight from the
 ports, and the core side's response register is part of the handshake
-crossing. The table's port and BIST command registers, the merge's request
-and credit logic and the distributor's state are a few flops each or change
-in every cycle of their phase.
+crossing. The table's read port registers, write enable and BIST command
+registers, the merge's request and credit logic and the distributor's state
+are a few flops each or change in every cycle of their phase.
 
 Memory BIST
 -----------
