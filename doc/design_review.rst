@@ -142,6 +142,52 @@ verification plan, which says which of them are written.
      - bench runs ``bist`` and ``bist_midwindow`` for the sequence. The
        kit's macro model does not check the rule, so no simulation shows the
        fault itself
+   * - R13
+     - A table read of hypothesis 5, frame 0 (0x1050) is carried out, and
+       the core raises the acknowledge with the word held. ``rst_n`` falls
+       10 ns after the first stage of the APB side's acknowledge
+       synchronizer has taken the acknowledge. The core reset cleared the
+       held word and its error flag at once, and the APB side, which still
+       sees the acknowledge for two ``pclk`` edges, ended the read with
+       ``pslverr`` = 0 and ``prdata`` = 0. A fall anywhere in those two
+       cycles did the same, and a table write refused during BIST ended
+       without ``pslverr``, as if it had been done.
+     - medium
+     - The held response takes no reset. The core loads it only when it
+       performs an access, and after a reset it performs none until it has
+       seen the request low, so the response stays until the APB side has
+       taken it. An access open at the fall now ends with its own response
+       or with ``pslverr`` = 1 and ``prdata`` = 0.
+     - bench run ``reset_access`` (core reset swept across a table read, a
+       ``STATUS`` read and a table write refused during BIST)
+   * - R14
+     - A write of 0x1140_0E00 to hypothesis 5, frame 2 (0x1058) has macro
+       1's enable, ``A_WEN``, address 5, the data and the low-half mask at
+       the macro pins for edge n. ``rst_n`` falls 0.3 ns before edge n,
+       inside the macro's setup window. The port registers took the core
+       reset asynchronously and drove the pins directly, so the enables,
+       address, data and mask changed to 0 inside that window. The macro
+       could store the word at another address, such as word 0, or store
+       part of it, although the table must keep its contents through
+       ``rst_n`` and software writes it again only after a BIST run.
+     - medium
+     - Every register that drives a table macro pin changes only on a
+       ``clk`` edge. The read port registers, the write enable and the
+       collar's command registers take the core reset on an edge, and the
+       write fields (macro select, address, data and mask) take none. A
+       write is issued in two steps, fields first and the write enable on a
+       later edge without a sequencer read, so a fall while the fields load
+       has reached the write enable's reset by then, and one that falls
+       later finds the fields held. A table write takes one more ``clk``
+       cycle. What remains is the write enable itself, a single register
+       that takes the core reset on an edge. A fall within its own setup
+       window can leave it metastable at the next edge, and its resolution
+       time is a small fraction of the 10 ns cycle, as for any
+       synchronizer's first stage.
+     - bench run ``reset_table_write`` (core reset a few hundred
+       picoseconds before the edge on which a table write reaches the
+       macro, with the table macro model checking its pins' setup and hold
+       window in simulated time)
    * - T1
      - With ``test_scan_en`` at 0 and ``test_mode`` at 1 in the test model,
        the faults on 8,637 scan inputs, scan enables and resets fall out as
