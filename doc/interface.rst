@@ -185,7 +185,8 @@ Ports of ``mfi_top``
      - out
      - 1
      - clk
-     - as ``test_bist_done``, and that run found no failing macro
+     - a memory BIST run has ended with no failing macro, and none has
+       started since
 
 The spectra and results ports are valid/ready interfaces. A source keeps
 its valid high and its data unchanged until the transfer. The block never
@@ -408,7 +409,7 @@ a write of ``CTRL.BIST_START``. The pin must stay low for at least three
 sees the edge. The low cycles count from the fifth ``clk`` edge after
 ``rst_n`` rises, so a pin held high through a core reset starts no run. A
 pin rise starts a run on the third ``clk`` edge after it, the edge on
-which ``BIST_RUNNING`` rises and ``spec_ready`` falls.
+which ``BIST_RUNNING`` rises and from which ``spec_ready`` is low.
 
 A run ends any window as a core reset of the datapath does. The load in
 progress, the integration and the undelivered results are dropped. A run
