@@ -44,10 +44,10 @@
       "+test=backpressure +seed=2",
       "+test=bist_midwindow +seed=3",
       "+test=resync +seed=4",
-      "+test=reset_core +seed=5",
-      "+test=reset_apb +seed=6",
-      "+test=reset_both +seed=7",
-      "+test=apb_map +seed=8",
+      "+test=reset_core,reset_table_write +seed=5",
+      "+test=reset_apb,reset_table_write +seed=6",
+      "+test=reset_both,reset_access +seed=7",
+      "+test=apb_map,reset_access +seed=8",
       "+test=bist_faults +seed=9",
       "+test=test_mode +seed=10"
     ]
