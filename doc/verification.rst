@@ -170,6 +170,32 @@ in every cycle:
        integration notes give it, and a window after a functional release
        must again start on the seventh edge. 57,593 cycles.
      - reset bypass, capture mode
+   * - ``reset_access``
+     - ``rst_n`` alone at its minimum length, falling at 181 times from 20
+       to 200 ns after the setup edge of one access. The falls are 1 ns
+       apart with a fraction that repeats every seven steps, so they land
+       at 70 phases of ``clk`` and 140 of ``pclk``. The access is a table
+       read (hypothesis 5, frame 1), a ``STATUS`` read with
+       ``SPEC_RESYNC`` set, and a table read and a table write 40 cycles
+       into a BIST run from ``test_bist_start``. Each must complete within
+       four ``pclk`` cycles of the fall, with the right data or with
+       ``pslverr`` and ``prdata`` 0. Each read must end both ways somewhere
+       in its sweep, so that the falls are known to straddle the
+       acknowledge. The refused accesses must always end with ``pslverr``,
+       the entry must keep its word and the table macros may take no
+       functional write. About 64,000 cycles.
+     - R11, core reset in mid-access
+   * - ``reset_table_write``
+     - A table write without a reset gives the ``clk`` edge on which its
+       write reaches the macro, as the macro model's pins show it. The same
+       write is then repeated from the same phase of both clocks with
+       ``rst_n`` falling from 20.3 ns before that edge to 10.3 ns after it,
+       0.15 ns at the closest. The entry must hold its old or its new word,
+       whichever the macro's write count gives, and the macro may take no
+       other write. The other frames of the word are read after each write,
+       and the whole table at the end. The macro's setup and hold rule
+       (see "Macro models") judges the pins. About 39,000 cycles.
+     - core reset next to a table write
 
 The last nine runs take the seeds 2 to 10 (``+seed``), which set the
 random gaps, the reset points, the phase between ``clk`` and ``pclk`` and the
@@ -177,6 +203,15 @@ planted faults.
 The three figures are held to the specification's limits by the goals of the
 top's limits file (8,192, 4,200 and 20,000 cycles). The testbench can't
 override parameters, so it runs only the lane count that ``mfi_pkg`` sets.
+
+The sign-off takes at most twelve runs, so ``reset_access`` and
+``reset_table_write`` share runs with older tests. A run may name several
+tests, separated by commas, which follow one another. ``reset_table_write``
+follows ``reset_core`` (``+test=reset_core,reset_table_write +seed=5``) and
+``reset_apb`` (seed 6), and ``reset_access`` follows ``reset_both`` (seed 7)
+and ``apb_map`` (seed 8). Each adds under a second to its run. With them,
+``signoff run signoff/mfi_top.toml --only bench`` gives
+``rtl_simulation_s`` 10.7 for all twelve runs together, against 8.7 before.
 
 Macro models
 ~~~~~~~~~~~~
@@ -225,6 +260,59 @@ it is. A stuck bit reads as 0 or 1 whatever was written. A bridge reads the
 AND of two neighbouring bits in both of them. March C- writes solid data,
 which puts equal values in neighbouring bits, so only the checkerboard
 elements find a bridge.
+
+The model of the table macro also holds its pins to the datasheet's setup
+and hold times. A change of ``A_MEN``, ``A_WEN``, ``A_REN``, ``A_ADDR``,
+``A_DIN`` or ``A_BM``, or of the same pins of the BIST port, from 0.974 ns
+before a rising clock edge to 1.380 ns after it fails the run. These are
+the largest setup and hold times over all slews in the kit's slow-corner
+Liberty of the macro (1.08 V, 125 C), on ``A_MEN`` and on ``A_ADDR``. We
+judge every change, although the Liberty times ``A_ADDR``, ``A_DIN`` and
+``A_BM`` only for an enabled access. The simulation has no delays, so a
+flop that drives a pin changes in the time step of its clock edge, in later
+delta cycles on the netlists, and such a change passes. Any other change
+comes from an asynchronous path, such as a port register that the core
+reset clears. It would corrupt a write in silicon but not in the
+simulation, so this rule is what shows it. The rule is judged from the
+start of every run, whatever the resets, because the flag that enables the
+other rules falls with ``rst_n``, at the moment such a register changes. The
+model also counts the functional writes of each table macro, with the time,
+word and mask of the last one, which ``reset_access`` and
+``reset_table_write`` compare with the table.
+
+Core reset in mid-access
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the bench on the RTL before the mends of the held APB response and
+of the table's port registers, with ``rtl/mfi_top_apb.sv`` and
+``rtl/mfi_top_table.sv`` of commit 70ed50b in a copy built as the sign-off
+builds the bench. The four runs that carry ``reset_access`` and
+``reset_table_write`` fail there and the other eight pass. In
+``reset_access`` at seed 7, 40 of the 181 falls of each sweep end without
+``pslverr`` and with ``prdata`` 0: from 60.2 to 99.8 ns after the setup
+edge for the table read, from 80.7 to 119.4 ns for the ``STATUS`` read,
+and from 40.6 to 79.3 ns for both refused accesses::
+
+   BENCH FAIL cycle 77324: table read at 1054, rst_n falling 60.179 ns after the setup edge: read 00000000 without pslverr, expected c39eddc0
+
+The port registers, which the core reset cleared at once, also moved
+``A_ADDR`` and ``A_DIN`` of the table macros inside the window whenever a
+fall came close to a ``clk`` edge, and ``A_BIST_MEN``, ``A_BIST_WEN`` and
+``A_BIST_ADDR`` during the BIST runs. In ``reset_table_write`` at seed 5 the
+write reached the macro 73.2 ns after its setup edge, and 12 of the 15 falls
+broke the window, all but those 5.3 ns either side of the write's edge and
+1.1 ns before it::
+
+   BENCH FAIL mfi_tb.dut.u_table.g_macro[0].u_macro.u_macro.u_timing: A_WEN changed at 174894.700 ns, 0.300 ns before the rising clock edge at 174895.000 ns, inside the setup time of 0.974 ns
+
+Every entry still held its old or its new word, as it must in a
+simulation without delays. With the old APB file alone only the data
+checks of the sweeps fail, and with the old table file alone only the
+setup and hold rule fails, in both tests. On the present RTL the write
+reaches the macro one ``clk`` cycle later (83.2 ns after the setup edge at
+seed 5), the table read still ends with ``pslverr`` for the falls up to
+59.7 ns and the ``STATUS`` read for those up to 79.3 ns, at both seeds,
+and every run passes.
 
 Rounding bench
 ~~~~~~~~~~~~~~
@@ -296,6 +384,12 @@ bench the top catches 27 of 30 and 20 of 20, and the partition 27 of 30 and
 except in the top's general draw, 26 of 30. *Surviving mutants* gives the
 runs that caught the earlier survivors, and for each remaining survivor the
 reason that no check shows it.
+
+On the present RTL, ``signoff run signoff/mfi_top.toml --only
+coverage,mutants`` gives 27 of 30 and 20 of 20 (26 of 30 by the main bench
+alone) and covers all 641 lines and 254 branches, with ``reset_access`` and
+``reset_table_write`` and without them alike. The two tests add about a
+quarter to the mutant check's time, 222 s against 179 s.
 
 Project scripts
 ---------------
@@ -618,4 +712,16 @@ Not covered
   macro and not a measurement, and are estimates.
 * The macro rules are checked only in the testbench's runs under the
   sign-off command. The own scripts simulate with the kit's model, which
-  checks none of them, and no run checks the macros' setup and hold.
+  checks none of them.
+* Setup and hold are checked on the table macros alone, and in a
+  simulation without delays, so only pins that change away from a clock
+  edge are seen. The bank macros are not checked. Their enables
+  (``rtl/mfi_part_banks.sv``) and BIST command (``rtl/mfi_part_collar.sv``)
+  come from registers that the partition's reset clears at once. In a copy
+  of the bench with the rule on the bank models as well, a core reset 0.3 ns
+  before a ``clk`` edge in mid-load moved ``A_MEN`` and ``A_WEN`` of bank 1
+  in partitions 0 and 2 inside the window, and the BIST sweeps of
+  ``reset_access`` moved ``A_BIST_MEN`` and ``A_BIST_WEN`` of all 16 banks.
+  The *Interface of lismore-mfi* (section "Resets") says that the macros
+  keep their contents through ``rst_n``. We have not worked out whether a
+  bank word damaged there can reach a result.
