@@ -158,7 +158,8 @@ verification plan, which says which of them are written.
        seen the request low, so the response stays until the APB side has
        taken it. An access open at the fall now ends with its own response
        or with ``pslverr`` = 1 and ``prdata`` = 0.
-     - bench run ``reset_access`` (core reset swept across a table read, a
+     - bench test ``reset_access``, in the runs ``reset_both`` and
+       ``apb_map`` (core reset swept across a table read, a
        ``STATUS`` read and a table write refused during BIST)
    * - R14
      - A write of 0x1140_0E00 to hypothesis 5, frame 2 (0x1058) has macro
@@ -184,7 +185,8 @@ verification plan, which says which of them are written.
        window can leave it metastable at the next edge, and its resolution
        time is a small fraction of the 10 ns cycle, as for any
        synchronizer's first stage.
-     - bench run ``reset_table_write`` (core reset a few hundred
+     - bench test ``reset_table_write``, in the runs ``reset_core`` and
+       ``reset_apb`` (core reset a few hundred
        picoseconds before the edge on which a table write reaches the
        macro, with the table macro model checking its pins' setup and hold
        window in simulated time)

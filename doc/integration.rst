@@ -253,7 +253,8 @@ may be applied alone at any time.
      - 4 ``clk`` cycles
      - the state of the core on both levels (the window in progress, the
        undelivered results, ``STATUS``, ``BIST_FAIL`` and a BIST run). The
-       macros keep their contents, the table included
+       table keeps its contents, and the banks' contents are not used
+       again (interface, section "Resets")
      - APB accesses to the core registers and the table that are open at
        the fall, or start soon after the rise, may end with ``pslverr`` as
        the interface's section "Resets" gives. ``ID`` and unmapped

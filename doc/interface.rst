@@ -348,7 +348,9 @@ flip-flops. Both clocks must run while either reset is low.
      - 4 ``clk`` cycles
      - the state of the core on both levels (the window in progress, the
        undelivered results, ``STATUS``, ``BIST_FAIL`` and a BIST run). The
-       macros keep their contents
+       table keeps its contents. A bank write that the fall cuts short can
+       leave a bank word undefined, which is never read, because the next
+       window writes every bank word before its integration reads one
      - an APB access to a core register or the table that is open when
        ``rst_n`` falls completes within four ``pclk`` cycles, normally if
        the core had already answered it, and otherwise with ``pslverr`` = 1

@@ -280,40 +280,6 @@ model also counts the functional writes of each table macro, with the time,
 word and mask of the last one, which ``reset_access`` and
 ``reset_table_write`` compare with the table.
 
-Core reset in mid-access
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-We ran the bench on the RTL before the mends of the held APB response and
-of the table's port registers, with ``rtl/mfi_top_apb.sv`` and
-``rtl/mfi_top_table.sv`` of commit 70ed50b in a copy built as the sign-off
-builds the bench. The four runs that carry ``reset_access`` and
-``reset_table_write`` fail there and the other eight pass. In
-``reset_access`` at seed 7, 40 of the 181 falls of each sweep end without
-``pslverr`` and with ``prdata`` 0: from 60.2 to 99.8 ns after the setup
-edge for the table read, from 80.7 to 119.4 ns for the ``STATUS`` read,
-and from 40.6 to 79.3 ns for both refused accesses::
-
-   BENCH FAIL cycle 77324: table read at 1054, rst_n falling 60.179 ns after the setup edge: read 00000000 without pslverr, expected c39eddc0
-
-The port registers, which the core reset cleared at once, also moved
-``A_ADDR`` and ``A_DIN`` of the table macros inside the window whenever a
-fall came close to a ``clk`` edge, and ``A_BIST_MEN``, ``A_BIST_WEN`` and
-``A_BIST_ADDR`` during the BIST runs. In ``reset_table_write`` at seed 5 the
-write reached the macro 73.2 ns after its setup edge, and 12 of the 15 falls
-broke the window, all but those 5.3 ns either side of the write's edge and
-1.1 ns before it::
-
-   BENCH FAIL mfi_tb.dut.u_table.g_macro[0].u_macro.u_macro.u_timing: A_WEN changed at 174894.700 ns, 0.300 ns before the rising clock edge at 174895.000 ns, inside the setup time of 0.974 ns
-
-Every entry still held its old or its new word, as it must in a
-simulation without delays. With the old APB file alone only the data
-checks of the sweeps fail, and with the old table file alone only the
-setup and hold rule fails, in both tests. On the present RTL the write
-reaches the macro one ``clk`` cycle later (83.2 ns after the setup edge at
-seed 5), the table read still ends with ``pslverr`` for the falls up to
-59.7 ns and the ``STATUS`` read for those up to 79.3 ns, at both seeds,
-and every run passes.
-
 Rounding bench
 ~~~~~~~~~~~~~~
 
@@ -715,13 +681,15 @@ Not covered
   checks none of them.
 * Setup and hold are checked on the table macros alone, and in a
   simulation without delays, so only pins that change away from a clock
-  edge are seen. The bank macros are not checked. Their enables
+  edge are seen. The bank macros are not checked, because their enables
   (``rtl/mfi_part_banks.sv``) and BIST command (``rtl/mfi_part_collar.sv``)
-  come from registers that the partition's reset clears at once. In a copy
+  come from registers that the partition's reset clears at once, so a core
+  reset near a ``clk`` edge moves their pins inside the window. In a copy
   of the bench with the rule on the bank models as well, a core reset 0.3 ns
   before a ``clk`` edge in mid-load moved ``A_MEN`` and ``A_WEN`` of bank 1
-  in partitions 0 and 2 inside the window, and the BIST sweeps of
-  ``reset_access`` moved ``A_BIST_MEN`` and ``A_BIST_WEN`` of all 16 banks.
-  The *Interface of lismore-mfi* (section "Resets") says that the macros
-  keep their contents through ``rst_n``. We have not worked out whether a
-  bank word damaged there can reach a result.
+  in partitions 0 and 2, and the BIST sweeps of ``reset_access`` moved
+  ``A_BIST_MEN`` and ``A_BIST_WEN`` of all 16 banks. A bank word damaged
+  that way is never read, because the banks hold exactly one window and the
+  next window writes every bank word before its integration reads one
+  (*Interface of lismore-mfi*, section "Resets"). That rests on the design's
+  order of load and integration, not on a run that damages a bank word.
