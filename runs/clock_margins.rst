@@ -385,3 +385,39 @@ release candidate, so the flow of ``main`` is copy O's and not that of run
 clocks and electrical checks only. The whole sign-off, the other own checks
 and the scan test on its netlists wait for the next release run from a
 clean checkout.
+
+Run 23, the release run of 1.2 from a clean checkout of commit 8e9df6a,
+took copy O's flow together with the top's RTL change for a core reset in
+mid-access (``reset_mid_access.rst``), which resynthesized the top with 12
+more flops. Its trees meet every clock goal of 1.2 flat on the sign-off's
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Copy O
+     - Run 23
+   * - flop skew, slow / typical / fast (ns)
+     - 0.498 / 0.362 / 0.298
+     - 0.451 / 0.311 / 0.278
+   * - SRAM lead, slow (ns)
+     - 0.110 to 0.191
+     - 0.091 to 0.202
+   * - SRAM lead, fast (ns)
+     - 0.056 to 0.140
+     - 0.048 to 0.159
+   * - insertion, slow (ns)
+     - 3.178
+     - 3.183
+   * - flat setup / hold (ns)
+     - +0.136 / +0.052
+     - +0.136 / +0.050
+   * - top's own power (mW)
+     - 4.461
+     - 4.35
+
+The top's own power of run 23 is the block's 41.616 mW less four
+partitions of 9.3155 mW, on a workload that lasts 554 us against 534 us
+before the RTL change, so it is not a like-for-like comparison with copy O.
+Run 22, a trial of the same flow and RTL, gave the same figures.

@@ -459,6 +459,55 @@ routing.
      - 0
      - 0
      - 167,335
+   * - 22
+     - 7ee2266
+     - mfi_part
+     - trial of the mid-access reset mends and copy O's flow: the partition
+       built from a clean checkout of 70ed50b (the same inputs), equal to
+       run 21's; whole sign-off SIGNOFF PASS, power 9.32 mW with the new
+       top RTL's workload
+     - +0.136
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 357,148
+   * - 22
+     - 7ee2266
+     - mfi_top
+     - table port registers on clk edges, held APB response without reset,
+       delay chains measured from their driver (copy O); whole sign-off
+       SIGNOFF PASS, power 41.62 mW (own 4.35 mW), flat flop skew
+       0.451 ns, stuck-at test coverage 95.81% with 1,125 patterns
+     - +0.284
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 166,546
+   * - 23
+     - 8e9df6a
+     - mfi_part
+     - release run of 1.2 from a clean checkout: the same layout and
+       figures as run 22, whole and release sign-off SIGNOFF PASS
+     - +0.136
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 357,148
+   * - 23
+     - 8e9df6a
+     - mfi_top
+     - release run of 1.2: the same layout and figures as run 22 with the
+       reset tests in the bench, whole and release sign-off SIGNOFF PASS,
+       every goal of 1.2 met
+     - +0.284
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 166,546
 
 From run 4 on the hold column is the fast corner after repair, with
 propagated clocks. From run 10 on, routed figures are on the extraction
@@ -510,18 +559,18 @@ Records:
   run 19 beside release 1.0, written by ``scripts/power_compare.py``.
 * ``power_breakdown_1.0.rst``: the power of run 13 (release 1.0 rebuilt)
   by class and unit, written by ``scripts/power_breakdown.py``.
-* ``release.rst``: run 21, the first release run of 1.2, run 20, the release run
-  of 1.1, and runs 11 and 12, the
+* ``release.rst``: run 23, the release run of 1.2, run 21, the first
+  release run of 1.2, run 20, the release run of 1.1, and runs 11 and 12, the
   release runs of 1.0, each from a clean checkout, with their release
   sign-off runs and hand-off views.
 * ``handoff_sdc.rst``: standalone hand-off constraints for each mode and
   corner, and the check that reads the views as a chip team does.
-* ``run11_checks.txt``, ``run12_checks.txt``, ``run20_checks.txt`` and
-  ``run21_checks.txt``: the last lines of each own check of runs 11, 12, 20
-  and 21.
-* ``views_manifest.rst``: the manifest of run 21's hand-off views, a copy
+* ``run11_checks.txt``, ``run12_checks.txt``, ``run20_checks.txt``,
+  ``run21_checks.txt`` and ``run23_checks.txt``: the last lines of each own
+  check of runs 11, 12, 20, 21 and 23.
+* ``views_manifest.rst``: the manifest of run 23's hand-off views, a copy
   of the one that ``scripts/views_manifest.sh`` wrote.
-* ``flat_timing_excerpt.txt``: the worst paths of run 21's flat timing,
+* ``flat_timing_excerpt.txt``: the worst paths of run 23's flat timing,
   written by ``scripts/flat_excerpt.py``.
 * ``mutant_survivors.rst``: the mutants that no test catches, with reasons.
 * ``scan_test.rst``: the capture mode, timed on run 20's databases.
@@ -533,12 +582,13 @@ Records:
   bench, coverage, mutant and fault runs that checked them. No flow run
   was made on it.
 * ``scan_chain_map.txt``: the chains at the top's pins with each flop's
-  clock, written by ``scripts/scan_map.sh``, from run 20 and equal in run
-  21 (runs 11 and 12 gave the same map as each other).
+  clock, written by ``scripts/scan_map.sh``, from run 23 (equal in run 22).
+* ``reset_mid_access.rst``: the faults of a core reset in mid-access, their
+  mends and the bench's reset tests on the RTL before and after them.
 * ``signoff.csv``: the figures of the last recorded sign-off runs, written by
-  ``signoff run --record``, now those of run 21, which the release runs
+  ``signoff run --record``, now those of run 23, which the release runs
   of 1.2 compared against and passed.
 
 Pictures of the placed levels from run 3: ``mfi_part_place.png`` and
-``mfi_top_place.png``. Pictures of the routed levels from run 21:
+``mfi_top_place.png``. Pictures of the routed levels from run 23:
 ``mfi_part_final.png`` and ``mfi_top_final.png``.
