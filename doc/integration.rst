@@ -11,9 +11,10 @@ formats are given in the *Interface of lismore-mfi*, and the design and its
 budgets in the *Specification of lismore-mfi*. These notes collect what the
 chip around the block must provide and what it can rely on.
 
-The clock arrivals at every sink and the test section come from run 21,
-the first release run of 1.2 (commit 4fee5de, release candidate cc9c1d8), which rebuilt
-both clock trees and added the capture mode and the stuck-at patterns. Its
+The clock arrivals at every sink and the test section come from run 23,
+the release run of 1.2 (commit 8e9df6a, release commit ef3d43d), which
+rebuilt both clock trees, added the capture mode and the stuck-at patterns,
+and took the top's RTL change for a core reset in mid-access. Its
 sign-off figures are in the README and *Runs*. Other measured figures come
 from run 20, the release run of 1.1: ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout of commit 9b9b3da into an
@@ -119,11 +120,11 @@ Clocks
 series, the top's from the west edge along the spine to the partition clock
 pins, and each partition's from there to its sinks. ``pclk`` reaches only the
 APB slave and its side of the crossing, in the top. The table gives the
-arrival of ``clk`` at all 8,547 flops and 18 macros, measured flat over both
+arrival of ``clk`` at all 8,559 flops and 18 macros, measured flat over both
 levels on the sign-off's parasitics of each corner by ``make
 check-flat-timing``. Arrivals are late and rising, with the 5% late derate.
 
-.. list-table:: ``clk`` at every sink, flat over both levels (run 21)
+.. list-table:: ``clk`` at every sink, flat over both levels (run 23)
    :header-rows: 1
 
    * - Corner
@@ -134,26 +135,26 @@ check-flat-timing``. Arrivals are late and rising, with the 5% late derate.
      - All sinks within (ns)
      - Macro lead (ns)
    * - slow, 1.08 V, 125 C
-     - 2.662
-     - 2.913
-     - 3.318
-     - 0.656
-     - 0.656
-     - 0.058 to 0.205
+     - 2.732
+     - 2.979
+     - 3.183
+     - 0.451
+     - 0.451
+     - 0.091 to 0.202
    * - typical, 1.2 V, 25 C
-     - 1.706
-     - 1.877
-     - 2.077
-     - 0.350
-     - 0.371
-     - 0.076 to 0.171
+     - 1.759
+     - 1.932
+     - 2.074
+     - 0.311
+     - 0.315
+     - 0.090 to 0.172
    * - fast, 1.32 V, -40 C
-     - 1.145
-     - 1.287
-     - 1.397
-     - 0.227
-     - 0.252
-     - 0.063 to 0.142
+     - 1.177
+     - 1.336
+     - 1.460
+     - 0.278
+     - 0.283
+     - 0.048 to 0.159
 
 In run 20 (release 1.1) the flop skew was 0.675, 0.332 and 0.233 ns, and
 the macro lead 0.055 to 0.241 ns at the slow corner and 0.012 to 0.154 ns
@@ -572,7 +573,7 @@ map (``runs/scan_chain_map.txt``, also among the hand-off views) lists each
 chain's flops in shift order with the clock port of each flop, traced in the
 final databases.
 
-.. list-table:: Scan chains (run 21)
+.. list-table:: Scan chains (run 23)
    :header-rows: 1
 
    * - Chains
@@ -581,12 +582,12 @@ final databases.
      - Clock of each segment (positions from scan in)
    * - 0
      - ``mfi_top``
-     - 646
-     - ``pclk`` 1 to 90, then ``clk`` 91 to 646
+     - 652
+     - ``pclk`` 1 to 90, then ``clk`` 91 to 652
    * - 1
      - ``mfi_top``
-     - 647
-     - ``clk`` 1 to 647
+     - 653
+     - ``clk`` 1 to 653
    * - ``2p + 2`` and ``2p + 3``
      - ``mfi_part``, each instance ``p``
      - 918 and 918
@@ -611,16 +612,16 @@ The tester shifts as follows:
    has flops, so a full load takes 918 cycles.
 5. To leave scan, lower ``rst_n`` before ``test_mode`` returns to 0.
 
-The scan check on the final netlists of run 21 shifts random bits through all
+The scan check on the final netlists of run 23 shifts random bits through all
 ten chains together for 1,900 cycles and gets every bit back in order. It
 changes the inputs and samples the outputs at the falling edge of the 25 MHz
 clock. It holds ``test_mode`` and both resets constant, so steps 1 and 5 come
 from the interface and have not been simulated on the netlists. The check
 also ties every clock gate's functional enable low, so a gate shifts only
-because ``test_scan_en`` opens it. Run 20's and run 21's final databases
-pass it that way. Flat timing of run 21 in the shift and capture modes gives
-+3.331 ns of setup at the slow corner and +0.047 ns of hold at the fast
-corner. The testbench's
+because ``test_scan_en`` opens it. The final databases of runs 20, 21 and
+23 pass it that way. Flat timing of run 23 in the shift and capture modes
+gives +3.316 ns of setup at the slow corner and +0.050 ns of hold at the
+fast corner. The testbench's
 run ``test_mode`` simulates steps 1 to 3 and 5 and capture mode on the RTL,
 with ``clk`` and ``pclk`` on one 40 ns clock. The capture cycle
 (``test_mode`` = 1 with ``test_scan_en`` = 0) is timed in the capture mode and
@@ -650,7 +651,7 @@ scan in, as in the chain map, and two waveform tables, ``shift`` and
 
 Scan data follow the standard's order, so the first character of a string is
 the first one shifted in or strobed. Every string is 918 characters long.
-The top's chains of 646 and 647 flops take filler zeros at the start of their
+The top's chains of 652 and 653 flops take filler zeros at the start of their
 scan-in data, which fall out at scan out, and X at the end of their scan-out
 data. Unknown bits (behind the macros' read data, for example) are X and are
 not compared.
@@ -686,20 +687,20 @@ falling edge, and the clock gates' enables are checked against the rising
 edge, so only the pulse width depends on it. The margins above are run 20's
 and move with the mean arrival of a later run.
 
-With run 21's 1,130 patterns the file takes 1,041,441 tester cycles,
-41.66 ms at 25 MHz.
+With run 23's 1,125 patterns the file takes 1,036,841 tester cycles,
+41.47 ms at 25 MHz.
 
 Stuck-at coverage
 ~~~~~~~~~~~~~~~~~
 
-The patterns were generated and graded on run 21's routed netlists by
+The patterns were generated and graded on run 23's routed netlists by
 ``make check-atpg`` (specification, section "Stuck-at test", for the model
 and the classes), and all of them were applied to the same netlists by
 ``make check-scan-patterns``: the chain test and 4 patterns through the
-pins, 1,126 by direct load, with no mismatch, and 240 of 240 sampled
+pins, 1,121 by direct load, with no mismatch, and 240 of 240 sampled
 detected faults caught in netlist copies with the fault's pin tied.
 
-.. list-table:: Stuck-at faults by class (run 21, ``build/atpg/coverage.txt``, also among the views)
+.. list-table:: Stuck-at faults by class (run 23, ``build/atpg/coverage.txt``, also among the views)
    :header-rows: 1
 
    * - Scope
@@ -713,15 +714,15 @@ detected faults caught in netlist copies with the fault's pin tied.
      - Test coverage
      - Fault coverage
    * - whole block
-     - 663,932
-     - 510,526
-     - 98,565
-     - 28,223
-     - 24,169
-     - 2,441
-     - 8
+     - 663,724
+     - 510,505
+     - 98,219
+     - 28,377
+     - 24,341
+     - 2,278
+     - 4
      - 95.81%
-     - 91.74%
+     - 91.71%
    * - each partition instance
      - 153,304
      - 121,180
@@ -733,19 +734,19 @@ detected faults caught in netlist copies with the fault's pin tied.
      - 96.82%
      - 92.61%
    * - the top's own logic
-     - 50,716
-     - 25,806
-     - 15,369
-     - 1,575
-     - 5,977
-     - 1,981
-     - 8
-     - 83.79%
-     - 81.19%
+     - 50,508
+     - 25,785
+     - 15,023
+     - 1,729
+     - 6,149
+     - 1,818
+     - 4
+     - 83.66%
+     - 80.80%
 
 DT faults are detected by the patterns and DC faults by the chain test. UD
-are the undetectable faults (16,610 on tie cells, 3,542 on unused pins and
-8,071 proven redundant, almost all in the lanes), which leave the test
+are the undetectable faults (16,830 on tie cells, 3,468 on unused pins and
+8,079 proven redundant, almost all in the lanes), which leave the test
 coverage's denominator. The patterns do not cover:
 
 * the SRAM macros and the logic that only they observe or feed (AU-macro):
@@ -755,8 +756,8 @@ coverage's denominator. The patterns do not cover:
 * faults that show only when a held pin moves (AU-held), chiefly a
   ``RESET_B`` stuck at 1 and the reset tree, because the tester holds both
   resets inactive.
-* 8 faults not detected (ND), on two buffers of ``hyp_last`` towards the
-  partitions (``wire4840`` and ``max_length4841``). The partitions leave
+* 4 faults not detected (ND), on a buffer of ``hyp_last`` towards the
+  partitions (``wire4821``). The partitions leave
   ``hyp_last`` unread, so these faults cannot be seen, but the proofs run
   on each level's model, where the partition inputs are observed, and a
   fault that is undetectable only in the whole block stays ND.
@@ -860,8 +861,8 @@ where the manifest passed with 37 views. Its header notes that the working
 tree was not clean, because the sign-off's record had rewritten
 ``runs/signoff.csv`` and ``make scan-map`` had written the scan chain map
 of run 20 in that checkout. Release 1.2 adds the capture mode's
-constraints and two test files. Its views are those of run 21, written by
-``make views RUN=21`` on a clean checkout of commit cc9c1d8, where the
+constraints and two test files. Its views are those of run 23, written by
+``make views RUN=23`` on a clean checkout of commit ef3d43d, where the
 manifest passed with 45 views and named no uncommitted change.
 
 .. list-table::
@@ -900,8 +901,8 @@ netlists and parasitics is the reference where the two disagree. The flat
 timing reports and the BIST log are not among the views: the project keeps
 an excerpt of the flat reports, the worst setup and hold path of every mode
 at each corner and the whole worst paths, in ``runs/flat_timing_excerpt.txt``,
-and the last lines of every check's log of run 21 in
-``runs/run21_checks.txt``.
+and the last lines of every check's log of run 23 in
+``runs/run23_checks.txt``.
 
 Constraints
 ~~~~~~~~~~~
@@ -1119,16 +1120,16 @@ partitions' ``rst_n``. The check prints a line for each level, mode and
 corner and ends with ``views_check: PASS`` or ``views_check: FAIL`` and the
 first reason.
 
-On the views of run 21 (release candidate of 1.2), written by ``make views RUN=21`` on
-a clean checkout of commit cc9c1d8, the check passes with the capture mode
+On the views of run 23 (release 1.2), written by ``make views RUN=23`` on
+a clean checkout of commit ef3d43d, the check passes with the capture mode
 and the STIL file among what it reads:
 
 .. code-block:: text
 
    PASS mfi_part capture slow: setup +15.144 ns on 6013 endpoints, hold +0.261 ns on 6013 endpoints
    PASS mfi_part capture fast: setup +17.896 ns on 6013 endpoints, hold +0.058 ns on 6013 endpoints
-   PASS mfi_top capture slow: setup +3.331 ns on 6444 endpoints, hold +0.272 ns on 5190 endpoints, 9 listed by check_setup but bounded by set_max_delay
-   PASS mfi_top capture fast: setup +7.516 ns on 6444 endpoints, hold +0.064 ns on 5190 endpoints, 9 listed by check_setup but bounded by set_max_delay
+   PASS mfi_top capture slow: setup +3.434 ns on 6380 endpoints, hold +0.224 ns on 5226 endpoints, 9 listed by check_setup but bounded by set_max_delay
+   PASS mfi_top capture fast: setup +7.583 ns on 6380 endpoints, hold +0.050 ns on 5226 endpoints, 9 listed by check_setup but bounded by set_max_delay
    views_check: PASS 46 files of build/views read, every mode of mfi_part and mfi_top timed at the slow, typical, fast corners
 
 It reads ``mfi_top.stil`` with the project's strict reader, and fails unless

@@ -70,6 +70,14 @@ release run, which counts the main bench alone, catches 26 of 30: survivor
 6 (bit 8 of lane 0's ``sum_q`` in partition 2 stuck at 1) is caught only by
 the rounding bench.
 
+In run 23, the release run of 1.2 (the top's RTL changed for a core reset
+in mid-access), the partition's whole and release runs catch 28 of 30 and
+20 of 20, with survivors 4 and 8 as before. The top's whole run catches 27
+of 30, with one more proved equivalent, and 20 of 20, and its release run,
+with the main bench alone, 26 of 30 and 20 of 20. Its survivors 6, 9 and
+28, and 7 in the release run, are the earlier 5, 8, 27 and 6, renumbered by
+the draw, so the reasons below stand for them.
+
 Scan capture mode in the bench
 ------------------------------
 

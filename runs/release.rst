@@ -1,6 +1,139 @@
 Release runs
 ============
 
+Run 23: the release run of 1.2
+------------------------------
+
+Run 22 came first, as a trial of the mends for a core reset in mid-access
+(commit 7ee2266) with copy O's clock flow. The partition was built from a
+clean checkout of commit 70ed50b, whose partition inputs are the same, and
+that checkout then moved to 7ee2266 for the top and ``make signoff
+SIGNOFF_FLAGS=--record`` (12:39 to 14:08). Both levels ended SIGNOFF PASS,
+every own check passed, and every goal of 1.2 was met.
+
+1. A clean checkout of commit 8e9df6a (run 22's RTL and flow with the
+   bench's reset tests and documents), with ``build/`` a link to an empty
+   folder and an empty HOME, ``make tools`` and ``make signoff
+   SIGNOFF_FLAGS=--record`` in it. It built both levels from the RTL to
+   GDS, ran the whole sign-off command at each level and ``make -k
+   own-checks``, and ended with exit status 0 after 133 minutes (13:18 to
+   15:31). Run 22's own checks, two sign-off runs on run 22's build and
+   short simulations ran beside it.
+2. ``signoff run signoff/mfi_part.toml --release`` and
+   ``signoff run signoff/mfi_top.toml --release`` side by side, each with
+   its own ``--out`` (``build/signoff/release_<level>``), once the whole
+   sign-off runs had ended and while the own checks ran (14:31 to 15:04).
+3. Commit ef3d43d took run 23's scan chain map and ``signoff.csv``, which
+   no flow stage reads. On a clean checkout of it whose ``build/`` is the
+   same folder, once the stuck-at pipeline had written its STIL file,
+   ``make views RUN=23`` ("views_manifest: PASS 45 views of run 23, commit
+   ef3d43d") and ``make check-views`` ("views_check: PASS 46 files of
+   build/views read, every mode of mfi_part and mfi_top timed at the slow,
+   typical, fast corners"). Commit ef3d43d is release 1.2.
+4. ``make pictures RUN=23``, ``make flat-excerpt RUN=23`` and ``make
+   pin-table RUN=23`` on the same checkout.
+
+The final DEF and netlist of each level are equal byte for byte in runs 22
+and 23, and so are their sign-off figures.
+
+Verdicts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - whole sign-off, ``mfi_part``
+     - SIGNOFF PASS mfi_part: 30 passed; not applicable: frozen, rebuilt,
+       levels, record
+   * - whole sign-off, ``mfi_top``
+     - SIGNOFF PASS mfi_top: 31 passed; not applicable: frozen, rebuilt,
+       record (all eleven planted faults shown)
+   * - release sign-off, ``mfi_part``
+     - SIGNOFF PASS mfi_part: 31 passed; not applicable: frozen, rebuilt,
+       levels
+   * - release sign-off, ``mfi_top``
+     - SIGNOFF PASS mfi_top: 32 passed; not applicable: frozen, rebuilt
+   * - own checks (``make -k own-checks``)
+     - all pass, ``run23_checks.txt``
+
+Figures of the release sign-off runs:
+
+.. code-block:: text
+
+   mfi_part: bench_load_cycles=8192 bench_integrate_cycles=4115 bench_bist_cycles=15371
+     synth_cells=17474 die_area_um2=1.6244e+06 core_area_um2=1.5677e+06 cell_area_um2=3.5874e+05
+     wire_length_um=1.1036e+06 power_mw=9.3155 period_ns=10 setup_slack_ns=0.49576
+     hold_slack_ns=0.089974 timed_endpoints=18487 exceptions=5 excepted_endpoints=0
+   mfi_top: bench_load_cycles=8192 bench_integrate_cycles=4115 bench_bist_cycles=15371
+     synth_cells=3185 die_area_um2=7.5693e+06 core_area_um2=7.2787e+06 cell_area_um2=1.6782e+05
+     wire_length_um=1.222e+06 power_mw=41.616 period_ns=10 setup_slack_ns=0.46696
+     hold_slack_ns=0.082608 timed_endpoints=21565 exceptions=15 excepted_endpoints=5324
+     max_delays_ns=10
+
+The partition's layout is run 21's. Its power of 9.3155 mW against
+9.5524 mW in run 21 comes from the workload, which the top's new RTL
+stretches from 534 to 554 us (``reset_mid_access.rst``). Mutants in the
+release runs: ``mfi_part`` 28 of 30 and 20 of 20, ``mfi_top`` 26 of 30 (one
+more proved equivalent) and 20 of 20, with the known survivors
+(``mutant_survivors.rst``).
+
+Own checks' figures of 1.2 in run 23 (run 21 in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 23
+   * - flat timing
+     - setup +0.136 ns (+0.136), hold +0.050 ns (+0.047); capture setup
+       +3.316 ns (+3.331)
+   * - flat timing, clocks
+     - flop skew 0.451 / 0.311 / 0.278 ns (0.656 / 0.350 / 0.227), SRAM lead
+       0.091 to 0.202 ns slow and 0.048 to 0.159 ns fast (0.058 to 0.205 and
+       0.063 to 0.142), insertion 3.183 ns (3.318)
+   * - stuck-at pipeline (``make check-atpg``)
+     - 1,125 patterns (1,130), test coverage 95.81% (95.81%), fault coverage
+       91.71% (91.74%), 853 s
+   * - pattern simulation (``make check-scan-patterns``)
+     - chain test (8,649 bits) and 4 patterns through the pins, 1,121 by
+       direct load, 0 mismatches; 240 of 240 sampled faults caught; 1,098 s
+       of simulation on six processes
+
+Time and peak memory of the scan test steps in run 23 (``build/atpg/steps.txt``
+and ``build/checks/scan_patterns/steps.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time (s)
+     - Peak memory (MB)
+   * - test models of both levels and the block
+     - 17.0
+     - 369
+   * - the grader's cross-checks against quaigh and its proofs
+     - 135.0
+     - 239
+   * - quaigh on ``mfi_top`` (622 patterns)
+     - 146.2
+     - 719
+   * - quaigh on ``mfi_part`` (1,056 patterns)
+     - 792.4
+     - 2,272
+   * - merge and grade (1,125 patterns)
+     - 49.0
+     - 317
+   * - STIL written and read
+     - 9.7
+     - 198
+   * - simulation of every pattern, six processes
+     - 453.1
+     - 364 each
+   * - fault sample of 240, six processes
+     - 644.9
+     - 931 each
+
 Run 21: the first release run of 1.2
 ------------------------------------
 

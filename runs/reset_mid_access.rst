@@ -77,6 +77,54 @@ in a simulation without delays, so the setup and hold rule is what shows
 the second fault. With the old APB file alone only the data checks failed,
 and with the old table file alone only the setup and hold rule.
 
+Layout
+------
+
+The change resynthesized the top with 12 more flops (1,305, of which 1,009
+behind clock gates), and both levels were built again by the flow from a
+clean checkout. Run 22 built commit 7ee2266 with the bench of that commit,
+and run 23, the release run of 1.2, built commit 8e9df6a, which adds the
+bench's reset tests and documents, into an empty build folder. Their final
+DEF and netlist of each level are equal byte for byte, and so are their
+figures. The partition's layout is that of run 21.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 21 (before)
+     - Run 23
+   * - top's sign-off setup / hold (ns)
+     - +0.410 / +0.091
+     - +0.467 / +0.083
+   * - flat setup / hold over both levels (ns)
+     - +0.136 / +0.047
+     - +0.136 / +0.050
+   * - top's synthesized cells, sign-off ``synth_cells``
+     - 3,146
+     - 3,185
+   * - top's standard-cell area after routing (um2)
+     - 167,335
+     - 166,546
+   * - power, partition / block / top's own (mW)
+     - 9.55 / 42.83 / 4.62
+     - 9.32 / 41.62 / 4.35
+   * - scan chains of the top (flops)
+     - 646 and 647
+     - 652 and 653
+   * - stuck-at test coverage, patterns
+     - 95.81%, 1,130
+     - 95.81%, 1,125
+
+Run 21 had copy K's clock flow and run 23 copy O's, so the clock and
+timing figures move with both changes (``clock_margins.rst``). The power
+fell because the workload run lasts 554 us against 534 us: the table load
+over APB takes longer with the extra cycle of each table write, and the
+partitions idle through it. The same partition layout with the top's RTL
+of commit 70ed50b gives 9.5524 mW (``signoff run signoff/mfi_part.toml
+--only power`` on run 22's build). No ECO patch was written for the
+change, so none is left over.
+
 What is left
 ------------
 

@@ -1,9 +1,9 @@
-.. A copy of build/views/MANIFEST.rst of run 21, written by scripts/views_manifest.sh (make views RUN=21 on a clean checkout of commit cc9c1d8); do not edit.
+.. A copy of build/views/MANIFEST.rst of run 23, written by scripts/views_manifest.sh (make views RUN=23 on a clean checkout of commit ef3d43d); do not edit.
 
 Hand-off views of lismore-mfi
 =============================
 
-The views of run 21, from commit cc9c1d832a32f25b0eddd212da2ce7e0ded16296.
+The views of run 23, from commit ef3d43d1c1a31416b70e261518593cea464d1ef2.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +17,7 @@ The views of run 21, from commit cc9c1d832a32f25b0eddd212da2ce7e0ded16296.
      - layout of the partition alone
      - build/mfi_part/final.gds
      - 27463848
-     - 468a8fda60432579c51737e025f60f3ea18f42b676359397f614ac9c0b6caaf3
+     - f92eb46034acb7be52971dda6a9ff0b1add49777ef562f18d4fbd72217af4439
    * - mfi_part.lef
      - abstract
      - build/mfi_part/abstract.lef
@@ -37,7 +37,7 @@ The views of run 21, from commit cc9c1d832a32f25b0eddd212da2ce7e0ded16296.
      - parasitics, slow corner
      - build/signoff/mfi_part/parasitics/slow_1p08V_125C.spef
      - 22449017
-     - 364ec4d4916c772ac18a6e9db94197764f2f6ed03724d4eb46b8f3b2a640acbf
+     - 2d40d3e83605fa3408fbc1f8651d4427f06d84c61af93d51751db203b2009cbc
    * - mfi_part_typical.lib
      - timing model, typical corner, 1.2 V and 25 C
      - build/mfi_part/mfi_part_typical.lib
@@ -47,7 +47,7 @@ The views of run 21, from commit cc9c1d832a32f25b0eddd212da2ce7e0ded16296.
      - parasitics, typical corner
      - build/signoff/mfi_part/parasitics/typ_1p20V_25C.spef
      - 22449014
-     - 85a8685ee01230322bfbfc3d1b175e4c6c70bff8cc83a2a1675f6e3806c119ac
+     - d5f0f4b71b19216413fc0baa648de715aa9a12fc6c9cab7926977d9369c101dd
    * - mfi_part_fast.lib
      - timing model, fast corner, 1.32 V and -40 C
      - build/mfi_part/mfi_part_fast.lib
@@ -57,72 +57,72 @@ The views of run 21, from commit cc9c1d832a32f25b0eddd212da2ce7e0ded16296.
      - parasitics, fast corner
      - build/signoff/mfi_part/parasitics/fast_1p32V_m40C.spef
      - 22449017
-     - 2fb5cb9dfc5abfa83d55dae76a2f2e5404d78c322f2a22bd8e069cfbfc6aa761
+     - 997323f66125150a2cd74036a8d92f436582e56c8c2a0199cb7c644770478834
    * - mfi_part_func_slow.sdc
      - constraints, mode func, slow corner
      - build/views_sdc/mfi_part_func_slow.sdc
      - 3417
-     - 5e72b5587f9dc3d9f411a58076567697ce44ff9a204020bc28ca6267bc3a8fe5
+     - faaef06dab56b4d1b26e2a3c8558b1c38d9f6e089ec21eebe3807e9f9dd095ca
    * - mfi_part_func_typical.sdc
      - constraints, mode func, typical corner
      - build/views_sdc/mfi_part_func_typical.sdc
      - 3426
-     - 2ae155f1fceb498d59eab8a0d6017f2fcfb8e92ada23fa8063376cf9d28e8175
+     - f5f3c397b0666c4b96259f405cc4331c578ce2d72d1d81a68eff1b9273f32b88
    * - mfi_part_func_fast.sdc
      - constraints, mode func, fast corner
      - build/views_sdc/mfi_part_func_fast.sdc
      - 3425
-     - ca62df7b490d3ea1dea04c626d2afa3ec4e47fc2ae87365390e5d86f55ac1808
+     - 5e2bee8f42b8b9d1e6c3a7f3a27168a8db192ba7d0d093be12790eafc990e822
    * - mfi_part_shift_slow.sdc
      - constraints, mode shift, slow corner
      - build/views_sdc/mfi_part_shift_slow.sdc
      - 3464
-     - bccfb81e68e6ba928367301924dae8dbce662e12dcdae0a933a3cd2806212b2c
+     - 1fc7f902baf3b107b80fe2adedf2fbe9efc94be2c370e917fa79b2ec40ed2843
    * - mfi_part_shift_typical.sdc
      - constraints, mode shift, typical corner
      - build/views_sdc/mfi_part_shift_typical.sdc
      - 3473
-     - c70434e4f33a78224af3a0071952dc20e4acd92a21328eaafca0dded39586963
+     - 97f22395af55682a1d146a87089fe803e2d19d001541da7b96860a06eb825934
    * - mfi_part_shift_fast.sdc
      - constraints, mode shift, fast corner
      - build/views_sdc/mfi_part_shift_fast.sdc
      - 3472
-     - f6deb97431d23126fc7eacd6f8f27ffb391a346b03a87c9efebf90fb37159e4c
+     - f1af3b9966eb402470b8d6a9a29d9b1af10b03e5066d8db7560851ba64b8eeba
    * - mfi_part_capture_slow.sdc
      - constraints, mode capture, slow corner
      - build/views_sdc/mfi_part_capture_slow.sdc
      - 3374
-     - 77aae77edae2015c4c0372f98e688d986117b1383bbd2084b06fa65f4d80a67d
+     - b950e5691053f152a3da7dc1fee4a302a1d987b1e4ac23e42949c2c5b807bdae
    * - mfi_part_capture_typical.sdc
      - constraints, mode capture, typical corner
      - build/views_sdc/mfi_part_capture_typical.sdc
      - 3383
-     - c61f337920a24fa7bd29baf7026e179d389d25abd3d4ed64c6f4f5e94d84f301
+     - 64d093fb946ae6a59ee774f7143f42a5eb128311fd5ac9a37d18e93bebba543f
    * - mfi_part_capture_fast.sdc
      - constraints, mode capture, fast corner
      - build/views_sdc/mfi_part_capture_fast.sdc
      - 3382
-     - 08ec0946d8914cf2aac66e97418750e309aea04f3901fae92ed9233323ba440a
+     - 2f1ae453c700be99496e0b4a78d7e0322a7ef373da11e014b40c6cfe9e4164f5
    * - mfi_part_mbist_slow.sdc
      - constraints, mode mbist, slow corner
      - build/views_sdc/mfi_part_mbist_slow.sdc
      - 3739
-     - 9560b8552a4db378fb9abb784edaf17df28f2ecf6093aed4807db90a6cda29e8
+     - 3c9fa030cdff5dac894a8d40a522465fc024ac6343fd83134940b3879a3b40aa
    * - mfi_part_mbist_typical.sdc
      - constraints, mode mbist, typical corner
      - build/views_sdc/mfi_part_mbist_typical.sdc
      - 3748
-     - fb5bbf9e63b0149b82fffa493d75234e916ce49cdb78aa49eac6cc80adc7cfb7
+     - 2406a3a4fcf84dfc0a7707eb7309e59d39f0a8a5dc924755e9d4d068c8575d0c
    * - mfi_part_mbist_fast.sdc
      - constraints, mode mbist, fast corner
      - build/views_sdc/mfi_part_mbist_fast.sdc
      - 3747
-     - 19dc2d2fbc95574c65c353da803ce7522d1cfad6d35fbf7a694a5850ae0984cf
+     - 7ef759e5b358c871a11403a81335183e9752cb7e4ca5bf6fae0224462aab28dd
    * - mfi_top.gds
      - layout, with the four partitions and all macros merged
      - build/mfi_top/final.gds
-     - 39996270
-     - a18bf707becfc2e192c09bbf07a875d2267ec5f27b46c258f427004cfcbdfad1
+     - 39964280
+     - 66aa9e7ab40443926d23929308da2c4eedaa5582c354d7482d37f485638b0995
    * - mfi_top.lef
      - abstract
      - build/mfi_top/abstract.lef
@@ -131,110 +131,110 @@ The views of run 21, from commit cc9c1d832a32f25b0eddd212da2ce7e0ded16296.
    * - mfi_top.v
      - netlist after routing
      - build/mfi_top/final.v
-     - 983790
-     - b0eba82989f015dc8cb2e0311a988d89d98c007cf5fc2a54cf8da07683574481
+     - 993690
+     - 6a7ef72fa0c812596b931df54a464b5f7a94099b8b3bd22d681290748f65d513
    * - mfi_top_slow.lib
      - timing model, slow corner, 1.08 V and 125 C
      - build/mfi_top/mfi_top_slow.lib
      - 167829
-     - b8b1ca78a6b26585b8c823f765f1f82f5d193a841696fb81ae236176c629f396
+     - 2fbd12722b0407c2b2d2a700202c0910ed408031ee02e6600aaf92c3330a164b
    * - mfi_top_slow.spef
      - parasitics, slow corner
      - build/signoff/mfi_top/parasitics/slow_1p08V_125C.spef
-     - 10023454
-     - 855e31abfed25fe9cc997f7c9ea8feb6a7afe92581fbeaa4847d0ee5fe031ad0
+     - 9984538
+     - e2c52235e7618d148c70b77392cdb9105581d5899f4a5e18031d14ac824bb70b
    * - mfi_top_typical.lib
      - timing model, typical corner, 1.2 V and 25 C
      - build/mfi_top/mfi_top_typical.lib
-     - 167834
-     - 044db077681c40bd0fd7fa655bf94422b744cb0ba98783615007c47774fb6517
+     - 167833
+     - 74d4c38dc15d2fa67c5cff8d7e00036fc8f3e698ead723290564889ca8542e46
    * - mfi_top_typical.spef
      - parasitics, typical corner
      - build/signoff/mfi_top/parasitics/typ_1p20V_25C.spef
-     - 10023451
-     - 730793e1bd05e8b445fe37b6cbf43b71dc0cf99fad1aad4a95a73a64667b9d90
+     - 9984535
+     - 5697082af7b89685a7d8f48c5220b2fa5fd0daf899d2c5a547440427731b6c5c
    * - mfi_top_fast.lib
      - timing model, fast corner, 1.32 V and -40 C
      - build/mfi_top/mfi_top_fast.lib
-     - 167832
-     - 3192ff577e660ee62b943e1b50b69990f4dbc6e4e07c3aeab2e2ef1e9fe55ba7
+     - 167831
+     - f089b3356308e024ad1e7a3b6c6206a5bdee0c2903d23b8a7b0937a939611ba6
    * - mfi_top_fast.spef
      - parasitics, fast corner
      - build/signoff/mfi_top/parasitics/fast_1p32V_m40C.spef
-     - 10023454
-     - a6a85ca101554e5b8a755209b3de5d66811d555b356f2dcdabf92a4f42d27c2a
+     - 9984538
+     - 43f1a5f57a81acca3311f89808da60d2a54b585e16fa8b57e511af7be1a6935c
    * - mfi_top_func_slow.sdc
      - constraints, mode func, slow corner
      - build/views_sdc/mfi_top_func_slow.sdc
-     - 6805
-     - 958cf455edded19d8d5d88fbd69d0f62c81411c9ed0fcb46834099b549aeff97
+     - 6804
+     - b6b1f6059060ba3a4b02957819da301ebf66e9eecac467c6ccb9989fd0f316a6
    * - mfi_top_func_typical.sdc
      - constraints, mode func, typical corner
      - build/views_sdc/mfi_top_func_typical.sdc
-     - 6817
-     - 28e2ab28da7c2ce6e166ad2f84e69f4ab477d457f974e3eed23b53f1d1b5c253
+     - 6811
+     - 0ac43c0c87e459c92577f290774edb99a7fdced023507434dc7d9097881f6b90
    * - mfi_top_func_fast.sdc
      - constraints, mode func, fast corner
      - build/views_sdc/mfi_top_func_fast.sdc
-     - 6808
-     - d9e08bafa767f6f47540a4bbbb3d6ffeecc9b0e80529e2cfae1f3b012ce9d131
+     - 6801
+     - a0e87c7e9e0db580930f2fe4be31437c202443fab382bfb70efd0fef0bc3c60c
    * - mfi_top_shift_slow.sdc
      - constraints, mode shift, slow corner
      - build/views_sdc/mfi_top_shift_slow.sdc
-     - 5745
-     - 24b503a6f4cd852862e98484a9d4f09b5e62b2e7e3c1690468bd9cacb58ac786
+     - 5744
+     - 0f671e6b3f4cae0cd529767e35efe96c90b556c3419ba90da2aef810644723a4
    * - mfi_top_shift_typical.sdc
      - constraints, mode shift, typical corner
      - build/views_sdc/mfi_top_shift_typical.sdc
-     - 5757
-     - 101b5180b2ed59a4d83edc94de64a95cbb18271bd51656774c67f0dc9355eced
+     - 5751
+     - 1122dcf3bd426ea4441d6c993739f90e78f5a7a1060066b2dc67d517615563cf
    * - mfi_top_shift_fast.sdc
      - constraints, mode shift, fast corner
      - build/views_sdc/mfi_top_shift_fast.sdc
-     - 5748
-     - 26deb9a7d765a27e37689fd95dd03efe73a3c39fc7758f6c2cd1f2f084799073
+     - 5741
+     - b82c39a46c6f9222ad0c2de503ecc6f271cfe13094d6e9178ad26d0f9dc4301b
    * - mfi_top_capture_slow.sdc
      - constraints, mode capture, slow corner
      - build/views_sdc/mfi_top_capture_slow.sdc
-     - 5695
-     - a6817c08cb0c39198b5ddd55ad4ca916e8f45414dbd3e468db41ac76e137ab84
+     - 5694
+     - 9eb3e436dfb3206fa4d246291bba282b2e5958fd473332477674da10c5b4742b
    * - mfi_top_capture_typical.sdc
      - constraints, mode capture, typical corner
      - build/views_sdc/mfi_top_capture_typical.sdc
-     - 5707
-     - 2b1787e79dc75d8d673ed8f914f5f6aea932445c723df3f2c6990dad3dd74797
+     - 5701
+     - a1c3fb0dedc1977074a67a4c2a04dc8df87a0f0b869b45dbee4409b235007a26
    * - mfi_top_capture_fast.sdc
      - constraints, mode capture, fast corner
      - build/views_sdc/mfi_top_capture_fast.sdc
-     - 5698
-     - 91c67417d048cf1f2b5ea6f51cb0d3653eb41c502e8e616c8d021635b35327a2
+     - 5691
+     - c16de301c86cc8a04b0c0ae8646a4761abf2b8899d4f92824396373f99168c37
    * - mfi_top_mbist_slow.sdc
      - constraints, mode mbist, slow corner
      - build/views_sdc/mfi_top_mbist_slow.sdc
-     - 7080
-     - 0e6008925ab0ff98d67be1dc7f9605de77082caced33f57665b60ec6ab6cd665
+     - 7079
+     - ee744b2b5e2807ddfb7e00516aea27c7eab129354f1d90ccb79fad68d628a741
    * - mfi_top_mbist_typical.sdc
      - constraints, mode mbist, typical corner
      - build/views_sdc/mfi_top_mbist_typical.sdc
-     - 7092
-     - 9909cb0e1b5eda526cfd28a910cc26128594b9c170fa42d51da400585e2310a9
+     - 7086
+     - b396d1745c672ff7d37848cf3e692f8fd5578a4ecab5ab2e603fd33fb453d962
    * - mfi_top_mbist_fast.sdc
      - constraints, mode mbist, fast corner
      - build/views_sdc/mfi_top_mbist_fast.sdc
-     - 7083
-     - 4548df1df8b0a19f23f9ba632adde0fba637a9c474c62713c1672ea02e4f5770
+     - 7076
+     - 07bf7ba79699e4fb0e4f11af938649ce2e8d0e52342fba50a473470f396b9cdd
    * - scan_chain_map.txt
      - scan chains at the pins of mfi_top, in shift order
      - runs/scan_chain_map.txt
-     - 438180
-     - 8173f6c4f07659ad7ab18d8d9ce7e088624aacb8c0b2eae700e150cbe83578b5
+     - 438649
+     - dde05adb92b343b6cdf32671eee4b2c178da3165cc0a76d4accf6525537348de
    * - mfi_top.stil
      - stuck-at patterns with the chain test first, STIL (IEEE 1450-1999)
      - build/atpg/mfi_top.stil
-     - 23312509
-     - 93d4252e57a5ee2b3f72ecb55c085bddaabfbc67f907c0c92867a8257caac419
+     - 23211889
+     - 80b1fd9b3c344c182426317dee27f45b8324282e98e517676a7ca559f4675bf8
    * - mfi_top_coverage.txt
      - stuck-at fault coverage by class, level and partition instance
      - build/atpg/coverage.txt
      - 7053
-     - 4353408c7410da224795450da35c97573ba92dbd0206b3ac240d2d540f37d7dd
+     - 5d744682f3829d7d62d57580886062c3e07fed0cb4540d20daa84b299f57e94e

@@ -8,7 +8,7 @@ each cell's largest magnitude and its hypothesis. It is built in IHP SG13G2 at
 100 MHz as one top level, `mfi_top`, around four placements of one hardened
 partition, `mfi_part`, with memory BIST over its 18 SRAM macros and scan.
 
-![mfi_top, final GDS of run 21](runs/mfi_top_final.png)
+![mfi_top, final GDS of run 23](runs/mfi_top_final.png)
 
 The four partitions sit either side of a horizontal spine that holds the
 sequencer, the table macros and the registers. The picture is drawn from the
@@ -17,27 +17,26 @@ purple, table macros orange, frame banks blue.
 
 ## Release 1.2
 
-The release candidate of 1.2 is commit cc9c1d8, whose flow inputs are those
-of commit 4fee5de. Run 21, `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of 4fee5de with an empty build folder and HOME, ended with exit
-status 0: SIGNOFF PASS at both levels with the capture mode bound, and
-every own check passed, the stuck-at pipeline and the pattern simulation
-among them. The release sign-off runs (`signoff run --release`) passed at
-both levels (`runs/release.rst`, section "Run 21"). Commit cc9c1d8 adds
-documents, a refactor of `scripts/stil_write.py` that writes the same file
-from run 21's patterns, and run 21's scan chain map and recorded figures,
-and its clean checkout wrote the hand-off views. `signoff/pending` is empty.
+Release 1.2 is commit ef3d43d, whose flow inputs are those of commit 8e9df6a.
+Run 23, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+8e9df6a with an empty build folder and HOME, ended with exit status 0:
+SIGNOFF PASS at both levels with the capture mode bound, and every own
+check passed, the stuck-at pipeline and the pattern simulation among them.
+The release sign-off runs (`signoff run --release`) passed at both levels
+(`runs/release.rst`, section "Run 23"). Commit ef3d43d adds run 23's scan chain
+map and recorded figures, which no flow stage reads, and its clean checkout
+wrote the hand-off views. `signoff/pending` is empty. Release 1.1 is commit
+9b9b3da (run 20) and release 1.0 commit 5609ade (run 12). The repository
+holds no tags, so releases are named by their commits.
 
-Run 21 missed one goal of 1.2, the flop skew at the slow corner. Copy O of
-the clock trees, which finished after run 21, meets every clock goal on a
-copy of run 20's build, and commit 3fcf69d put its flow on `main`. So the
-flow of `main` is no longer that of run 21, and 1.2 is released only after
-a release run of it from a clean checkout. Release 1.1 is commit 9b9b3da
-(run 20) and release 1.0 commit 5609ade (run 12). The repository holds no
-tags, so releases are named by their commits.
+Run 21 (commit 4fee5de, release candidate cc9c1d8) was the first release
+run of 1.2 and missed the skew goal at the slow corner. Run 23 takes copy O
+of the clock trees and the mends of a core reset in mid-access, and meets
+every goal.
 
 Release 1.2 adds what a chip's test engineer needs from the ten scan chains,
-and takes back part of the clock margin that 1.1 spent:
+takes back part of the clock margin that 1.1 spent, and mends two faults of
+a core reset in mid-access:
 
 * A capture mode at both levels (`test_mode` held at 1, `test_scan_en`
   timed as the tester drives it, `clk` and `pclk` at 40 ns in phase), in the
@@ -50,34 +49,43 @@ and takes back part of the clock margin that 1.1 spent:
   `runs/atpg_run20.rst`, `runs/scan_patterns.rst`).
 * A twelfth bench run, `test_mode`, and a netlist shift check that holds
   every clock gate's functional enable low (`runs/mutant_survivors.rst`).
-* The top's delay chains rebuilt from delay cells and trimmed again at
-  global route, and the partition's ECO moving a bank's clock branch when its
-  fast-corner lead is small (`runs/clock_margins.rst`, copy K).
+* The top's delay chains built from delay cells, measured from the output
+  that drives them and changed by the chain cells' table at global route,
+  and the partition's ECO moving a bank's clock branch when its fast-corner
+  lead is small (`runs/clock_margins.rst`, copies K and O).
+* A core reset that falls while APB works with the core keeps a response
+  that the core has given, and a table write reaches its macro whole or
+  not at all. The held response takes no reset, every register that drives
+  a table macro pin changes only on a `clk` edge, and a table write takes
+  one `clk` cycle more inside the core (design review, rows R13 and R14;
+  `runs/reset_mid_access.rst`). The bench gained the tests `reset_access`
+  and `reset_table_write` and a setup and hold check on the table macro's
+  pins.
+* The interface gives the bounds of an APB access to the core (5 to 10
+  `pclk` cycles, 8 to 16 in test mode), when the APB slave answers after
+  `presetn`, which accesses just after `rst_n` may be refused, and the
+  edges on which the BIST and spectra flags follow.
 
-| Goal of release 1.2 | Goal | Run 21 | |
+| Goal of release 1.2 | Goal | Run 23 | |
 |---|---|---|---|
-| Stuck-at test coverage, whole block | at least 95% | 95.81% (fault coverage 91.74%), 1,130 patterns | met |
-| Patterns simulated on the routed netlists | no mismatch, every sampled fault caught | 4 serial and 1,126 direct-load patterns after the chain test, 0 mismatches; 240 of 240 sampled faults caught | met |
-| Flat flop skew at every corner | at most 0.60 ns | 0.656 / 0.350 / 0.227 ns (slow / typical / fast) | missed at the slow corner; met by copy O (0.498 ns), not yet in a release run |
-| Macro clock lead at the slow and fast corners | at least 0.03 ns | 0.058 to 0.205 ns and 0.063 to 0.142 ns | met |
-| Power of release 1.1 | 15.0 / 65.0 / 5.0 mW | 9.55 / 42.83 / 4.62 mW (partition / block / top's own) | met |
+| Stuck-at test coverage, whole block | at least 95% | 95.81% (fault coverage 91.71%), 1,125 patterns | met |
+| Patterns simulated on the routed netlists | no mismatch, every sampled fault caught | 4 serial and 1,121 direct-load patterns after the chain test, 0 mismatches; 240 of 240 sampled faults caught | met |
+| Flat flop skew at every corner | at most 0.60 ns | 0.451 / 0.311 / 0.278 ns (slow / typical / fast) | met |
+| Macro clock lead at the slow and fast corners | at least 0.03 ns | 0.091 to 0.202 ns and 0.048 to 0.159 ns | met |
+| Power of release 1.1 | 15.0 / 65.0 / 5.0 mW | 9.32 / 41.62 / 4.35 mW (partition / block / top's own) | met |
 
-The skew goal is missed in run 21, which took copy K of the clock trees:
-copy K lowered the slow-corner skew from 0.675 to 0.656 ns and put every
-macro's lead over 0.03 ns. Copies L, M and N failed on the flow's own
-reports, partly through two faults in the chain step (a chain measured from
-its first cell's input, and a second measure on nets that the incremental
-route had not routed again). Copy O fixed both, and on its copy (flat, the
-sign-off's extraction) it gives a flop skew of 0.498 / 0.362 / 0.298 ns,
-an SRAM lead of 0.110 to 0.191 ns (slow) and 0.056 to 0.140 ns (fast), and
-the top's own power 4.461 mW, with the sign-off's slack, clocks and
-electrical checks passing at both levels (`runs/clock_margins.rst`). The
-whole sign-off, the other own checks and the scan test have not run on it.
+The partition's layout is that of run 21 (the same flow inputs and the same
+sign-off slack), and its workload power fell from 9.55 to 9.32 mW with the
+top's RTL: the workload run lasts 554 us against 534 us, because the table
+load over APB takes longer with the extra cycle of each table write, and the
+partitions idle through it. The same partition with the top's RTL before the change
+gives 9.5524 mW (`signoff run signoff/mfi_part.toml --only power` from a
+checkout of commit 70ed50b on run 22's build).
 
-| Level | Release sign-off of run 21 | Power, workload (sign-off `power`) | Setup / hold (sign-off) |
+| Level | Release sign-off of run 23 | Power, workload (sign-off `power`) | Setup / hold (sign-off) |
 |---|---|---|---|
-| `mfi_part` | SIGNOFF PASS, 31 passed | 9.55 mW (1.1: 9.53 mW), goal 15.0 mW met | +0.496 / +0.090 ns |
-| `mfi_top` | SIGNOFF PASS, 32 passed, all 11 planted faults shown | 42.83 mW (1.1: 42.61 mW), goal 65.0 mW met | +0.410 / +0.091 ns |
+| `mfi_part` | SIGNOFF PASS, 31 passed | 9.32 mW (1.1: 9.53 mW), goal 15.0 mW met | +0.496 / +0.090 ns |
+| `mfi_top` | SIGNOFF PASS, 32 passed, all 11 planted faults shown | 41.62 mW (1.1: 42.61 mW), goal 65.0 mW met | +0.467 / +0.083 ns |
 
 ## Release 1.1
 
@@ -138,31 +146,31 @@ of 1.0, and of run 20):
 
 ## Targets and results
 
-| Target | Specification | Measured (run 21, release candidate of 1.2) | Source |
+| Target | Specification | Measured (run 23, release 1.2) | Source |
 |---|---|---|---|
-| Core clock, every mode and corner | 10 ns | mfi_part: setup +0.496 ns, hold +0.090 ns (sign-off). mfi_top: setup +0.410 ns, hold +0.091 ns (sign-off). Flat over both levels on the sign-off's parasitics: setup +0.136 ns, hold +0.047 ns | sign-off `slack`, `scripts/flat_timing.sh` |
-| Power under the functional workload (release 1.1) | at most 15.0 mW a partition, 65.0 mW the whole block, 5.0 mW the top's own cells and table macros | 9.55 mW, 42.83 mW, 4.62 mW (block less four partitions) | sign-off `power` and `goals`, `scripts/power_breakdown.py` |
+| Core clock, every mode and corner | 10 ns | mfi_part: setup +0.496 ns, hold +0.090 ns (sign-off). mfi_top: setup +0.467 ns, hold +0.083 ns (sign-off). Flat over both levels on the sign-off's parasitics: setup +0.136 ns, hold +0.050 ns | sign-off `slack`, `scripts/flat_timing.sh` |
+| Power under the functional workload (release 1.1) | at most 15.0 mW a partition, 65.0 mW the whole block, 5.0 mW the top's own cells and table macros | 9.32 mW, 41.62 mW, 4.35 mW (block less four partitions) | sign-off `power` and `goals`, `scripts/power_breakdown.py` |
 | Load of one window | at most 8,192 cycles | 8,192 | bench run `workload` |
 | Integration of one window | at most 4,200 cycles | 4,115 | bench run `workload` |
 | Memory BIST run, all 18 macros | at most 20,000 cycles | 15,371 on the RTL and on the assembled routed netlist from the pin, 15,361 over APB; a faulty bank is reported in `BIST_FAIL` both ways | bench run `bist`, `scripts/bist_netlist.sh` |
-| Clock insertion delay, both levels | at most 5.1 ns | 3.318 ns (slow corner, flat, sign-off's parasitics); `pclk` 0.795 ns with 0.076 ns of skew | `scripts/flat_timing.sh` |
-| Clock skew, both levels | within 0.7 ns (goal of release 1.2: 0.60 ns at every corner) | flops 0.656 ns at the slow corner, 0.350 ns typical, 0.227 ns fast (flat); the 1.2 goal is missed at the slow corner | `scripts/flat_timing.sh` |
-| Macro clock lead | at most 0.3 ns (planned 0 to 0.3 ns; goal of release 1.2: at least 0.03 ns at the slow and fast corners) | 0.058 to 0.205 ns at the slow corner, 0.063 to 0.142 ns at the fast corner (flat) | `scripts/flat_timing.sh` |
-| Hold buffers | under 10% of cell area | 2.03% (mfi_part), 3.40% (mfi_top) | `scripts/flat_timing.sh` |
-| Port budgets (spectra 4.0 ns, results 5.0 ns, APB 10 ns, test 16 ns at shift and capture) | as stated | held at both levels in every mode, capture included; flat, `spec_first` has +0.605 ns through 6 gates, `res_ready` +0.365 ns through 5 | sign-off `sdc`, `clocks`; port path list of `scripts/flat_timing.sh` |
+| Clock insertion delay, both levels | at most 5.1 ns | 3.183 ns (slow corner, flat, sign-off's parasitics); `pclk` 0.759 ns with 0.055 ns of skew | `scripts/flat_timing.sh` |
+| Clock skew, both levels | within 0.7 ns (goal of release 1.2: 0.60 ns at every corner) | flops 0.451 ns at the slow corner, 0.311 ns typical, 0.278 ns fast (flat); the 1.2 goal is met | `scripts/flat_timing.sh` |
+| Macro clock lead | at most 0.3 ns (planned 0 to 0.3 ns; goal of release 1.2: at least 0.03 ns at the slow and fast corners) | 0.091 to 0.202 ns at the slow corner, 0.048 to 0.159 ns at the fast corner (flat) | `scripts/flat_timing.sh` |
+| Hold buffers | under 10% of cell area | 2.03% (mfi_part), 3.64% (mfi_top) | `scripts/flat_timing.sh` |
+| Port budgets (spectra 4.0 ns, results 5.0 ns, APB 10 ns, test 16 ns at shift and capture) | as stated | held at both levels in every mode, capture included; flat, `spec_first` has +0.894 ns through 6 gates, `res_ready` +0.381 ns through 3 | sign-off `sdc`, `clocks`; port path list of `scripts/flat_timing.sh` |
 | One budget set for all four partitions | one set | 50% of the period on each side | `signoff/mfi_part.timing.toml` |
-| Static IR drop | 3% per rail over both levels | worst sum 0.088% (VDD, BIST activity), 0.070% with the functional workload (VDD). Each level is fed at its own supply pins (33 per rail on TopMetal2 at the top, 18 and 19 on TopMetal1 in a partition). Currents: 105.8 mA for the whole block with BIST activity, 35.7 mA with the functional workload; one partition 23.0 and 8.0 mA | `scripts/ir_drop.sh`, sign-off `ir` |
+| Static IR drop | 3% per rail over both levels | worst sum 0.088% (VDD, BIST activity), 0.070% with the functional workload (VDD). Each level is fed at its own supply pins (33 per rail on TopMetal2 at the top, 18 and 19 on TopMetal1 in a partition). Currents: 105.5 mA for the whole block with BIST activity, 34.7 mA with the functional workload; one partition 23.0 and 7.8 mA | `scripts/ir_drop.sh`, sign-off `ir` |
 | Broadcast from the table's clock edge to every bank's address pins | at most 4 cycles, equal in all four | 4 register stages in all four partitions | `scripts/broadcast_latency.sh` |
-| Scan chains | 2 per partition, 2 at the top, within 20% | 918 and 918 (mfi_part), 646 and 647 (mfi_top); all ten shifted together on the final netlists | `scripts/scan_shift.sh`, `runs/scan_chain_map.txt` |
+| Scan chains | 2 per partition, 2 at the top, within 20% | 918 and 918 (mfi_part), 652 and 653 (mfi_top); all ten shifted together on the final netlists | `scripts/scan_shift.sh`, `runs/scan_chain_map.txt` |
 | No test logic between a macro's read data and its capture register | none | none: all 18 macros' A_DOUT bits reach their capture flops through buffers only | `scripts/dout_trace.sh` |
 | No control output unknown after reset | none | none | `scripts/reset_xprop.sh` |
 | Channels between partitions | at most 60 um | 59.52 um | `scripts/check_floorplan.tcl` |
 | DRC and LVS | clean | clean at both levels (the top checks the partitions as black boxes, passed in their own run) | sign-off `drc`, `lvs` |
 | Die area | the outlines fixed at RTL freeze | 1,624,443 um2 (mfi_part), 7,569,268 um2 (mfi_top) | sign-off `size` |
-| Synthesized cells (without buffers and ties) | estimates 18,000 (mfi_part) and 11,000 (mfi_top), ceilings 36,000 and 22,000 | 17,476 and 3,150 (the sign-off's `synth_cells` figure: 17,474 and 3,146) | sign-off `size` |
-| Capture mode | timed at both levels, `test_scan_en` against its 16 ns budget | sign-off `slack` passes in capture at both levels; flat capture setup +3.331 ns, hold +0.047 ns | sign-off `slack`, `scripts/flat_timing.sh` |
-| Stuck-at test coverage, whole block (release 1.2) | at least 95% | 95.81% test coverage, 91.74% fault coverage, 1,130 patterns, 41.65 ms at 25 MHz; partitions 96.82% each, the top's own logic 83.79% | `scripts/atpg.sh` (`make check-atpg`) |
-| Patterns on the routed netlists | no mismatch | chain test and 1,130 patterns, 0 mismatches; 240 of 240 sampled detected faults caught with their pin tied | `scripts/scan_patterns.sh` (`make check-scan-patterns`) |
+| Synthesized cells (without buffers and ties) | estimates 18,000 (mfi_part) and 11,000 (mfi_top), ceilings 36,000 and 22,000 | 17,476 and 3,189 (the sign-off's `synth_cells` figure: 17,474 and 3,185) | sign-off `size` |
+| Capture mode | timed at both levels, `test_scan_en` against its 16 ns budget | sign-off `slack` passes in capture at both levels; flat capture setup +3.316 ns, hold +0.050 ns | sign-off `slack`, `scripts/flat_timing.sh` |
+| Stuck-at test coverage, whole block (release 1.2) | at least 95% | 95.81% test coverage, 91.71% fault coverage, 1,125 patterns, 41.47 ms at 25 MHz; partitions 96.82% each, the top's own logic 83.66% | `scripts/atpg.sh` (`make check-atpg`) |
+| Patterns on the routed netlists | no mismatch | chain test and 1,125 patterns, 0 mismatches; 240 of 240 sampled detected faults caught with their pin tied | `scripts/scan_patterns.sh` (`make check-scan-patterns`) |
 | Mutant bars | 26 of 30 general, 14 of 20 control | release runs: mfi_part 28 of 30 and 20 of 20; mfi_top 26 of 30 and 20 of 20 | sign-off `mutants` |
 
 ## Status
@@ -195,13 +203,14 @@ full RTL of both levels, the self-checking testbench (twelve runs, with
 bench models of the SRAM macros that hold the datasheet's access rules and
 plant faults for BIST), the constraints of every mode and level, capture
 included, the flow of both levels to routed GDS with an ECO stage on the
-routed database, and the scan test (stuck-at patterns, their coverage and
-their simulation). Run 21, the first release run of 1.2 from a clean checkout, is
+routed database, the scan test (stuck-at patterns, their coverage and
+their simulation), and the mends of a core reset in mid-access with their
+bench tests. Run 23, the release run of 1.2 from a clean checkout, is
 signed off at both levels: the whole sign-off runs end SIGNOFF PASS for
 `mfi_part` (30 checks) and `mfi_top` (31 checks, all eleven planted faults
 shown), the release runs SIGNOFF PASS with 31 and 32 checks, and
-`signoff/pending` is empty. The project's own checks all pass on run 21
-(`runs/run21_checks.txt`): flat timing and the clock budgets of `clk` and
+`signoff/pending` is empty. The project's own checks all pass on run 23
+(`runs/run23_checks.txt`): flat timing and the clock budgets of `clk` and
 `pclk` over both levels on the sign-off's parasitics in every mode, with
 every port's worst path (worst paths in `runs/flat_timing_excerpt.txt`),
 hold buffers, IR drop with BIST activity, the broadcast latency, channels,
@@ -209,7 +218,7 @@ scan shift with every clock gate's functional enable held low, BIST on the
 netlist from the pin and over APB, the four-state reset, the macro
 read-data trace, the kit's stricter antenna deck on the merged top, the
 stuck-at pipeline and the STIL pattern simulation. The hand-off views of
-run 21 build with `make views RUN=21` on a clean checkout of the release
+run 23 build with `make views RUN=23` on a clean checkout of the release
 commit, their manifest passes, and `make check-views` reads them in an
 empty folder and times every mode of both levels at every corner
 (`runs/views_manifest.rst`, `runs/release.rst`).
@@ -223,11 +232,20 @@ nets routed again (`runs/closure10.rst`).
 
 Open:
 
-* The clock skew goal of release 1.2 (0.60 ns at every corner): run 21
-  has 0.656 ns at the slow corner. Copy O meets it on a copy, and its flow
-  is on `main` (commit 3fcf69d), but it has not had a release run: the whole
-  sign-off, the own checks and the scan test wait for one from a clean
-  checkout (`runs/clock_margins.rst`).
+* The bank macros' enables and BIST command still come from registers
+  that the partition's reset clears at once, so a core reset near a `clk`
+  edge can move their pins inside the macros' setup and hold window. A
+  bank word damaged so is never read, because the next window writes every
+  bank word before its integration reads one. That rests on the design's
+  order of load and integration, and no run damages a bank word to show it.
+  The bench checks setup and hold on the table macros' pins only.
+* The table's write enable is one register that takes the core reset on a
+  `clk` edge, so a fall inside its own setup window can leave it
+  metastable at the next edge, as a synchronizer's first stage can be
+  (design review, row R14).
+* The partition's sign-off runs the bench without the tests `reset_access`
+  and `reset_table_write`, which exercise the top's table and APB crossing
+  (`designs/mfi_part.json` keeps the earlier list of runs).
 * Partition mutant 8 (the reset synchronizer's `test_mode` stuck at 0)
   still survives the main bench, which cannot see it at the ports (the
   first load word reaches a partition on the edge on which its delayed
@@ -256,9 +274,9 @@ Open:
 
 Known weak points:
 
-* The clock budgets are met over both levels with little to spare at the
-  slow corner (run 21, flat, sign-off's parasitics): flop skew 0.656 ns
-  against 0.7 ns. No cheap cell tracks the partition's `buf_16` tree over
+* The clock budgets are met over both levels with some 0.25 ns to spare at
+  the slow corner (run 23, flat, sign-off's parasitics): flop skew 0.451 ns
+  against 0.7 ns, and against the 0.60 ns goal of release 1.2. No cheap cell tracks the partition's `buf_16` tree over
   the corners, so the top's flops sit after the partitions' at the slow
   corner and before them at the fast one (`runs/clock_margins.rst`). A
   change to either level's tree should be timed flat before it is taken.
@@ -275,7 +293,8 @@ Known weak points:
 * Each new clock gate held open in a copy of run 16's routed netlists
   raised its unit's power in the breakdown (`runs/gate_open_plants.rst`);
   a gate that stays open costs power that no bench run sees. The top's
-  mutant survivor 5 (a capture gate's test enable inverted) is of that kind.
+  mutant survivor 6 of run 23 (a capture gate's test enable inverted, 5 in
+  earlier draws) is of that kind.
   In the netlist a gate that ignores `test_scan_en` breaks its scan chain,
   which `scripts/scan_shift.sh` shows, since it holds every gate's
   functional enable low.
@@ -283,8 +302,8 @@ Known weak points:
   sign-off command the flow platform's copy (revision 0.1.3). On run 9's
   top the hub path read -0.794 ns with the first and -0.541 ns with the
   second, on the same parasitics. The flow's slack and flat timing use the
-  kit's files, so they are the stricter figures: in run 21 flat setup is +0.136 ns
-  where the top's sign-off reads +0.410 ns, and flat hold +0.047 ns.
+  kit's files, so they are the stricter figures: in run 23 flat setup is +0.136 ns
+  where the top's sign-off reads +0.467 ns, and flat hold +0.050 ns.
 * Taking hold repair's delay cell off a late D pin in the ECO stage stopped
   on GRT-0703 in the incremental router, so such cells stay; the ECO
   resizes the path instead.
@@ -306,9 +325,9 @@ Known weak points:
   route read it about 0.2 ns larger in run 9, so a macro can get a delay
   buffer after global route.
 * `res_ready` still crosses the east half of the spine into the result
-  merge, through seven gates and a fanout tree to 140 entry registers,
-  because moving the merge beside the east pins overflowed global route.
-  It has +0.365 ns flat in run 21.
+  merge and a fanout tree to 140 entry registers, because moving the merge
+  beside the east pins overflowed global route. Its worst path in run 23
+  has +0.381 ns flat, through 3 gates and 10 buffers.
 
 ## Using it
 
