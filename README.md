@@ -187,7 +187,11 @@ value for long stretches, for the power targets of release 1.1, because
 the breakdown of 1.0 put two thirds of the power into the clock (commits
 479e5b4 to b0f2c61, and 1c77166, which gates whole lanes instead of single
 stages). Results and cycle counts are unchanged (*Clock gating for release
-1.1*).
+1.1*). For release 1.2, commit 7ee2266 changed the top's APB slave and
+table so that a core reset in mid-access keeps a given response and
+writes a table macro whole or not at all; table writes take one `clk`
+cycle more inside the core, and the other cycle counts are unchanged
+(`runs/reset_mid_access.rst`).
 
 The planned sizes were the estimates of 18,000 cells for a partition and
 11,000 for the top. The locked figures of 36,000 and 22,000 are ceilings of
